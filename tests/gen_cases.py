@@ -368,6 +368,13 @@ def case_order():
     split = ([(-10 - 20 * index, 64 * 70, -20 * index - 3, 64 * 71) for index in range(5)]
              + [(20 * index, 64 * 70, 20 * index + 5, 64 * 71) for index in range(5)])
     stimulus.path(nine + after + eight + left + split, dict(path_id=0x402, band_col=4))
+
+    # a free-order row whose other pieces lie far right of the crowded column
+    crowd = [(64 * 10 + 6 * index, 64 * 80 + 3 + index, 64 * 10 + 6 * index + 5, 64 * 80 + 60)
+             for index in range(9)]
+    far = [(64 * (200 + 60 * index), 64 * 80 + 2, 64 * (200 + 60 * index) + 1500, 64 * 80 + 40)
+           for index in range(4)]
+    stimulus.path(crowd + far, dict(path_id=0x403, band_col=0))
     stimulus.drain()
     return stimulus
 

@@ -1,0 +1,149 @@
+Verification
+============
+
+The binner is verified at its ports by one self-checking testbench,
+``binner_tb``, written from the Binner interface document. Each run resets
+the block, waits for the table clear and plays one case that the reference
+model has written (``make cases``): the beats, idle gaps, resets and drains of
+the west port, and the words that the east port must send. The testbench
+never looks inside the block.
+
+The monitor compares every east word with the model, bit for bit. In a row
+that the model marks as free order (Binner interface, section Order
+overflow) it matches each piece once, ignoring its backdrop, and recomputes
+the backdrop from the order in which the pieces actually leave. It also
+checks the beat rules of ``m_axis_tkeep`` and ``m_axis_tlast``, that a valid
+beat holds until it is taken, that ``s_axis_tready`` and ``m_axis_tvalid``
+stay low during reset and the table clear, ``status_busy`` while a path is
+held, the sticky flags at the end of the run, and the rules of the
+memory-test port. A watchdog ends a run that makes no progress.
+
+You run the testbench with ``make bench``, which runs sign-off's lock, design
+and bench checks, and the mutants and coverage with ``make mutants``.
+
+Runs
+----
+
+A run with ``+seed`` holds ``m_axis_tready`` high in a random 70% of the
+cycles, or the share that ``+ready_percent`` gives, and leaves random gaps
+between west beats. The others keep ``m_axis_tready`` high, so that the row
+times they print are those of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - four paths of parallel edges, 22 rows each, whose middle rows carry
+       512 pieces from 128 segments; prints ``FIGURE row_cycles``
+   * - ``random1 +seed=1``
+     - 20 paths of random outlines, lines, horizontal and vertical edges and
+       grid-aligned edges in random bands, with idle gaps and drains
+   * - ``random2 +seed=2``
+     - the same with out-of-range widths and configuration beats after a
+       segment
+   * - ``random2 +seed=11 +ready_percent=25``
+     - the same case with the receiver ready in a quarter of the cycles
+   * - ``edges +seed=3``
+     - horizontal, vertical, zero-length and tile-edge segments, one slope
+       for each exponent, the band's limits and everything left of the band
+   * - ``banks +seed=4``
+     - three paths through one bank that reuse rows, back-to-back paths with
+       different configurations, empty paths, the first path after reset
+   * - ``passes``
+     - a survivor that ends in a row with nine entering segments, a barcode
+       of 128 bars, two lines of text, shallow edges that cross three
+       strokes in one row; prints the slow rows
+   * - ``order``
+     - a box across the whole band, a rule 2 px thick and 100 tiles wide,
+       nine and eight entries in one column, the left column, and a
+       free-order row whose other pieces lie far right of the crowded
+       column; prints the slow rows
+   * - ``overflow +seed=7``
+     - more than 512 stored segments in one path, with dropped segments that
+       do not count
+   * - ``reset +seed=8``
+     - resets alone, during output and during input, and a beat offered in
+       the first cycle after reset ends
+   * - ``config +seed=9``
+     - out-of-range widths, reserved bits, several configuration beats,
+       configuration after a segment, an empty path
+   * - ``mbist``
+     - ``mbist_en`` raised during the table clear, in mid-path and while the
+       output drains, where it must be ignored; every macro port written and
+       read with masks and slices; no transfer after the test until a reset;
+       the same paths again after it
+
+In the last bench run all twelve runs passed in 1.9 s of simulation
+together, the longest (``random1``) in 0.34 s, with ``row_cycles`` at 265.
+
+Mutants
+-------
+
+The last mutants run caught 26 of the 30 mutants of the general draw and 19
+of the 20 in control logic. One more was proved equivalent by sign-off and one
+set aside. Five survive. Each of them was checked against the RTL, and none
+can change a port, so each stays listed with the reason below.
+
+To show that the runs reach each mutated condition, the twelve runs were
+repeated once with probes on the internal signals, in a separate build that
+is not part of the testbench. The last column gives what they counted. The
+mutated build of sign-off was also run on a trial case with free-order rows
+and the receiver ready in 10% and 25% of the cycles, and passed with each of
+the five mutants on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - mutant
+     - why no port shows it
+     - reached by
+   * - ``u_strip_emitter.new_row1`` stuck at 0
+     - The flag matters only when the piece sort hands over two pieces of
+       different rows in one cycle. The piece sort releases only from chunk
+       buffers that carry its release tag. It deals the next row under the
+       other tag, changes the deal tag only after the row is dealt, and
+       switches the release tag only when no buffer of the old one is left.
+       Both pieces of a pair therefore always come from one row. A row change
+       inside an east beat falls between the held word and the next pair,
+       where ``new_row0`` handles it.
+     - 10 of the 12 runs, with 1,488 row changes at the second word of a
+       beat in ``random2``; no pair across rows in any run
+   * - ``u_piece_sort.advance_by_three`` with ``!release_overflow`` stuck at 1
+     - The mutant moves the release window by three columns in a cycle of a
+       free-order row that releases nothing and has no head in the window.
+       In free order the window decides nothing. Pieces are picked from every
+       buffer of the row in deal order and are ready as soon as a lane has
+       cut them, so the window only feeds itself. It is set back to columns
+       -1 to 2 at the next row switch or path marker, before any release in
+       column order.
+     - ``order``, the free-order row with pieces far to the right: 7 cycles
+   * - ``u_piece_sort.buffer_produced`` never reset
+     - After a reset a buffer's count of cut pieces can be stale. The buffer
+       is empty, because its valid bit is reset, and no lane holds a chunk for
+       it, because the lanes are reset. The count is read only for a valid
+       buffer or for a piece written into it, and both follow a deal into
+       that buffer, which clears the count at the same edge.
+     - ``reset``: both resets during traffic leave counts that are not zero;
+       every run from power-up, since mutant runs start registers at all
+       ones
+   * - ``u_piece_sort.range_horizontal`` never reset
+     - The register loads on every edge together with ``range_valid``, which
+       is reset, and it is read only while ``range_valid`` is high. The piece
+       sort's clock gate is open during reset, so the first edge of a reset
+       loads it from a stage that is already reset.
+     - every run from power-up, where it starts at one
+   * - ``u_edge_table.seg_store_1_read`` with ``~fill_bank_q`` stuck at 1
+     - While bank 1 fills, every walker read of bank 0 also reads
+       ``seg_store_1`` at the ingress address, or writes through when the
+       ingress writes in that cycle. The stored words are the same, and only
+       the macro's output register differs. The walker uses that output two
+       edges after its own read, and the banks swap only while the walker is
+       idle, so it never takes a word that it did not read itself. The memory
+       test uses the output only after its own read, and a test starts only
+       while ``status_busy`` is low, when the walker reads nothing.
+     - every run, 61 times in ``passes`` with an ingress write in the same
+       cycle
