@@ -9,14 +9,15 @@ include flow/flow.mk
 
 PLACED_ODB = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)/3_3_place_gp.odb
 
-.PHONY: ci test model-test cases cases-check bench mutants early help
+.PHONY: ci test model-test cases cases-check bench mutants early help signoff signoff-run revb-trial
 
 help:
 	@echo "make ci          what CI runs: model tests, cases, bench and mutants, flow to global placement, early sign-off"
 	@echo "make model-test  reference model tests"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off's lock, design and bench checks on the RTL"
-	@echo "make synth scan floorplan place   flow stages (REVISION=base or revb)"
+	@echo "make synth scan floorplan place cts grt route final   flow stages (REVISION=base or revb)"
+	@echo "make signoff     the base outline to GDS, the revision B trial, the own checks and the sign-off command"
 
 test: ci
 
@@ -45,3 +46,17 @@ mutants:
 # Constraints and taps on the placed database
 early: $(PLACED_ODB)
 	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES) --early $(PLACED_ODB)
+
+# Sign-off level: the base outline to GDS, the revision B trial to global
+# route, the own checks, then the sign-off command with its figures recorded
+signoff:
+	$(MAKE) final REVISION=base
+	$(MAKE) clock-report REVISION=base
+	$(MAKE) revb-trial
+	$(MAKE) signoff-run
+
+revb-trial:
+	$(MAKE) grt REVISION=revb
+
+signoff-run:
+	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES) --record

@@ -48,6 +48,7 @@ endif
 -include $(BINNER_BUILD)/$(BINNER_REVISION)/outline.mk
 export MACRO_PLACEMENT_TCL = $(BINNER_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 10 10
+export MAKE_TRACKS = $(BINNER_FLOW)/tracks.tcl
 export PDN_TCL = $(BINNER_FLOW)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
 export MAX_ROUTING_LAYER = Metal5
@@ -59,8 +60,20 @@ export POST_GLOBAL_PLACE_TCL = $(BINNER_FLOW)/connect_supplies.tcl
 export POST_RESIZE_TCL = $(BINNER_FLOW)/connect_supplies.tcl
 
 # Clock tree
+# The SRAMs leave the register tree and get a branch of their own after it,
+# clocked ahead of their registers (design review R10), with the lead trimmed
+# to BINNER_MACRO_LEAD. Leaves stay within the library's fanout limit of 8.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(BINNER_FLOW)/pre_cts.tcl
+export BINNER_MACRO_LEAD = 0.88
 export HOLD_SLACK_MARGIN = 0.03
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BINNER_FLOW)/post_cts.tcl
+
+# Routing
+export FASTROUTE_TCL = $(BINNER_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BINNER_FLOW)/pre_global_route.tcl
+
+# Finishing: fill cells without decaps
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

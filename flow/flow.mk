@@ -5,10 +5,14 @@ FLOW_HOME ?= /opt/orfs/flow
 BINNER_BUILD ?= $(BINNER_ROOT)/build/flow
 REVISION ?= base
 
+# Threads are pinned per revision, so that each run repeats exactly
+FLOW_CORES_base = 8
+FLOW_CORES_revb = 4
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BINNER_ROOT)/flow/config.mk \
-  WORK_HOME=$(BINNER_BUILD) BINNER_BUILD=$(BINNER_BUILD) NUM_CORES=8
-ORFS_SYNTH = $(ORFS) FLOW_VARIANT=synth BINNER_USE_SCAN=0
-ORFS_REVISION = $(ORFS) FLOW_VARIANT=$(REVISION) BINNER_REVISION=$(REVISION)
+  WORK_HOME=$(BINNER_BUILD) BINNER_BUILD=$(BINNER_BUILD)
+ORFS_SYNTH = $(ORFS) NUM_CORES=8 FLOW_VARIANT=synth BINNER_USE_SCAN=0
+ORFS_REVISION = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION) BINNER_REVISION=$(REVISION)
 
 SYNTH_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/synth
 REVISION_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)
@@ -40,13 +44,21 @@ $(REVISION_BUILD)/outline.mk: $(SCAN_BUILD)/binner_scan.v $(BINNER_ROOT)/flow/ou
 	mkdir -p $(REVISION_BUILD)
 	python3 $(BINNER_ROOT)/flow/outline.py $(SCAN_BUILD)/binner_scan.area $(REVISION) $@
 
-# Floorplan, macros, pins and power grid
-floorplan: $(REVISION_BUILD)/outline.mk
-	$(ORFS_REVISION) floorplan
+# Settings and scripts that the floorplan and placement read
+PLACE_INPUTS = $(REVISION_BUILD)/outline.mk $(SCAN_BUILD)/binner_scan.v \
+  $(addprefix $(BINNER_ROOT)/flow/,config.mk floorplan.tcl tracks.tcl pdn.tcl connect_supplies.tcl check_place.tcl) \
+  $(wildcard $(BINNER_ROOT)/constraints/*.sdc)
+
+# Floorplan, macros, pins and power grid. The flow's own targets would copy
+# the scan netlist again on every call and redo each stage after it, so the
+# steps are called by name.
+FLOORPLAN_STEPS = do-yosys do-1_synth do-floorplan
+floorplan: $(PLACE_INPUTS)
+	$(ORFS_REVISION) $(FLOORPLAN_STEPS)
 
 # Global placement, then the checks that CI holds it to
-$(REVISION_RESULTS)/3_3_place_gp.odb: $(REVISION_BUILD)/outline.mk FORCE
-	$(ORFS_REVISION) 3_3_place_gp
+$(REVISION_RESULTS)/3_3_place_gp.odb: $(PLACE_INPUTS)
+	$(ORFS_REVISION) $(FLOORPLAN_STEPS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	for mode in flow func shift; do \
 	  $(ORFS_REVISION) run RUN_SCRIPT=$(BINNER_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$mode \
 	    BINNER_CHECK_ODB=$@ BINNER_CHECK_SDC=$(BINNER_ROOT)/constraints/binner_$$mode.sdc || exit 1; \
@@ -63,6 +75,52 @@ flow-ci: check-floorplan
 
 # Detailed placement, with the worst paths at the slow corner
 place: check-floorplan
-	$(ORFS_REVISION) place
+	$(ORFS_REVISION) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS_REVISION) run RUN_SCRIPT=$(BINNER_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 	  BINNER_REPORT=$(REVISION_BUILD)/place_timing.txt
+
+# Each stage below reruns when asked by name, and is built when missing
+$(REVISION_RESULTS)/3_place.odb:
+	$(MAKE) place REVISION=$(REVISION)
+
+$(REVISION_RESULTS)/4_cts.odb:
+	$(MAKE) cts REVISION=$(REVISION)
+
+$(REVISION_RESULTS)/5_1_grt.odb:
+	$(MAKE) grt REVISION=$(REVISION)
+
+$(REVISION_RESULTS)/5_route.odb:
+	$(MAKE) route REVISION=$(REVISION)
+
+$(REVISION_RESULTS)/6_final.gds:
+	$(MAKE) final REVISION=$(REVISION)
+
+# Clock tree, with the SRAM branch and the repair that follows it
+cts: | $(REVISION_RESULTS)/3_place.odb
+	$(ORFS_REVISION) do-cts
+
+# Global route, which stops on overflow
+grt: | $(REVISION_RESULTS)/4_cts.odb
+	$(ORFS_REVISION) do-5_1_grt
+
+# Detailed route with antenna repair, then fill cells
+route: | $(REVISION_RESULTS)/5_1_grt.odb
+	$(ORFS_REVISION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Extraction, final reports and GDS
+final: | $(REVISION_RESULTS)/5_route.odb
+	$(ORFS_REVISION) do-finish
+	$(ORFS_REVISION) do-gds
+
+# Skew, insertion delay and SRAM lead from the routed database, one corner a session
+CLOCK_REPORT = $(REVISION_BUILD)/clock_report
+clock-report: | $(REVISION_RESULTS)/6_final.gds
+	mkdir -p $(CLOCK_REPORT)
+	for corner in slow fast; do \
+	  BINNER_CORNER=$$corner BINNER_ODB=$(REVISION_RESULTS)/6_final.odb BINNER_SPEF=$(REVISION_RESULTS)/6_final.spef \
+	    BINNER_ROOT=$(BINNER_ROOT) openroad -no_splash -exit $(BINNER_ROOT)/scripts/clock_report.tcl \
+	    > $(CLOCK_REPORT)/$$corner.txt 2>&1; status=$$?; grep -v '^\[INFO' $(CLOCK_REPORT)/$$corner.txt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+.PHONY: cts grt route final clock-report

@@ -18,11 +18,8 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -spacing 16.5 -offset 8.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Keep the Metal5 straps narrow and sparse, since signals route on Metal5. Each one
-# lies over a rail of its own net (two rows apart), or it would cut that rail's vias.
-add_pdn_stripe -grid core -layer Metal5 -width 1.0 -spacing 2.78 -pitch 120.96 -offset 59.98 -starts_with GROUND
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+# No Metal5 straps over the logic. Running along the Metal1 rails, their vias
+# down to Metal1 form walls that close every vertical track where they lie.
 
 # SRAM grid: Metal5 straps across the macros' Metal4 supply pins
 define_pdn_grid -name sram -macro -voltage_domains CORE \

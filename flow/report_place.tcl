@@ -1,18 +1,25 @@
-# Worst setup paths after placement
+# Worst setup paths of a stage
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(BINNER_STAGE)] ? $::env(BINNER_STAGE) : "3_place"}]
+load_design $stage.odb 3_place.sdc
+set clocks ideal
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+  set clocks propagated
+}
 estimate_parasitics -placement
 
 set corner slow
 set report_file $::env(BINNER_REPORT)
 set report [open $report_file w]
-puts $report "# Written by flow/report_place.tcl from 3_place.odb, placement parasitics, ideal clocks"
+puts $report "# Written by flow/report_place.tcl from $stage.odb, estimated parasitics, $clocks clocks"
 close $report
 
 # Report under the flow's constraints, then under the functional mode's
 foreach sdc [list $::env(BINNER_SDC) $::env(BINNER_ROOT)/constraints/binner_func.sdc] {
   read_sdc $sdc
+  estimate_parasitics -placement
   set paths_file $report_file.paths
   report_checks -path_delay max -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
     -sort_by_slack -format summary > $paths_file
