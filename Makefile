@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/checks.mk
 
 PLACED_ODB = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)/3_3_place_gp.odb
 
@@ -21,7 +22,7 @@ help:
 
 test: ci
 
-ci: model-test cases-check bench mutants flow-ci early
+ci: model-test cases-check bench mutants reset-x reset-x-selftest flow-ci scan-shift scan-shift-selftest early
 
 # Reference model
 model-test:
@@ -52,6 +53,8 @@ early: $(PLACED_ODB)
 signoff:
 	$(MAKE) final REVISION=base
 	$(MAKE) clock-report REVISION=base
+	$(MAKE) scan-shift-final REVISION=base
+	$(MAKE) reset-x
 	$(MAKE) revb-trial
 	$(MAKE) signoff-run
 
