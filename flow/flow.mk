@@ -116,11 +116,20 @@ final: | $(REVISION_RESULTS)/5_route.odb
 CLOCK_REPORT = $(REVISION_BUILD)/clock_report
 clock-report: | $(REVISION_RESULTS)/6_final.gds
 	mkdir -p $(CLOCK_REPORT)
+	failed=0; \
 	for corner in slow fast; do \
 	  BINNER_CORNER=$$corner BINNER_ODB=$(REVISION_RESULTS)/6_final.odb BINNER_SPEF=$(REVISION_RESULTS)/6_final.spef \
 	    BINNER_ROOT=$(BINNER_ROOT) openroad -no_splash -exit $(BINNER_ROOT)/scripts/clock_report.tcl \
-	    > $(CLOCK_REPORT)/$$corner.txt 2>&1; status=$$?; grep -v '^\[INFO' $(CLOCK_REPORT)/$$corner.txt; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
+	    > $(CLOCK_REPORT)/$$corner.txt 2>&1 || failed=1; \
+	  grep -v '^\[INFO' $(CLOCK_REPORT)/$$corner.txt; \
+	done; \
+	exit $$failed
 
 .PHONY: cts grt route final clock-report
+
+# Picture of the routed layout, committed under runs/
+routed-picture: | $(REVISION_RESULTS)/6_final.gds
+	BINNER_ODB=$(REVISION_RESULTS)/6_final.odb BINNER_PNG=$(BINNER_ROOT)/runs/$(REVISION)_routed.png BINNER_RESOLUTION=3 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(BINNER_ROOT)/scripts/draw_routed.tcl
+
+.PHONY: routed-picture
