@@ -49,6 +49,7 @@ none, and the test or run that covers it. Bench runs are named by their
      - The internal reset is held inactive in scan. S4 moved this from
        ``scan_en`` to ``scan_mode``.
      - Scan shift simulation of every chain with 0101 and random patterns
+       (``make scan-shift``, ``make scan-shift-final``)
    * - R5
      - A box 512 tiles wide with its top edge in a row: one lane cuts 512
        pieces, 1,024 cycles.
@@ -93,8 +94,8 @@ none, and the test or run that covers it. Bench runs are named by their
      - medium
      - The macros' clock branch arrives 0.7 to 1.0 ns early; bit masks tied
        high.
-     - Hold at the slow and fast corners after CTS, with the hold-cell count,
-       in a run record
+     - Run records Clock tree and the SRAM branch, and First full pass
+       (SRAM lead, hold at both corners and hold-cell counts)
    * - R11
      - The 1.5 ratio on the core makes the die 1.493.
      - low
@@ -105,7 +106,7 @@ none, and the test or run that covers it. Bench runs are named by their
        to 205 um.
      - low
      - Figures corrected; trial placement of revision B before RTL freeze.
-     - Revision B trial placement record
+     - Run record First full pass, section Revision B trial
    * - N1
      - The west port's 2.72 ns counted from the clock pin leaves no room for
        insertion delay.

@@ -259,6 +259,12 @@ arrives 0.7 to 1.0 ns before the registers that drive and capture them at the
 slow corner. That lead gives the read path back about 2 ns less the lead's
 spread and covers the macros' input hold times without delay cells. Targets:
 register skew within 250 ps, port registers within 250 ps of the mean arrival.
+The SRAM branch starts at a root buffer beside the clock pin, on the clock
+port's own net, and gets a tree of its own from the tree builder. A chain of
+delay cells ahead of that root then sets the lead, measured as the mean
+register arrival less the mean SRAM clock-pin arrival, to 0.88 ns, so that the
+earliest and latest SRAM pins stay inside the 0.7 to 1.0 ns window.
+
 Each unit has its own clock gate (``clock_gate`` around sg13g2_slgcp_1, test
 enable on ``scan_en``). The platform lists that cell as don't-use, so the
 wrapper instantiates it and the flow does not resize it.
@@ -282,9 +288,44 @@ is 0.50 mm2 of standard cells with scan, so with the macros the cells take
 utilization is the cell area of the scan netlist, macros included, over the
 core area.
 
-The die is 1.5 times as wide as tall and the core lies 10 um inside it. With a
+The die is 1.5 times as wide as tall and the core lies about 10 um inside it. With a
 die height ``H``, ``(1.5 H - 20) (H - 20) = 2.82 mm2`` gives ``H`` = 1,389 um,
 a die of about 2,083 x 1,389 um and a core of 2,063 x 1,369 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the state of commit 55fb63a. After freeze, an RTL change
+needs a reason from a report, a review or a failing test, and that reason is
+written in its commit and in the run record of the run that follows it.
+
+The frozen scan netlist has 2,247,491 um2 of cells, macros included, well
+over the planning estimate because the standard cells are about 73,000 and
+not 31,000. The outline that 49% gives is used by every run from the freeze
+on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - starting utilization
+   * - base
+     - 2,651.55 x 1,767.70
+     - 4,687,145
+     - 2,631.36 x 1,746.36, from (10.08, 11.34)
+     - 48.91%
+   * - revision B
+     - 2,651.55 x 1,578.70
+     - 4,186,002
+     - 2,631.36 x 1,557.36, from (10.08, 11.34)
+     - 54.84%
+
+The core edges lie on the row and site grid, so the margins are 10.08 um on
+the west and east and 11.34 um on the south, with 10.00 um left on the
+north.
 
 The macros stand in three rows, and the logic lies in two horizontal channels
 between them. Data flows west to east through the lower channel.
@@ -327,10 +368,12 @@ Metal4.
 Power grid
 ~~~~~~~~~~
 
-Metal1 follow-pins, Metal5 horizontal straps, which also cross the macros'
-Metal4 supply pins, and TopMetal1 vertical straps, which are the block's supply
-pins. ``VDDARRAY!`` and ``VDD!`` join VDD. Signals use Metal1 to Metal5, so the
-Metal5 straps stay narrow and sparse over the channels. TopMetal2 belongs to
+Metal1 follow-pins and TopMetal1 vertical straps, which are the block's
+supply pins, carry the standard cells' supply. Metal5 horizontal straps over
+each macro cross its Metal4 supply pins and join the TopMetal1 straps.
+``VDDARRAY!`` and ``VDD!`` join VDD. Signals use Metal1 to Metal5, and the
+channels get no Metal5 straps, because such a strap runs along a Metal1 rail,
+and the vias that join the two would close every vertical track along it. TopMetal2 belongs to
 the chip. The static drop stays within 3% (36 mV) of 1.2 V on each rail at the
 typical corner; this is the block's share of the chip's budget.
 
