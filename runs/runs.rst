@@ -1,22 +1,25 @@
 Runs
 ====
 
-Each row is one flow run of the base outline unless the revision says
-otherwise. Setup is at the slow corner and hold at the fast corner, with
-placement parasitics and ideal clocks, before any timing repair.
+Each row is one flow run of the base outline unless its name ends in revb.
+Setup is the ``func`` mode at the slow corner and hold at the fast corner.
+Up to the clock tree the parasitics are placement estimates, with ideal
+clocks before the tree and propagated after it; the routed run's figures are
+from extraction. Rows before place-4 used the platform's routing tracks and a
+core grid with Metal5 straps.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - RTL
+     - RTL commit
      - stage reached
      - WNS (ns)
      - TNS (ns)
      - hold (ns)
      - overflow
      - DRC
-     - cells (synthesis, no buffers)
+     - area
    * - place-1
      - 06:30 snapshot, before the piece sort rework
      - detailed placement
@@ -25,24 +28,89 @@ placement parasitics and ideal clocks, before any timing repair.
      - -0.15
      - not routed
      - not routed
-     - 90,098
+     - 90,098 cells
    * - place-3
-     - commit 55fb63a
+     - 55fb63a
      - detailed placement
      - -0.392
      - -11.5
      - -0.280
      - not routed
      - not routed
-     - 73,390
+     - 73,390 cells
    * - place-3 revb
-     - commit 55fb63a
+     - 55fb63a
      - detailed placement
      - -0.504
      - -14.6
      - -0.222
      - not routed
      - not routed
-     - 73,390
+     - 73,390 cells
+   * - place-4
+     - 55fb63a
+     - detailed placement
+     - -0.935
+     - -53.9
+     - -0.245
+     - not routed
+     - not routed
+     - design 2,511,376 um2 after the tree
+   * - cts-6
+     - 55fb63a, on place-4
+     - clock tree and repair
+     - -0.006
+     - -0.010
+     - 0.025
+     - 46,694 (global route, stopped)
+     - not routed
+     - 2,511,490 um2
+   * - place-5
+     - 55fb63a
+     - detailed placement
+     - -0.079
+     - -0.544
+     - -0.253
+     - not routed
+     - not routed
+     - 
+   * - cts-7
+     - 55fb63a, on place-5
+     - clock tree and repair
+     - 0.001
+     - 0.000
+     - 0.025
+     - 
+     - 
+     - 
+   * - grt-7
+     - 55fb63a, on cts-7
+     - global route and repair
+     - 0.069
+     - 0.000
+     - 0.031
+     - 0
+     - 
+     - 2,523,286 um2
+   * - route-7
+     - 55fb63a, on grt-7
+     - GDS
+     - -3.465 (sign-off)
+     - -241.3
+     - -0.025
+     - 0
+     - 0 router markers; decks: none in the rules that finished
+     - 2,523,634 um2
+   * - revb-7
+     - 55fb63a
+     - global route and repair
+     - 0.182
+     - 0.000
+     - 0.027
+     - 0
+     - not routed
+     - 2,544,545 um2
 
-The records: ``place_first.rst``.
+The records: First placements (place-1 to place-3), Clock tree and the SRAM
+branch (cts-1 to cts-6) and First full pass (place-4 to route-7, the
+revision B trial and the first sign-off run).
