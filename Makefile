@@ -51,7 +51,7 @@ early: $(PLACED_ODB)
 # Sign-off level: the base outline to GDS, the revision B trial to global
 # route, the own checks, then the sign-off command with its figures recorded
 signoff:
-	$(MAKE) final REVISION=base
+	$(MAKE) eco REVISION=base
 	$(MAKE) clock-report REVISION=base
 	$(MAKE) scan-shift-final REVISION=base
 	$(MAKE) reset-x

@@ -355,9 +355,13 @@ holds from west to east the landing registers of the entering stream,
 ``entry_sort``, the merge between the active lists' address pins, the clip
 lanes, ``piece_sort`` and ``strip_emitter`` at the east edge. Macros keep at
 least 40 um between them, and narrow channels get soft placement blockages.
-The entering stream crosses row M through the 40 um gap between
-``seg_store_1`` and ``link_1``, which lies above the merge, with a register at
-each end.
+In rows N and M the macros stand 120 um apart. Every wire between the two
+channels crosses row M in one of its two gaps, in the west corridor or past
+its east end, and gaps of 40 um filled up in global routing, which sent
+several hundred nets round the east end of the row (run route-7). The gaps
+keep soft blockages, so that they stay free for these wires. The entering
+stream crosses row M through the gap between ``seg_store_1`` and ``link_1``,
+with a register at each end.
 
 Pins: west pins in the corridor's lower half, east pins between y = 230 and
 560 um, ``clk`` and ``rst_n`` in the gap of row S, scan and memory-test pins
@@ -409,7 +413,7 @@ Risks
      - skid buffer registers at the pins; ``s_axis_tready`` from a register;
        no clock gate on port registers
    * - macros block Metal1 to Metal4
-     - lanes in the open lower channel; 40 um channels; blockages
+     - lanes in the open lower channel; 120 um gaps in rows N and M; blockages
    * - rows with many entering segments
      - stated row time; multi-pass merge; measured and printed
    * - revision B upper channel at 205 um

@@ -57,9 +57,11 @@ proc place {name x y orient} {
   puts [format "  %-12s %-32s %8.2f %8.2f %s" $name [[$inst getMaster] getName] $x $y $orient]
 }
 
-# Rows N and M start from the west corridor, with 40 um between macros
+# Rows N and M start from the west corridor. The two gaps in row M carry the
+# wires between the channels: at 40 um they filled up in global routing, and
+# the router took the overflow round the east end of the row.
 set corridor 180.0
-set spacing 40.0
+set spacing 120.0
 set row_m_fraction 0.52
 
 puts "Row N, flush north, pins facing south"
@@ -95,8 +97,9 @@ foreach name [dict keys $macros] {
     [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
 }
 
-# Keep global placement out of the narrow channels beside the macros
-set narrow 100.0
+# Keep global placement out of the narrow channels beside the macros, the
+# row gaps included, so that those stay free for wires
+set narrow 150.0
 foreach row {{seg_store_0 link_0 row_table_0} {seg_store_1 link_1 row_table_1} {active_0 active_1}} {
   set edges [list $core_left]
   foreach name $row {

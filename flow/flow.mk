@@ -112,24 +112,36 @@ final: | $(REVISION_RESULTS)/5_route.odb
 	$(ORFS_REVISION) do-finish
 	$(ORFS_REVISION) do-gds
 
+# Timing ECO on the routed database, in a flow variant of its own, then the
+# flow's final reports and GDS on its result
+ECO_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco
+ORFS_ECO = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_eco BINNER_REVISION=$(REVISION)
+eco: | $(REVISION_RESULTS)/6_final.gds
+	$(ORFS_ECO) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  BINNER_ECO_SOURCE=$(REVISION_RESULTS)
+	$(ORFS_ECO) do-6_report do-gds
+
+$(ECO_RESULTS)/6_final.gds:
+	$(MAKE) eco REVISION=$(REVISION)
+
 # Skew, insertion delay and SRAM lead from the routed database, one corner a session
 CLOCK_REPORT = $(REVISION_BUILD)/clock_report
-clock-report: | $(REVISION_RESULTS)/6_final.gds
+clock-report: | $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(CLOCK_REPORT)
 	failed=0; \
 	for corner in slow fast; do \
-	  BINNER_CORNER=$$corner BINNER_ODB=$(REVISION_RESULTS)/6_final.odb BINNER_SPEF=$(REVISION_RESULTS)/6_final.spef \
+	  BINNER_CORNER=$$corner BINNER_ODB=$(ECO_RESULTS)/6_final.odb BINNER_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    BINNER_ROOT=$(BINNER_ROOT) openroad -no_splash -exit $(BINNER_ROOT)/scripts/clock_report.tcl \
 	    > $(CLOCK_REPORT)/$$corner.txt 2>&1 || failed=1; \
 	  grep -v '^\[INFO' $(CLOCK_REPORT)/$$corner.txt; \
 	done; \
 	exit $$failed
 
-.PHONY: cts grt route final clock-report
+.PHONY: cts grt route final eco clock-report
 
 # Picture of the routed layout, committed under runs/
-routed-picture: | $(REVISION_RESULTS)/6_final.gds
-	BINNER_ODB=$(REVISION_RESULTS)/6_final.odb BINNER_PNG=$(BINNER_ROOT)/runs/$(REVISION)_routed.png BINNER_RESOLUTION=3 \
+routed-picture: | $(ECO_RESULTS)/6_final.gds
+	BINNER_ODB=$(ECO_RESULTS)/6_final.odb BINNER_PNG=$(BINNER_ROOT)/runs/$(REVISION)_routed.png BINNER_RESOLUTION=3 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(BINNER_ROOT)/scripts/draw_routed.tcl
 
 .PHONY: routed-picture

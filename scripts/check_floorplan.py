@@ -16,6 +16,7 @@ CORE_MARGIN = 10.0
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MACRO_SPACING = 40.0
+ROW_GAP = 120.0
 HALO = 10.0
 CORRIDOR = 180.0
 CLOCK_GAP = 60.0
@@ -173,7 +174,7 @@ if "active_0" in boxes and "active_1" in boxes:
     check(abs(middle - (um(die.xMin()) + die_width / 2)) < 0.01, f"their gap is centred on the south edge ({middle:.2f} um)")
 if "seg_store_1" in boxes and "link_1" in boxes:
     gap = boxes["link_1"][0] - boxes["seg_store_1"][2]
-    check(abs(gap - MACRO_SPACING) < 0.01, f"gap between seg_store_1 and link_1 is {gap:.2f} um")
+    check(abs(gap - ROW_GAP) < 0.01, f"gap between seg_store_1 and link_1 is {gap:.2f} um")
 
 # Keep-outs
 section("Keep-outs")
