@@ -48,15 +48,24 @@ mutants:
 early: $(PLACED_ODB)
 	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES) --early $(PLACED_ODB)
 
-# Sign-off level: the base outline to GDS, the revision B trial to global
-# route, the own checks, then the sign-off command with its figures recorded
+# Sign-off level: the base outline to GDS with its ECO, the revision B trial
+# to global route beside it, the own checks, then the sign-off command with
+# its figures recorded. Every check runs, and the target fails if any failed.
+BASE_PLACE = $(BINNER_BUILD)/results/ihp-sg13g2/binner/base/3_place.odb
+REVB_TRIAL_LOG = $(BINNER_BUILD)/revb_trial.log
 signoff:
-	$(MAKE) eco REVISION=base
-	$(MAKE) clock-report REVISION=base
-	$(MAKE) scan-shift-final REVISION=base
-	$(MAKE) reset-x
-	$(MAKE) revb-trial
-	$(MAKE) signoff-run
+	$(MAKE) $(BASE_PLACE) REVISION=base
+	failed=""; \
+	{ $(MAKE) revb-trial > $(REVB_TRIAL_LOG) 2>&1; echo $$? > $(REVB_TRIAL_LOG).status; } & \
+	$(MAKE) eco REVISION=base || failed="$$failed eco"; \
+	for check in clock-report scan-shift-final reset-x; do \
+	  $(MAKE) $$check REVISION=base || failed="$$failed $$check"; \
+	done; \
+	wait; \
+	tail -n 20 $(REVB_TRIAL_LOG); \
+	test "$$(cat $(REVB_TRIAL_LOG).status)" = 0 || failed="$$failed revb-trial"; \
+	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 revb-trial:
 	$(MAKE) grt REVISION=revb
