@@ -100,10 +100,11 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
 
-# Time the result with fresh parasitics
-extract_corners
-report_state "After the ECO"
-
+# Write the result before timing it, since extraction drops the router's
+# patches, which keep short Metal2 to Metal4 pieces at their minimum area
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+extract_corners
+report_state "After the ECO"
