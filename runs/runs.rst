@@ -110,7 +110,62 @@ core grid with Metal5 straps.
      - 0
      - not routed
      - 2,544,545 um2
+   * - place-8
+     - 55fb63a, 120 um row gaps
+     - detailed placement
+     - -0.173
+     - -3.99
+     - -0.225
+     - not routed
+     - not routed
+     - 2,366,427 um2
+   * - cts-8
+     - 55fb63a, on place-8
+     - clock tree and repair
+     - 0.001
+     - 0.000
+     - 0.025
+     - 
+     - 
+     - 2,505,904 um2
+   * - grt-8
+     - 55fb63a, on cts-8
+     - global route and repair
+     - 0.028
+     - 0.000
+     - 0.032
+     - 0
+     - 
+     - 2,527,724 um2
+   * - route-8
+     - 55fb63a, on grt-8
+     - detailed route and GDS
+     - -0.908 (extracted, before the ECO)
+     - -14.5
+     - -0.015
+     - 0
+     - 0 router markers
+     - 
+   * - eco-8
+     - 55fb63a, on route-8
+     - ECO, detailed route and GDS
+     - -0.085 (sign-off)
+     - -0.125
+     - -0.032 (slow), 0.036 (fast)
+     - 0
+     - 0 router markers; decks: no marker in the main rules
+     - 2,530,781 um2
+   * - revb-8
+     - 55fb63a, 120 um row gaps
+     - global route and repair
+     - 0.272
+     - 0.000
+     - 0.030
+     - 0
+     - not routed
+     - 2,542,868 um2
 
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
-branch (cts-1 to cts-6) and First full pass (place-4 to route-7, the
-revision B trial and the first sign-off run).
+branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
+revision B trial and the first sign-off run) and Row gaps and the routed ECO
+(place-8 to eco-8 and revb-8).

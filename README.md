@@ -9,8 +9,8 @@ segment per beat on a 64-bit AXI4-Stream and sends two pieces per beat on a
 
 ![Routed base outline: eight SRAMs in three rows, logic in the channels](runs/base_routed.png)
 
-The picture is the routed layout of run route-7 (RTL of commit 55fb63a),
-drawn by `scripts/draw_layout.py`.
+The picture is the routed layout of run eco-8 (RTL of commit 55fb63a, flow
+of commit d8adf4a), drawn by `scripts/draw_routed.tcl` (`make routed-picture`).
 
 You can read the design in `doc/`: the Binner specification, the Binner
 interface at the ports, the Design review and the Verification document. The
@@ -22,20 +22,40 @@ The RTL is frozen at commit 55fb63a, with the outline that 49% gives: a die
 of 2,651.55 x 1,767.70 um (4,687,145 um2) and a core of 2,631.36 x
 1,746.36 um. The specification's RTL freeze section gives both revisions.
 
-The design is not signed off. The first full pass reached GDS with a clean
-router, LVS, antenna and IR-drop result, and the sign-off run ended in
-`SIGNOFF FAIL`. It misses setup by 3.47 ns in `func`, hold by 25 ps at the
-fast corner, the slew and capacitance limits and the clock-pin slew, and two
-parts of the decks' extra rules were stopped unfinished after 2 h. Nets that
-cross the middle row of SRAMs were routed far outside their global routes, so
-repair at global route never saw them. Each
-miss stands in `signoff/pending` with its figure and cause, and the run
-record First full pass gives the diagnosis.
+The design is not signed off. `make signoff` rebuilt the level in a clean
+clone to GDS and ended in `SIGNOFF FAIL`, with 24 checks passed. Setup misses
+by 85 ps on 5 endpoints in `func` and hold by 32 ps on one SRAM input at the
+slow corner. Slew and capacitance miss on 54 and 9 pins, and 5 clock pins
+exceed the clock-pin slew at the typical corner. Routing, DRC, LVS, antennas,
+IR drop and every function and logic check pass. The fail was also due to
+three rows of `signoff/pending` that nothing failed under any more (the DRC
+run and hold at the fast corner). They are removed, each remaining miss
+stands in `signoff/pending` with its figure and cause, and a run of slack,
+electrical and clocks on the same result with that list reads `OPEN` for
+each. The run record Row
+gaps and the routed ECO gives the cause of the earlier misses and the fix.
+
+Sign-off leaves out the kit's extra DRC rules (`[decks] extra_rules =
+false`), as a release run does for a block of over 10,000 cells. On route-7
+two of their flat parts ran for over 2 h and were stopped, and every part
+that finished found no marker. The main rules run in full.
+
+`make signoff` ran in a clean clone of commit 0a1ce67 from synthesis through
+the detailed route (route-8). Its ECO result then failed the routing check
+because the ECO wrote its database after extraction, which drops the
+router's patches. After that fix (commit d8adf4a), `make signoff` was run
+again in the same clone and rebuilt the ECO stage and everything after it.
+The figures below come from that run. Its results, route-8 and eco-8, match
+the runs in the working build, which gave the same counts at every step.
 
 Also open:
 
-- Register arrivals spread 0.975 ns against the 250 ps target, and port
-  registers reach 0.379 ns from the mean at the slow corner.
+- Register arrivals spread 0.703 ns at the slow corner against the 250 ps
+  target, and 7 port registers are up to 0.303 ns from the mean
+  (`make clock-report`, which fails on both).
+- One ECO round leaves the misses above, and a trial second round of the
+  same step did not clear them. The next step times the nets that the ECO
+  makes on their global routes before routing.
 - Size: 73,367 synthesized cells against the planned 31,000 (within the
   ceiling of 1.5 x 62,000). The piece sort and the entry sort are most of the
   excess. LANES = 3 would miss the row-time goal.
@@ -51,35 +71,36 @@ time flat: sign-off's timing of the one flat layout is the whole check.
 
 ## Targets and results
 
-Figures from run route-7 with the flow of commit 20c7373 (RTL of commit 55fb63a), base
-outline, unless the run column says otherwise.
+Figures from `make signoff` on the base outline, run eco-8 (flow of commit
+d8adf4a, RTL of commit 55fb63a), unless the run column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, `func`, slow, extracted | WNS >= 0 | -3.465 ns, TNS -241.3 ns, 254 of 27,675 endpoints | sign-off on route-7 |
-| setup, `shift`, slow, extracted | WNS >= 0 | 4.536 ns, TNS 0 | sign-off on route-7 |
-| hold, `func` and `shift`, slow | >= 0 | 0.050 ns | sign-off on route-7 |
-| hold, `func` and `shift`, fast | >= 0 | -0.025 ns, 2 endpoints | sign-off on route-7 |
-| global route overflow | none | 0 | grt-7 |
-| router violations | none | 0 after 5 iterations | route-7, sign-off `routing` |
-| DRC and LVS decks | no marker, every pin on its net | no marker in the rules that finished, two parts of the extra rules stopped after 2 h; LVS passed | sign-off on route-7 |
+| setup, `func`, slow, extracted | WNS >= 0 | -0.085 ns, TNS -0.125 ns, 5 of 27,675 endpoints | sign-off on eco-8 |
+| setup, `shift`, slow, extracted | WNS >= 0 | 4.460 ns, TNS 0 | sign-off on eco-8 |
+| hold, `func` and `shift`, slow | >= 0 | -0.032 ns, 1 endpoint | sign-off on eco-8 |
+| hold, `func` and `shift`, fast | >= 0 | 0.036 ns | sign-off on eco-8 |
+| global route overflow | none | 0 | grt-8 |
+| router violations | none | 0 | route-8, eco-8, sign-off `routing` |
+| DRC and LVS decks | no marker, every pin on its net | main rules: no marker; extra rules not run; LVS passed | sign-off on eco-8 |
 | antennas | none | 0 | sign-off `antenna` |
 | IR drop | at most 3% (36 mV) per rail | passed | sign-off `ir` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | passed | floorplan check, sign-off `routing` |
-| SRAM clock lead, slow | 0.7 to 1.0 ns | 0.837 to 0.922 ns | clock report, route-7 |
-| register skew | 250 ps | arrivals spread 0.975 ns (slow), 0.654 ns (fast) | clock report, route-7 |
-| port registers | ungated, within 250 ps of the mean | ungated; worst 0.379 ns (slow), 0.258 ns (fast) | clock report, route-7 |
-| insertion delay | reported | 2.814 ns (slow), 1.319 ns (fast), mean | clock report, route-7 |
-| hold cells | reported | 127 after the tree, 27 at global route (both corners together) | cts-7, grt-7 |
-| slew, capacitance, fanout | Liberty's and the SDC's | slew and capacitance fail at every corner (163 and 100 pins at slow) | sign-off `electrical` |
-| clock-pin slew, typical | at most 150 ps | 406.8 ps on 10 pins | sign-off `clocks` |
+| SRAM clock lead, slow | 0.7 to 1.0 ns | 0.814 to 0.911 ns | clock report, eco-8 |
+| register skew | 250 ps | arrivals spread 0.703 ns (slow), 0.443 ns (fast) | clock report, eco-8 |
+| port registers | ungated, within 250 ps of the mean | ungated; worst 0.303 ns, 7 over (slow), 0.210 ns (fast) | clock report, eco-8 |
+| insertion delay | reported | 2.753 ns (slow), 1.288 ns (fast), mean | clock report, eco-8 |
+| hold cells | reported | 202 after the tree, 13 at global route, 110 in the ECO (both corners together) | cts-8, grt-8, eco-8 |
+| slew, capacitance, fanout | Liberty's and the SDC's | slew on 54 pins and capacitance on 9 pins at slow; fanout met | sign-off `electrical` |
+| clock-pin slew, typical | at most 150 ps | 240.3 ps on 5 pins | sign-off `clocks` |
 | coverage | 90% lines and branches | passed | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | passed; the five survivors are argued in the verification document | sign-off `mutants` |
 | `bench_row_cycles` | <= 270 | 265 | sign-off `bench` |
-| starting utilization | 49% | 48.91% | place-5 |
+| starting utilization | 49% | 48.91% | place-8 |
 | size | about 31,000 cells, at most 1.5 x 62,000 | 73,367 synthesized cells | sign-off `size` |
-| revision B trial | 55%, upper channel routes globally | 54.84%, 0 overflow, 184 hold cells | revb-7 |
-| scan shift, every chain | no mismatch | passed on the routed netlist | `make scan-shift-final` |
+| power | reported | 140.2 mW | sign-off `power` |
+| revision B trial | 55%, upper channel routes globally | 54.84%, 0 overflow, 168 + 84 hold cells | revb-8 |
+| scan shift, every chain | no mismatch | passed on the routed netlist | `make scan-shift-final`, eco-8 |
 | four-state reset | no unknown control output | passed | `make reset-x` |
 
 ## Tools
@@ -111,7 +132,7 @@ revision comparison.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff` lock, design and bench on the RTL |
 | `make mutants` | `signoff` mutants and coverage |
-| `make synth scan floorplan place cts grt route final` | flow stages; `REVISION=revb` for the second outline |
+| `make synth scan floorplan place cts grt route final eco` | flow stages; `REVISION=revb` for the second outline. `eco` repairs the routed database with extracted parasitics and routes it again, as the flow variant `base_eco` |
 | `make clock-report` | skew, insertion delay, port registers and SRAM lead from the routed database, at the slow and fast corners |
 | `make scan-shift`, `make scan-shift-final` | flushes every scan chain of the scan netlist or of the routed netlist |
 | `make reset-x` | the four-state reset simulation of the RTL |
