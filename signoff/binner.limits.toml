@@ -97,3 +97,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_row_cycles"
 max = 270
+
+# outline fixed at RTL freeze: 49% starting utilization gives a die of
+# 2,651.55 x 1,767.70 um; revision B gives up a north strip of it
+[[goal]]
+figure = "die_area_um2"
+max = 4687200
