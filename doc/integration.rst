@@ -1,0 +1,523 @@
+Binner integration
+==================
+
+The binner is one flat block, ``binner``, in IHP SG13G2. It sorts the line
+segments of a vector path into tiles of 4 x 4 pixels and sends the tile pieces,
+with their backdrop winding, to the fine rasterizer. Segments arrive one per
+beat on a 64-bit AXI4-Stream at the west edge, and pieces leave two per beat on
+a 128-bit AXI4-Stream at the east edge. The block runs on one clock at
+117.5 MHz (8.51 ns) and holds eight SRAM macros. Everything that is seen at
+the ports is defined in the Binner interface document, and the floorplan and
+clocking are derived in the Binner specification.
+
+The design is not signed off yet. The figures in these notes are those of the
+current runs, each with the run that made it, and the signed-off runs will
+replace them.
+
+Revisions
+---------
+
+The block comes in two outline revisions, which place the same scan netlist.
+Take the base revision unless the chip's top-level owner has approved the
+growth of the tile cache to the north of the block. Once that is approved,
+take revision B. It gives up a full-width strip of the north edge, so that
+starting utilization (the cell area of the scan netlist, macros included, over
+the core area) comes nearest 55%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - revision B
+   * - die (um)
+     - 2,651.55 x 1,767.70
+     - 2,651.55 x 1,578.70
+   * - die area (um2)
+     - 4,687,145
+     - 4,186,002
+   * - core (um), from (10.08, 11.34)
+     - 2,631.36 x 1,746.36
+     - 2,631.36 x 1,557.36
+   * - starting utilization
+     - 48.91%
+     - 54.84%
+   * - west, east and south pins
+     - as in the pin table
+     - the same positions and layers
+   * - north pins
+     - on the north edge, y = 1,767.70 um
+     - on the north edge, y = 1,578.70 um, same x positions and order
+   * - TopMetal1 supply straps
+     - the height of the core
+     - the same x positions, the height of the lower core
+
+The strip is 189.00 um deep. The core height is scaled by 49/55 and rounded
+to whole cell rows, which is why revision B reaches 54.84% rather than 55%.
+Inside the block, the two northern SRAM rows move down and the logic channels
+lose height. The southern SRAM row and the pins on the other three edges keep
+their places.
+
+Revision B has so far been placed and routed globally as a trial (revb-8).
+It has not been routed in detail or signed off. It will be signed off against
+the same limits as the base revision.
+
+Pins
+----
+
+Every port is synchronous to the rising edge of ``clk``. Every input lands in
+a register and every output leaves from one. The pins lie on the die edge,
+0.40 um wide and 1.00 um deep. Along each edge they are placed in name order,
+with bus bits ascending, from the low end of the range given below.
+The pin-order tables of the hand-off views give each pin's exact position.
+Positions are in um from the south-west corner of the die.
+
+The budget of a side is its outside delay, the part of the cycle that your
+logic and wiring may use outside the block. It counts from the mean clock
+arrival at the block's registers (see Clock). In scan shift each side keeps
+its percentage of the 20 ns period. Minimum delays are zero on every side.
+The block is timed with every input driven by ``sg13g2_buf_4`` and every
+output loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 6 18 12 12 12
+
+   * - side
+     - ports
+     - pins
+     - position
+     - layer
+     - budget, ``func``
+     - budget, ``shift``
+   * - west
+     - ``s_axis_tdata[63:0]``, ``s_axis_tlast``, ``s_axis_tready``,
+       ``s_axis_tuser``, ``s_axis_tvalid``
+     - 68
+     - y = 220.08 to 600.18
+     - Metal3
+     - 5.53 ns (65%)
+     - 13.0 ns
+   * - east
+     - ``m_axis_tdata[127:0]``, ``m_axis_tkeep[15:0]``, ``m_axis_tlast``,
+       ``m_axis_tready``, ``m_axis_tvalid``
+     - 147
+     - y = 230.16 to 559.86
+     - Metal3
+     - 3.83 ns (45%)
+     - 9.0 ns
+   * - south
+     - ``clk``
+     - 1
+     - x = 1,325.76
+     - Metal4
+     - clock
+     - clock
+   * - south
+     - ``rst_n``
+     - 1
+     - x = 1,337.76
+     - Metal2
+     - 4.26 ns (50%)
+     - 10.0 ns
+   * - south
+     - ``mbist_*``, ``scan_en``, ``scan_in[7:0]``, ``scan_mode``,
+       ``scan_out[7:0]``
+     - 72
+     - x = 2,160.48 to 2,631.36
+     - Metal2 and Metal4, alternating
+     - 4.26 ns (50%)
+     - 10.0 ns
+   * - north
+     - ``status_busy``, ``status_config_error``, ``status_seg_overflow``
+     - 3
+     - x = 49.92 to 150.24, spread evenly
+     - Metal2 and Metal4, alternating
+     - 3.40 ns (40%)
+     - 8.0 ns
+
+``s_axis_tready`` comes from a register (a two-entry skid buffer), because
+the flattener samples it in the cycle in which it launches a beat. In
+functional mode, hold ``scan_en``, ``scan_mode`` and ``mbist_en`` low.
+
+The positions above were read from the databases of runs eco-8 and revb-8,
+whose west, east and south pins agree exactly.
+
+Supplies and power grid
+-----------------------
+
+The block has two supply nets, ``VDD`` at 1.2 V and ``VSS``. The SRAMs'
+``VDD!`` and ``VDDARRAY!`` join ``VDD`` inside the block. The supply pins are
+vertical TopMetal1 straps, 2.2 um wide, that run the height of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - first strap, left edge
+     - pitch
+   * - ``VSS``
+     - 70
+     - x = 16.98 um
+     - 37.8 um
+   * - ``VDD``
+     - 69
+     - x = 35.68 um
+     - 37.8 um
+
+Below the straps, the standard cells take their supply from Metal1
+follow-pins, and each SRAM from Metal5 straps that cross its Metal4 supply
+pins. The logic channels have no Metal5 straps. Connect your TopMetal2 grid
+to the TopMetal1 straps. Both revisions keep the straps at the same x
+positions.
+
+Layers over the block
+---------------------
+
+Inside the die outline the block uses Metal1 to Metal5 for signals, and
+Metal5 and TopMetal1 for its grid. TopMetal2 belongs to the chip. You can
+route over the block on TopMetal2, and on no other layer. The signal pins are
+all on the die edge, so you reach each of them from outside the outline on its
+own layer (Metal3 on the west and east edges, Metal2 or Metal4 on the north
+and south edges).
+
+Clock
+-----
+
+There is one clock, ``clk``, and no asynchronous input. It enters at the
+middle of the south edge, in the 60 um gap between the two active-list SRAMs
+(``active_0`` and ``active_1``). The functional clock is 117.5 MHz (8.51 ns)
+and the scan shift clock 50 MHz (20 ns). Setup is checked at the slow corner
+(1.08 V, 125 C) with 0.26 ns of uncertainty, and hold at the slow and fast
+(1.32 V, -40 C) corners with 50 ps, both with 5% on-chip variation on cells
+and nets.
+
+The register tree is built by clock tree synthesis with at most eight sinks
+per cluster. The port budgets count from the mean clock arrival at the
+registers, so the insertion delay does not use them up. When you balance
+your clock tree, count the block's mean insertion delay (Figures section)
+from the ``clk`` pin to its registers, so that the logic on the other side of
+each port is clocked with them. Port registers are not behind a clock gate.
+Each unit has its own clock gate, and every gate is open in scan shift.
+
+The SRAMs' clock pins hang on a branch of their own. It starts at a root
+buffer beside the clock pin, on the clock port's own net, and a chain of
+delay cells ahead of that root makes it arrive 0.7 to 1.0 ns (slow corner)
+before the mean register arrival. That lead gives the SRAM read paths time
+and covers the macros' input hold times. The branch is inside the block and
+needs nothing from you, but note that the ``clk`` pin drives both the
+register tree and this branch.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. One register at the south
+edge samples it and drives the reset of every other register, and there is no
+synchronizer in the block. Drive ``rst_n`` from a register on ``clk``, both
+when you assert it and when you release it, within the south budget.
+
+A low ``rst_n`` sampled on a rising edge resets every register at the next
+edge. Both banks of the edge table are emptied, the configuration returns to
+its reset values, the sticky flags clear, and any path in flight is lost,
+including its output. After ``rst_n`` is sampled high, the block clears both
+row tables, which takes 256 cycles. The first beat can be taken in the cycle
+after ``status_busy`` falls, and the block then behaves as after power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``rst_n`` low
+     - row-table clear (256 cycles)
+     - after the clear
+   * - ``s_axis_tready``
+     - low
+     - low
+     - high while the block can take a beat
+   * - ``m_axis_tvalid``
+     - low
+     - low
+     - high when a beat is ready
+   * - ``status_busy``
+     - high
+     - high
+     - low when the block is idle and empty
+   * - ``status_seg_overflow``, ``status_config_error``
+     - cleared
+     - low
+     - sticky until the next reset
+   * - ``mbist_en``
+     - no test is accepted
+     - no test is accepted
+     - a test is accepted while ``status_busy`` is low
+
+While ``scan_mode`` is high the internal reset is held inactive, so
+``rst_n`` has no effect during scan test.
+
+Scan
+----
+
+The block has full scan in eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. Scan was inserted once into the scan netlist that both
+revisions place, so the chains are the same in both. Each chain holds 1,642
+or 1,643 flops, 13,138 in all, ordered by unit along the data flow. The chain
+file that scan insertion writes (``build/flow/scan/scan_chains.txt``) gives
+each flop's chain and position, with position 0 next to ``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - clock
+   * - functional (``func``)
+     - 0
+     - 0
+     - 117.5 MHz
+   * - scan shift (``shift``)
+     - 1
+     - 1
+     - 50 MHz
+
+``scan_en`` selects the shift path and opens every clock gate. Keep
+``scan_mode`` high through scan load, capture and unload. It holds the
+internal reset inactive, because a 0 in the reset register, shifted in or
+captured, would otherwise clear every chain.
+
+Memory test
+-----------
+
+The memory-test port (``mbist_*``) reaches every SRAM port through the
+macros' BIST pins. Use it only while ``status_busy`` is low, and reset the
+block after the test, because the test leaves the row tables in an unknown
+state. A test runs as follows:
+
+#. Wait until ``status_busy`` is low.
+#. Raise ``mbist_en``. The test starts when ``mbist_en`` is sampled high
+   while ``status_busy`` is low. If ``mbist_en`` rises while
+   ``status_busy`` is high, it is ignored until it falls again.
+   ``s_axis_tready`` goes low and stays low until the next reset.
+#. Set ``mbist_select``. The macro takes no access in the cycle after its
+   BIST enable changes, so a request is carried out only if ``mbist_en`` was
+   sampled high at the two edges before it and ``mbist_select`` was the same
+   at the edge before it.
+#. Write with ``mbist_write``. It stores ``mbist_wdata`` repeated over the
+   word at ``mbist_addr``, in the 16-bit slices whose ``mbist_wmask`` bits
+   are set.
+#. Read with ``mbist_read``. Slice ``mbist_slice`` of the word appears on
+   ``mbist_rdata`` from the third rising edge after the edge that samples the
+   request, and holds until the next read returns. Never raise
+   ``mbist_write`` and ``mbist_read`` together.
+#. Lower ``mbist_en`` and reset the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mbist_select``
+     - macro port
+   * - 0, 1
+     - ``seg_store_0``, ``seg_store_1``
+   * - 2, 3
+     - ``link_0``, ``link_1``
+   * - 4, 5
+     - ``active_0``, ``active_1``
+   * - 6, 7
+     - ``row_table_0`` port A, port B
+   * - 8, 9
+     - ``row_table_1`` port A, port B
+   * - 10 to 15
+     - none, reads return zero
+
+The read is being changed to take its word from the SRAM output registers.
+Its timing at the port stays as above. The full rules of the port are in the
+Binner interface, section Memory test.
+
+Static IR drop
+--------------
+
+The block's share of the chip's static IR-drop budget is 3% of 1.2 V, that is
+36 mV, on each rail (``VDD`` and ``VSS``), at the typical corner. Sign-off
+holds the block to that limit with its TopMetal1 straps at ideal supply, so
+the figure covers the drop from the straps down to the cells. The drop in
+your own grid, from the chip's supply down to the straps, adds to it, and you
+must budget that from the rest of the chip's budget. Budget the block at its
+share of 36 mV per rail, not at the figure of the current run, which the
+Figures section gives.
+
+Hand-off views
+--------------
+
+``make views REVISION=base`` or ``make views REVISION=revb`` writes the views
+of one revision into ``build/views/base/`` or ``build/views/revb/``. The
+timing models are written from the routed and extracted design, one corner
+per session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the layout of the block
+   * - LEF
+     - the abstract, with the outline and the pins
+   * - Liberty, slow and fast
+     - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+       corners
+   * - netlists
+     - netlists of the routed design
+   * - SPEF
+     - the extracted parasitics
+   * - SDC
+     - the block's constraints
+   * - pin-order tables
+     - the order and position of the pins on each edge
+
+Figures
+-------
+
+The design is not signed off. The last sign-off run, on run eco-8 of the base
+revision, ended in ``SIGNOFF FAIL``, and each miss that remains stands with
+its figure and cause in the pending list of sign-off. Base figures come from
+run eco-8 (RTL of commit 55fb63a, flow of commit d8adf4a) or the check named
+with them. Revision B figures come from the trial run revb-8, which stopped at
+global route, and those marked as estimates rest on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 14 18 14
+
+   * - figure
+     - limit
+     - base
+     - run
+     - revision B
+     - run
+   * - stage reached
+     - ``SIGNOFF PASS``
+     - GDS after a routed ECO
+     - eco-8
+     - global route
+     - revb-8
+   * - starting utilization
+     - 49%, revision B nearest 55%
+     - 48.91%
+     - place-8
+     - 54.84%
+     - revb-8
+   * - setup, ``func``, slow
+     - WNS >= 0
+     - -0.085 ns, TNS -0.125 ns, 5 endpoints
+     - sign-off on eco-8
+     - 0.272 ns (estimate)
+     - revb-8
+   * - setup, ``shift``, slow
+     - WNS >= 0
+     - 4.460 ns
+     - sign-off on eco-8
+     - not run
+     -
+   * - hold, ``func`` and ``shift``, slow
+     - >= 0
+     - -0.032 ns, 1 endpoint
+     - sign-off on eco-8
+     - not run
+     -
+   * - hold, fast
+     - >= 0
+     - 0.036 ns
+     - sign-off on eco-8
+     - 0.030 ns (estimate)
+     - revb-8
+   * - global route overflow
+     - none
+     - 0
+     - grt-8
+     - 0
+     - revb-8
+   * - router violations, DRC (main rules), LVS
+     - none, no marker, passed
+     - 0, no marker (extra rules not run), passed
+     - sign-off on eco-8
+     - not routed
+     -
+   * - slew and capacitance, slow
+     - the Liberty limits
+     - 54 pins over in slew, 9 in capacitance
+     - sign-off on eco-8
+     - not run
+     -
+   * - clock-pin slew, typical
+     - 150 ps
+     - 240.3 ps on 5 pins
+     - sign-off on eco-8
+     - not run
+     -
+   * - insertion delay, mean of the registers
+     - reported
+     - 2.753 ns (slow), 1.288 ns (fast)
+     - clock report on eco-8
+     - not measured
+     -
+   * - register arrival spread
+     - 250 ps
+     - 0.703 ns (slow), 0.443 ns (fast)
+     - clock report on eco-8
+     - not measured
+     -
+   * - port registers, worst from the mean
+     - 250 ps
+     - 0.303 ns, 7 over (slow), 0.210 ns (fast)
+     - clock report on eco-8
+     - not measured
+     -
+   * - SRAM clock lead, slow
+     - 0.7 to 1.0 ns
+     - 0.814 to 0.911 ns
+     - clock report on eco-8
+     - 0.920 ns after the tree (estimate)
+     - revb-8
+   * - static IR drop, typical
+     - 36 mV (3%) per rail
+     - ``VDD`` 0.898 mV (0.075%), ``VSS`` 0.783 mV (0.065%)
+     - sign-off on eco-8
+     - not run
+     -
+   * - power, typical, workload run
+     - reported
+     - 140.2 mW, without glitch power
+     - sign-off on eco-8
+     - not run
+     -
+   * - scan shift through every chain
+     - no mismatch
+     - passed on the routed netlist
+     - ``make scan-shift-final`` on eco-8
+     - not run
+     -
+   * - four-state reset
+     - no unknown control output
+     - passed on the RTL
+     - ``make reset-x``
+     - the same RTL
+     -
+   * - ``bench_row_cycles``
+     - <= 270
+     - 265
+     - sign-off bench
+     - the same RTL
+     -
+   * - size
+     - at most 1.5 x 62,000 cells
+     - 73,367 synthesized cells
+     - sign-off size
+     - the same scan netlist
+     -
+   * - design area
+     - reported
+     - 2,530,781 um2
+     - eco-8
+     - 2,542,868 um2
+     - revb-8
