@@ -386,9 +386,10 @@ Second revision
 
 Revision B gives up a full-width strip of the north edge, so that starting
 utilization, counted the same way, reaches 55%. The core height shrinks by
-49/55, about 150 um, and the width stays. The macros keep their height, so
-the channels take the loss: the lower channel goes from about 520 to 440 um
-(15%) and the upper one from 275 to 205 um (25%). West, east and south pins
+49/55 (1,746.36 x 6/55, about 190 um; 189 um on the row grid), and the
+width stays. The macros keep their height, so the channels take the loss:
+with row M at 0.52 of the core height, the upper channel goes from about 455
+to 365 um and the lower one from about 715 to 620 um. West, east and south pins
 keep their positions and layers; north pins move down with the edge, in the
 same order. Both revisions place the same scan netlist. Revision B is proved
 equal to it by the frozen-logic check and to the RTL by the equivalence
@@ -416,7 +417,7 @@ Risks
      - lanes in the open lower channel; 120 um gaps in rows N and M; blockages
    * - rows with many entering segments
      - stated row time; multi-pass merge; measured and printed
-   * - revision B upper channel at 205 um
+   * - revision B upper channel at about 365 um
      - a trial placement of revision B, with its hold cells, before RTL freeze
 
 Results
