@@ -58,6 +58,6 @@ set_output_delay {*}$outside -max $budget(south) $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # North: status flags
-set north_outputs [get_ports {status_busy status_seg_overflow status_order_overflow status_config_error}]
+set north_outputs [get_ports {status_busy status_seg_overflow status_config_error}]
 set_output_delay {*}$outside -max $budget(north) $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs

@@ -35,7 +35,6 @@ module binner #(
 
   output logic         status_busy,
   output logic         status_seg_overflow,
-  output logic         status_order_overflow,
   output logic         status_config_error
 );
 
@@ -499,6 +498,7 @@ module binner #(
   logic [19:0] sorted_key;
   logic [63:0] sorted_entry;
   logic        sorted_pop;
+  logic        batch_rewind;
   logic        batch_release;
 
   entry_sort u_entry_sort (
@@ -518,6 +518,7 @@ module binner #(
     .sorted_key(sorted_key),
     .sorted_entry(sorted_entry),
     .sorted_pop(sorted_pop),
+    .batch_rewind(batch_rewind),
     .batch_release(batch_release)
   );
 
@@ -535,6 +536,8 @@ module binner #(
   logic [7:0]  stream_row;
   logic [63:0] stream_entry;
   logic        stream_credit;
+  logic        verdict_valid;
+  logic        verdict_replay;
 
   merge u_merge (
     .clk(clk_merge),
@@ -547,6 +550,7 @@ module binner #(
     .sorted_key(sorted_key),
     .sorted_entry(sorted_entry),
     .sorted_pop(sorted_pop),
+    .batch_rewind(batch_rewind),
     .batch_release(batch_release),
     .list0_read(list0_read),
     .list0_write(list0_write),
@@ -562,7 +566,9 @@ module binner #(
     .stream_kind(stream_kind),
     .stream_row(stream_row),
     .stream_entry(stream_entry),
-    .stream_credit(stream_credit)
+    .stream_credit(stream_credit),
+    .verdict_valid(verdict_valid),
+    .verdict_replay(verdict_replay)
   );
 
   // Active lists
@@ -614,6 +620,7 @@ module binner #(
   logic                chunk_delta;
   logic                chunk_left_end;
   logic                chunk_right_end;
+  logic                lane_cancel;
   logic [LANES-1:0]    lane_ready;
   logic [LANES-1:0]    piece_valid;
   logic [3*LANES-1:0]  piece_tag;
@@ -627,7 +634,6 @@ module binner #(
   logic        emit_path_start;
   logic        emit_path_end;
   logic        emit_ready;
-  logic        order_overflow;
 
   piece_sort #(
     .LANES(LANES)
@@ -666,7 +672,9 @@ module binner #(
     .emit_path_start(emit_path_start),
     .emit_path_end(emit_path_end),
     .emit_ready(emit_ready),
-    .order_overflow(order_overflow)
+    .verdict_valid(verdict_valid),
+    .verdict_replay(verdict_replay),
+    .lane_cancel(lane_cancel)
   );
 
   // Clip lanes, each with its own clock gate
@@ -698,6 +706,7 @@ module binner #(
       .chunk_delta(chunk_delta),
       .chunk_left_end(chunk_left_end),
       .chunk_right_end(chunk_right_end),
+      .chunk_cancel(lane_cancel),
       .lane_ready(lane_ready[lane]),
       .piece_valid(piece_valid[lane]),
       .piece_tag(piece_tag[3*lane +: 3]),
@@ -736,14 +745,12 @@ module binner #(
     .rst_n(rst_n_int),
     .seg_overflow(seg_overflow),
     .config_error(config_error),
-    .order_overflow(order_overflow),
     .clearing(clearing),
     .ingress_busy(ingress_busy),
     .sweep_active(sweep_active),
     .test_active(test_active),
     .status_busy(status_busy),
     .status_seg_overflow(status_seg_overflow),
-    .status_order_overflow(status_order_overflow),
     .status_config_error(status_config_error)
   );
 

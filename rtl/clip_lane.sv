@@ -19,6 +19,7 @@ module clip_lane (
   input  logic        chunk_delta,
   input  logic        chunk_left_end,
   input  logic        chunk_right_end,
+  input  logic        chunk_cancel,
   output logic        lane_ready,
   // Pieces
   output logic        piece_valid,
@@ -190,6 +191,9 @@ module clip_lane (
       waiting <= 1'b0;
       edge_index <= '0;
       edge_column <= '0;
+    end else if (chunk_cancel) begin
+      busy <= 1'b0;
+      waiting <= 1'b0;
     end else if (load) begin
       busy <= 1'b1;
       waiting <= 1'b0;
@@ -246,6 +250,7 @@ module clip_lane (
       remainder0 <= '0;
     end else begin
       stage_info[0] <= issue_info;
+      stage_info[0].valid <= issue_info.valid && !chunk_cancel;
       stage_mantissa[0] <= mantissa;
       stage_triple[0] <= mantissa_triple;
       remainder0 <= numerator;
@@ -271,6 +276,9 @@ module clip_lane (
       quotient3 <= '0;
     end else begin
       stage_info[3:1] <= stage_info[2:0];
+      for (int stage = 1; stage < 4; stage++) begin
+        stage_info[stage].valid <= stage_info[stage - 1].valid && !chunk_cancel;
+      end
       stage_mantissa[3:1] <= stage_mantissa[2:0];
       stage_triple[2:1] <= stage_triple[1:0];
       stage_saturated <= {stage_saturated[2:1], remainder0[21:7] >= stage_mantissa[0]};
@@ -311,7 +319,7 @@ module clip_lane (
       previous_x <= '0;
       previous_y <= '0;
     end else begin
-      piece_valid <= final_info.valid && !final_info.first;
+      piece_valid <= final_info.valid && !final_info.first && !chunk_cancel;
       if (final_info.valid) begin
         previous_x <= final_info.left_x;
         previous_y <= edge_y;

@@ -19,6 +19,7 @@ module entry_sort (
   output logic [19:0] sorted_key,
   output logic [63:0] sorted_entry,
   input  logic        sorted_pop,
+  input  logic        batch_rewind,
   input  logic        batch_release
 );
 
@@ -287,7 +288,8 @@ module entry_sort (
     end
   end
 
-  // Sorted keys and indices, shifted as the merge takes entries
+  // Sorted keys and indices, rotated as the merge takes entries. The merge rotates the batch on to eight
+  // steps after its last pass, so that a replay finds it as sorted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < 16; slot++) begin
@@ -301,13 +303,13 @@ module entry_sort (
             sorted_keys[{array[0], 3'(lane)}] <= layer6[lane].key ^ 20'h80000;
             sorted_indices[{array[0], 3'(lane)}] <= layer6[lane].index;
           end
-        end else if (sorted_pop && head_array == array[0]) begin
+        end else if ((sorted_pop || batch_rewind) && head_array == array[0]) begin
           for (int lane = 0; lane < 7; lane++) begin
             sorted_keys[{array[0], 3'(lane)}] <= sorted_keys[{array[0], 3'(lane + 1)}];
             sorted_indices[{array[0], 3'(lane)}] <= sorted_indices[{array[0], 3'(lane + 1)}];
           end
-          sorted_keys[{array[0], 3'd7}] <= '0;
-          sorted_indices[{array[0], 3'd7}] <= '0;
+          sorted_keys[{array[0], 3'd7}] <= sorted_keys[{array[0], 3'd0}];
+          sorted_indices[{array[0], 3'd7}] <= sorted_indices[{array[0], 3'd0}];
         end
       end
     end

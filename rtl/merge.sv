@@ -12,6 +12,7 @@ module merge (
   input  logic [19:0] sorted_key,
   input  logic [63:0] sorted_entry,
   output logic        sorted_pop,
+  output logic        batch_rewind,
   output logic        batch_release,
   // Active lists
   output logic        list0_read,
@@ -29,7 +30,10 @@ module merge (
   output logic [1:0]  stream_kind,
   output logic [7:0]  stream_row,
   output logic [63:0] stream_entry,
-  input  logic        stream_credit
+  input  logic        stream_credit,
+  // Verdict of the piece sort on the row
+  input  logic        verdict_valid,
+  input  logic        verdict_replay
 );
 
   localparam logic [1:0] BATCH_PATH_START = 2'd0;
@@ -41,10 +45,11 @@ module merge (
   localparam logic [1:0] STREAM_ENTRY = 2'd2;
   localparam logic [1:0] STREAM_PATH_END = 2'd3;
 
-  localparam logic [1:0] STATE_IDLE = 2'd0;
-  localparam logic [1:0] STATE_PASS = 2'd1;
-  localparam logic [1:0] STATE_ROW_END = 2'd2;
-  localparam logic [1:0] STATE_DRAIN = 2'd3;
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+  localparam logic [2:0] STATE_PASS = 3'd1;
+  localparam logic [2:0] STATE_ROW_END = 3'd2;
+  localparam logic [2:0] STATE_DRAIN = 3'd3;
+  localparam logic [2:0] STATE_VERDICT = 3'd4;
 
   localparam logic [1:0] PASS_SORT = 2'd0;
   localparam logic [1:0] PASS_BATCH = 2'd1;
@@ -53,7 +58,7 @@ module merge (
   localparam logic [3:0] STREAM_CREDITS = 4'd8;
 
   // Row and pass state
-  logic [1:0]  state;
+  logic [2:0]  state;
   logic [1:0]  pass_kind;
   logic        source_list;
   logic [9:0]  survivor_count;
@@ -62,6 +67,15 @@ module merge (
   logic [8:0]  pass_row_next;
   logic [3:0]  pass_batch_count;
   logic        first_taken;
+
+  // Replay of the last pass
+  logic        replay;
+  logic        verdict_held;
+  logic        verdict_held_replay;
+  logic        verdict_take;
+  logic        replay_start;
+  logic        row_done;
+  logic [2:0]  rewind_left;
 
   // Survivor reads and queue
   logic [9:0]  reads_left;
@@ -199,7 +213,7 @@ module merge (
     select_kind = STREAM_ENTRY;
     if (take_batch || take_survivor) begin
       select_valid = 1'b1;
-      select_write = 1'b1;
+      select_write = !replay;
       select_stream = pass_kind == PASS_LAST;
     end else if ((sort_take && held_valid) || sort_flush) begin
       select_valid = 1'b1;
@@ -249,9 +263,41 @@ module merge (
     end
   end
 
+  // The last batch is held until the piece sort finds the row done, so that a replay can merge it again
+  assign verdict_take = state == STATE_VERDICT && (verdict_held || verdict_valid) && rewind_left == 3'd0;
+  assign replay_start = verdict_take && (verdict_held ? verdict_held_replay : verdict_replay);
+  assign row_done = verdict_take && !replay_start;
+
   assign batch_release = (state == STATE_IDLE && batch_valid && batch_kind != BATCH_ROW && token_issue)
                          || release_empty_row
-                         || (state == STATE_DRAIN && pipeline_empty && pass_kind != PASS_SORT);
+                         || (state == STATE_DRAIN && pipeline_empty && pass_kind == PASS_BATCH)
+                         || row_done;
+
+  // Turn the batch back to its first entry after the last pass took it
+  assign batch_rewind = rewind_left != 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewind_left <= '0;
+    end else if (pass_done && pass_kind == PASS_LAST) begin
+      rewind_left <= 3'(4'd8 - pass_batch_count);
+    end else if (batch_rewind) begin
+      rewind_left <= rewind_left - 3'd1;
+    end
+  end
+
+  // Verdict, which can come before the pass has drained
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_held <= 1'b0;
+      verdict_held_replay <= 1'b0;
+    end else if (verdict_take) begin
+      verdict_held <= 1'b0;
+    end else if (verdict_valid) begin
+      verdict_held <= 1'b1;
+      verdict_held_replay <= verdict_replay;
+    end
+  end
 
   // Pass control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,6 +311,7 @@ module merge (
       pass_row <= '0;
       pass_row_next <= '0;
       pass_batch_count <= '0;
+      replay <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -289,15 +336,30 @@ module merge (
             state <= STATE_DRAIN;
           end
         end
-        default: begin
-          if (pipeline_empty) begin
+        STATE_DRAIN: begin
+          if (pipeline_empty && pass_kind == PASS_LAST) begin
+            state <= STATE_VERDICT;
+          end else if (pipeline_empty) begin
             state <= STATE_IDLE;
             source_list <= !source_list;
             key_source_list <= !key_source_list;
             survivor_count <= written;
-            if (pass_kind != PASS_BATCH) begin
+            if (pass_kind == PASS_SORT) begin
               need_sort <= out_of_order;
             end
+          end
+        end
+        default: begin
+          if (replay_start) begin
+            state <= STATE_PASS;
+            replay <= 1'b1;
+          end else if (row_done) begin
+            state <= STATE_IDLE;
+            replay <= 1'b0;
+            source_list <= !source_list;
+            key_source_list <= !key_source_list;
+            survivor_count <= written;
+            need_sort <= out_of_order;
           end
         end
       endcase
@@ -312,11 +374,15 @@ module merge (
       select_left <= '0;
       batch_left <= '0;
       first_taken <= 1'b0;
-    end else if (start_pass) begin
+    end else if (start_pass || replay_start) begin
       reads_left <= survivor_count;
       read_addr <= '0;
       select_left <= survivor_count;
-      batch_left <= (start_kind == PASS_SORT) ? 4'd0 : batch_count;
+      if (replay_start) begin
+        batch_left <= pass_batch_count;
+      end else begin
+        batch_left <= (start_kind == PASS_SORT) ? 4'd0 : batch_count;
+      end
       first_taken <= 1'b0;
     end else begin
       if (read_enable) begin

@@ -28,6 +28,7 @@ module piece_sort #(
   output logic                chunk_delta,
   output logic                chunk_left_end,
   output logic                chunk_right_end,
+  output logic                lane_cancel,
   input  logic [LANES-1:0]    lane_ready,
   // Pieces from the lanes
   input  logic [LANES-1:0]    piece_valid,
@@ -41,7 +42,9 @@ module piece_sort #(
   output logic                emit_path_start,
   output logic                emit_path_end,
   input  logic                emit_ready,
-  output logic                order_overflow
+  // Row verdict to the merge
+  output logic                verdict_valid,
+  output logic                verdict_replay
 );
 
   localparam logic [1:0] STREAM_PATH_START = 2'd0;
@@ -76,6 +79,7 @@ module piece_sort #(
   typedef struct packed {
     logic [1:0] kind;
     logic       no_pieces;
+    logic       clipped;
     logic [9:0] first;
     logic [9:0] last;
     span_t      span;
@@ -147,6 +151,9 @@ module piece_sort #(
   logic        right_clamped;
   logic [9:0]  first_column;
   logic [9:0]  last_column;
+  logic [9:0]  window_start;
+  logic        window_clips;
+  logic        window_empty;
   stream_record_t intake_record;
 
   // Stream buffer
@@ -182,7 +189,6 @@ module piece_sort #(
   logic [9:0]  last_first;
   logic        deal_tag;
   logic        deal_ahead;
-  logic        deal_overflow;
   logic [9:0]  stream_front;
   logic        remainder_first;
   logic        head_needs_remainder;
@@ -204,22 +210,35 @@ module piece_sort #(
   span_t       choice_span;
   logic        remainder_push;
   logic        remainder_pop;
+  logic        remainder_beyond;
+  logic        stream_beyond;
+  logic        skip_remainder;
+  logic        skip_stream;
+  logic [2:0]  deal_columns;
+  logic        deal_right_end;
   logic [9:0]  dealer_front;
   logic        deal_now;
   logic [2:0]  deal_buffer;
   logic [LANES-1:0] deal_lane;
   logic        any_lane;
   logic        any_buffer;
-  logic        overflow_by_buffers;
-  logic        overflow_by_remainders;
-  logic        overflow_detect;
+
+  // Window close
+  logic        heads_level;
+  logic        next_known;
+  logic        close_now;
+  logic        closed;
+  logic [9:0]  close_column;
+  logic        window_cut;
+  logic        verdict_now;
+  logic        verdict_cut;
+  logic        verdict_sent;
 
   // Chunk buffers
   logic [7:0]        buffer_valid;
   logic [7:0]        buffer_tag;
   logic [7:0][7:0]   buffer_row;
   logic [7:0][8:0]   buffer_position;
-  logic [7:0][9:0]   buffer_end;
   logic [7:0][9:0]   buffer_head;
   logic [7:0][2:0]   buffer_columns;
   logic [3:0]        buffer_index [8];
@@ -229,14 +248,12 @@ module piece_sort #(
   logic [7:0][13:0]  buffer_first_left;
   logic [14:0]       buffer_pieces [8][8];
   logic [7:0]        position_before [8];
-  logic [7:0]        dealt_before [8];
   logic [7:0]        buffer_free;
   logic [7:0]        held_by_output;
   logic [7:0]        arriving;
   logic [7:0]        piece_write;
   logic [7:0][14:0]  piece_write_data;
   logic [7:0][13:0]  piece_write_left;
-  logic [7:0]        covering;
 
   // Release
   logic [9:0]        column0;
@@ -245,7 +262,6 @@ module piece_sort #(
   logic [9:0]        column3;
   logic [9:0]        front;
   logic              release_tag;
-  logic              release_overflow;
   logic [2:0]        below_front;
   logic [7:0]        in_row;
   logic [7:0]        in_window;
@@ -453,6 +469,10 @@ module piece_sort #(
     end
   end
 
+  // Clip the span to the window of a replayed pass: the window starts at the column after the last close
+  assign window_clips = window_start > first_column;
+  assign window_empty = last_column < window_start;
+
   always_comb begin
     columns_valid = range_valid;
     columns_kind = range_kind;
@@ -469,8 +489,9 @@ module piece_sort #(
     columns_span.chunk.delta = range_ya == 6'd0 && !range_horizontal;
     columns_span.right_clamped = right_clamped;
     intake_record.kind = columns_kind;
-    intake_record.no_pieces = no_pieces;
-    intake_record.first = first_column;
+    intake_record.no_pieces = no_pieces || window_empty;
+    intake_record.clipped = window_clips;
+    intake_record.first = window_clips ? window_start : first_column;
     intake_record.last = last_column;
     intake_record.span = columns_span;
   end
@@ -526,20 +547,25 @@ module piece_sort #(
   end
 
   assign remainder_first = remainder_valid && remainder_head.start <= stream_front;
-  assign head_needs_remainder = head_columns >= 10'd8;
+  assign head_needs_remainder = head_columns >= 10'd8 && !closed;
   assign remainder_blocked = head_entry && !head_skip && !remainder_first && head_needs_remainder && remainders_full;
   assign load_pending = !pending_valid || deal_now;
 
-  // In free order a full remainder queue is drained before the stream goes on
-  assign take_remainder = load_pending && remainder_valid && (remainder_first || (deal_overflow && remainder_blocked));
-  assign take_stream = load_pending && head_entry && !head_skip && !remainder_first && !remainder_blocked;
-  assign overflow_by_remainders = load_pending && remainder_blocked && !deal_overflow;
+  // After a close only chunks at the close column are dealt, and the rest of the pass is skipped
+  assign remainder_beyond = closed && remainder_head.start != close_column;
+  assign stream_beyond = closed && head.first != close_column;
+  assign skip_remainder = remainder_valid && remainder_beyond;
+  assign skip_stream = head_entry && !head_skip && stream_beyond;
+
+  assign take_remainder = load_pending && remainder_valid && remainder_first && !remainder_beyond;
+  assign take_stream = load_pending && head_entry && !head_skip && !remainder_first && !remainder_blocked
+                       && !stream_beyond;
 
   assign dealer_idle = !pending_valid && !remainder_valid && !deal_ahead;
   assign row_end_pop = head_valid && head.kind == STREAM_ROW_END && dealer_idle;
   assign marker_pop = head_valid && (head.kind == STREAM_PATH_START || head.kind == STREAM_PATH_END)
                       && dealer_idle && buffer_valid == 8'd0 && emit_ready;
-  assign stream_pop = take_stream || head_skip || row_end_pop || marker_pop;
+  assign stream_pop = take_stream || head_skip || skip_stream || row_end_pop || marker_pop;
 
   // Start of what remains after the chunk, for both candidates ahead of the choice
   assign head_next_start = head.first + 10'd8;
@@ -569,8 +595,8 @@ module piece_sort #(
     end
   end
 
-  assign remainder_push = (take_remainder || take_stream) && choice_columns >= 10'd8;
-  assign remainder_pop = take_remainder;
+  assign remainder_push = (take_remainder || take_stream) && choice_columns >= 10'd8 && !closed;
+  assign remainder_pop = take_remainder || skip_remainder;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -586,7 +612,7 @@ module piece_sort #(
       pending_start <= choice_start;
       pending_columns <= (choice_columns >= 10'd7) ? 3'd7 : choice_columns[2:0];
       pending_position <= choice_position;
-      pending_left_end <= take_stream;
+      pending_left_end <= take_stream && !head.clipped;
       pending_right_end <= choice_columns <= 10'd7 && !choice_span.right_clamped;
       pending_span <= choice_span.chunk;
     end else if (deal_now) begin
@@ -623,26 +649,22 @@ module piece_sort #(
       last_first <= '0;
       deal_tag <= 1'b0;
       deal_ahead <= 1'b0;
-      deal_overflow <= 1'b0;
     end else begin
       if (row_end_pop) begin
         deal_position <= '0;
         last_first <= '0;
         deal_tag <= !deal_tag;
         deal_ahead <= 1'b1;
-        deal_overflow <= 1'b0;
       end else begin
         if (take_stream) begin
           deal_position <= deal_position + 9'd1;
           last_first <= head.first;
         end else if (head_skip) begin
-          last_first <= NO_COLUMN;
+          // An entry that a window pass skips still bounds where the next one starts
+          last_first <= head.first;
         end
         if (release_switch) begin
           deal_ahead <= 1'b0;
-        end
-        if (overflow_detect) begin
-          deal_overflow <= 1'b1;
         end
       end
     end
@@ -654,6 +676,10 @@ module piece_sort #(
   assign any_lane = lane_ready != '0;
   assign any_buffer = buffer_free != 8'd0;
   assign deal_now = pending_valid && any_lane && any_buffer;
+
+  // A chunk dealt after a close keeps only its column at the close
+  assign deal_columns = closed ? 3'd0 : pending_columns;
+  assign deal_right_end = pending_right_end && (!closed || pending_columns == 3'd0);
 
   always_comb begin
     deal_buffer = 3'd0;
@@ -677,7 +703,7 @@ module piece_sort #(
   assign chunk_valid = deal_now ? deal_lane : '0;
   assign chunk_tag = deal_buffer;
   assign chunk_start = pending_start;
-  assign chunk_columns = pending_columns;
+  assign chunk_columns = deal_columns;
   assign chunk_xleft = pending_span.xleft;
   assign chunk_xright = pending_span.xright;
   assign chunk_ya = pending_span.ya;
@@ -688,24 +714,68 @@ module piece_sort #(
   assign chunk_horizontal = pending_span.horizontal;
   assign chunk_delta = pending_span.delta;
   assign chunk_left_end = pending_left_end;
-  assign chunk_right_end = pending_right_end;
+  assign chunk_right_end = deal_right_end;
 
-  // Order overflow: every buffer holds a chunk of this row that covers the pending start, so a ninth
-  // entry has a piece in that column
+  // Window close: every buffer holds a chunk of this pass whose next piece is waiting at the column where
+  // the next chunk starts. No piece can leave then, and no buffer can free.
   always_comb begin
+    heads_level = 1'b1;
     for (int index = 0; index < 8; index++) begin
-      covering[index] = buffer_valid[index] && buffer_tag[index] == deal_tag && buffer_end[index] >= pending_start;
+      heads_level = heads_level && in_row[index] && offset[index] == offset[0]
+                    && buffer_produced[index] > buffer_index[index];
     end
   end
 
-  assign overflow_by_buffers = pending_valid && !any_buffer && covering == 8'hFF && !deal_overflow;
-  assign overflow_detect = overflow_by_buffers || overflow_by_remainders;
+  assign next_known = pending_valid || remainder_first || head_entry;
+  assign close_now = heads_level && offset[0] != 2'd3 && !closed && !deal_ahead && next_known
+                     && buffer_head[0] == dealer_front;
+
+  // Stop every lane at the close, since each one cuts a chunk of this pass past the close column
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed <= 1'b0;
+      close_column <= '0;
+      window_cut <= 1'b0;
+      lane_cancel <= 1'b0;
+    end else begin
+      lane_cancel <= close_now;
+      if (row_end_pop) begin
+        closed <= 1'b0;
+        window_cut <= 1'b0;
+      end else if (close_now) begin
+        closed <= 1'b1;
+        close_column <= dealer_front;
+        for (int index = 0; index < 8; index++) begin
+          if (buffer_index[index] != {1'b0, buffer_columns[index]}) begin
+            window_cut <= 1'b1;
+          end
+        end
+      end else if (skip_remainder || skip_stream || (deal_now && closed && pending_columns != 3'd0)) begin
+        window_cut <= 1'b1;
+      end
+    end
+  end
+
+  // Verdict in the cycle that deals the last chunk of the pass: done, or replay from the column after the close
+  assign verdict_now = head_valid && head.kind == STREAM_ROW_END && !remainder_valid && (!pending_valid || deal_now)
+                       && !verdict_sent;
+  assign verdict_cut = window_cut || (deal_now && closed && pending_columns != 3'd0);
+  assign verdict_valid = verdict_now;
+  assign verdict_replay = verdict_cut;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      order_overflow <= 1'b0;
+      verdict_sent <= 1'b0;
+      window_start <= '0;
     end else begin
-      order_overflow <= overflow_detect;
+      if (verdict_now) begin
+        window_start <= verdict_cut ? close_column + 10'd1 : 10'd0;
+      end
+      if (row_end_pop) begin
+        verdict_sent <= 1'b0;
+      end else if (verdict_now) begin
+        verdict_sent <= 1'b1;
+      end
     end
   end
 
@@ -776,13 +846,11 @@ module piece_sort #(
       buffer_tag <= '0;
       buffer_row <= '0;
       buffer_position <= '0;
-      buffer_end <= '0;
       buffer_head <= '0;
       buffer_columns <= '0;
       for (int index = 0; index < 8; index++) begin
         buffer_index[index] <= '0;
         position_before[index] <= '0;
-        dealt_before[index] <= '0;
       end
       buffer_winding <= '0;
       buffer_negative <= '0;
@@ -793,9 +861,8 @@ module piece_sort #(
           buffer_tag[index] <= deal_tag;
           buffer_row[index] <= pending_span.row;
           buffer_position[index] <= pending_position;
-          buffer_end[index] <= pending_start + {7'd0, pending_columns};
           buffer_head[index] <= pending_start;
-          buffer_columns[index] <= pending_columns;
+          buffer_columns[index] <= deal_columns;
           buffer_index[index] <= '0;
           buffer_winding[index] <= pending_span.winding;
           buffer_negative[index] <= pending_span.negative;
@@ -803,10 +870,10 @@ module piece_sort #(
             if (other != index) begin
               position_before[index][other] <= pending_position < buffer_position[other];
               position_before[other][index] <= buffer_position[other] < pending_position;
-              dealt_before[index][other] <= 1'b0;
-              dealt_before[other][index] <= 1'b1;
             end
           end
+        end else if (close_now) begin
+          buffer_columns[index] <= 3'(buffer_index[index]);
         end else if (release_first_hot[index]) begin
           if (release_self_hot[index]) begin
             buffer_head[index] <= buffer_head[index] + 10'd2;
@@ -848,12 +915,8 @@ module piece_sort #(
   always_comb begin
     for (int index = 0; index < 8; index++) begin
       for (int other = 0; other < 8; other++) begin
-        if (release_overflow) begin
-          precedes[index][other] = dealt_before[index][other];
-        end else begin
-          precedes[index][other] = offset[index] < offset[other]
-                                   || (offset[index] == offset[other] && position_before[index][other]);
-        end
+        precedes[index][other] = offset[index] < offset[other]
+                                 || (offset[index] == offset[other] && position_before[index][other]);
       end
     end
   end
@@ -861,17 +924,17 @@ module piece_sort #(
   // First: the head that no other candidate precedes; second: the head that only the first precedes
   always_comb begin
     for (int index = 0; index < 8; index++) begin
-      first_hot[index] = release_overflow ? in_row[index] : in_window[index];
+      first_hot[index] = in_window[index];
       for (int other = 0; other < 8; other++) begin
-        if (other != index && (release_overflow ? in_row[other] : in_window[other])) begin
+        if (other != index && in_window[other]) begin
           first_hot[index] = first_hot[index] && precedes[index][other];
         end
       end
     end
     for (int index = 0; index < 8; index++) begin
-      second_hot[index] = (release_overflow ? in_row[index] : in_window[index]) && !first_hot[index];
+      second_hot[index] = in_window[index] && !first_hot[index];
       for (int other = 0; other < 8; other++) begin
-        if (other != index && (release_overflow ? in_row[other] : in_window[other]) && !first_hot[other]) begin
+        if (other != index && in_window[other] && !first_hot[other]) begin
           second_hot[index] = second_hot[index] && precedes[index][other];
         end
       end
@@ -906,17 +969,16 @@ module piece_sort #(
     for (int index = 0; index < 8; index++) begin
       head_ready[index] = (buffer_produced[index] > buffer_index[index]
                            || (arriving[index] && buffer_produced[index] == buffer_index[index]))
-                          && (release_overflow || below_front[offset[index]]);
+                          && below_front[offset[index]];
       next_ready[index] = buffer_index[index] != {1'b0, buffer_columns[index]}
                           && (buffer_produced[index] > buffer_index[index] + 4'd1
                               || (arriving[index] && buffer_produced[index] == buffer_index[index] + 4'd1))
-                          && (release_overflow || (offset[index] == 2'd0 && below_front[1])
-                              || (offset[index] == 2'd1 && below_front[2]));
+                          && ((offset[index] == 2'd0 && below_front[1]) || (offset[index] == 2'd1 && below_front[2]));
       // The next piece of this buffer comes before every other head in the window
       self_first[index] = buffer_index[index] != {1'b0, buffer_columns[index]}
-                          && (release_overflow || offset[index] <= 2'd1);
+                          && offset[index] <= 2'd1;
       for (int other = 0; other < 8; other++) begin
-        if (other != index && in_window[other] && !release_overflow) begin
+        if (other != index && in_window[other]) begin
           self_first[index] = self_first[index]
                               && (offset[index] + 2'd1 < offset[other]
                                   || (offset[index] + 2'd1 == offset[other] && position_before[index][other]));
@@ -957,8 +1019,8 @@ module piece_sort #(
   assign jump_target1 = (jump_heads < front) ? jump_heads + 10'd1 : front + 10'd1;
   assign jump_target2 = (jump_heads < front) ? jump_heads + 10'd2 : front + 10'd2;
   assign jump_target3 = (jump_heads < front) ? jump_heads + 10'd3 : front + 10'd3;
-  assign jump = !release_overflow && in_window == 8'd0 && jump_valid && jump_heads >= column3 && front >= column3;
-  assign advance_by_three = !release_overflow && in_window == 8'd0 && below_front[2];
+  assign jump = in_window == 8'd0 && jump_valid && jump_heads >= column3 && front >= column3;
+  assign advance_by_three = in_window == 8'd0 && below_front[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -967,7 +1029,6 @@ module piece_sort #(
       column2 <= 10'd2;
       column3 <= 10'd3;
       release_tag <= 1'b0;
-      release_overflow <= 1'b0;
     end else if (release_switch || marker_pop) begin
       column0 <= 10'd0;
       column1 <= 10'd1;
@@ -975,12 +1036,8 @@ module piece_sort #(
       column3 <= 10'd3;
       if (release_switch) begin
         release_tag <= !release_tag;
-        release_overflow <= deal_overflow || overflow_detect;
       end
     end else begin
-      if (overflow_detect && !deal_ahead) begin
-        release_overflow <= 1'b1;
-      end
       if (release_reach[1]) begin
         column0 <= column2;
         column1 <= column3;
@@ -1021,7 +1078,9 @@ module piece_sort #(
       front <= '0;
     end else if ((deal_ahead && !release_switch) || row_end_pop) begin
       front <= NO_COLUMN;
-    end else begin
+    end else if (close_now) begin
+      front <= dealer_front + 10'd1;
+    end else if (!closed) begin
       front <= dealer_front;
     end
   end
@@ -1123,6 +1182,10 @@ module piece_sort #(
   end
 
   /* verilator lint_off SYNCASYNCNET */
+  // No chunk is dealt in the cycle that stops the lanes
+  cancel_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    !(lane_cancel && deal_now));
+
   stream_bound: assert property (@(posedge clk) disable iff (!rst_n)
     !(columns_valid && !stream_pop && stream_count == STREAM_DEPTH));
   /* verilator lint_on SYNCASYNCNET */

@@ -5,14 +5,12 @@ module status (
   input  logic rst_n,
   input  logic seg_overflow,
   input  logic config_error,
-  input  logic order_overflow,
   input  logic clearing,
   input  logic ingress_busy,
   input  logic sweep_active,
   input  logic test_active,
   output logic status_busy,
   output logic status_seg_overflow,
-  output logic status_order_overflow,
   output logic status_config_error
 );
 
@@ -25,12 +23,10 @@ module status (
     if (!rst_n) begin
       status_busy <= 1'b1;
       status_seg_overflow <= 1'b0;
-      status_order_overflow <= 1'b0;
       status_config_error <= 1'b0;
     end else begin
       status_busy <= busy;
       status_seg_overflow <= status_seg_overflow | seg_overflow;
-      status_order_overflow <= status_order_overflow | order_overflow;
       status_config_error <= status_config_error | config_error;
     end
   end
