@@ -58,7 +58,7 @@ the east port. Until then the ingress holds ``s_axis_tready`` low.
      - 4 x 2,800
    * - ``piece_sort``
      - deals chunks to the lanes by start column, keeps eight chunk buffers,
-       releases pieces in column order, two per cycle
+       releases pieces in column order, two per cycle, closes column windows
      - 2,000
    * - ``strip_emitter``
      - backdrop sums, header beat, packing of two pieces per beat, registered
@@ -126,32 +126,159 @@ A row takes one or more passes:
 #. The last pass merges the last batch, streams every entry of the row to the
    clip stage, drops the entries that end in the row, and writes the others
    advanced to the next row.
+#. Window passes, only when the piece sort closed a window in the pass before
+   (see the next section). Each replays the last pass with writes off: it
+   reads the same source list, merges the same last batch and streams the
+   same entries again.
 
 Only the last pass changes entries, so a survivor that ends in a row with more
 than eight entering segments keeps its pieces and winding.
 
+A window pass needs the row's entries as they were before the last pass. The
+last pass reads its source list and writes the other one, so the source list
+still holds this row's survivors and earlier batches, unadvanced and with the
+entries that end in the row. The last batch stays in the entry sort, which
+keeps it until the row is done. The list that the last pass wrote is already
+the next row's list, so nothing is written again. The next row's first pass
+writes into the replayed source list, so the merge waits for the piece sort's
+verdict on the row before it starts the next row.
+
+The entry sort rotates a batch's sorted keys by one slot for each entry that
+the merge takes. After the last pass the merge rotates the batch on until it
+has turned eight slots in all, which takes ``8 - b`` cycles for a batch of
+``b`` entries and overlaps the drain. A window pass therefore finds the batch
+in sorted order again.
+
+The merge states are ``IDLE``, ``PASS``, ``ROW_END`` (sends the row-end
+marker), ``DRAIN`` (waits for the write pipeline to empty) and ``VERDICT``.
+In ``VERDICT`` the merge waits for the verdict and for the rotation. A
+verdict of done releases the batch, swaps the lists and returns to ``IDLE``.
+A verdict of replay starts a window pass at once.
+
+The cost of each pass, in cycles, with ``S`` survivors and ``b`` entries in
+the pass's batch (``b = 0`` in a sorting pass):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - cycles
+   * - start of the pass to its first select
+     - 3 (1 when ``S = 0``)
+   * - selects, one per cycle
+     - ``S + b`` (``S + 1`` in a sorting pass, which flushes its held entry)
+   * - end of the selects to the start of the next pass (batch and sorting
+       passes)
+     - 6
+   * - end of the selects to the row-end marker (last and window passes)
+     - 1
+   * - row-end marker to the verdict, at the earliest
+     - 6
+   * - verdict to the start of a window pass
+     - 0
+   * - verdict of done to the start of the next row's first pass
+     - 1
+
+A batch pass therefore takes ``S + b + 9`` cycles (``b + 7`` when ``S = 0``),
+a sorting pass ``S + 10``, and a last or window pass ``S + b + 10`` up to its
+verdict. The last and
+window passes stream to the piece sort, which holds eight stream credits. A
+select that finds no credit waits, and so does the row-end marker. The verdict
+comes in the cycle in which the piece sort deals the pass's last chunk, so it
+is later than the earliest figure above while chunks of the pass still wait
+for a buffer or a lane.
+
 Clip stage and piece sort
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The piece sort deals each entry's span in the row to the lanes in chunks of at
-most eight columns. It deals next the chunk that starts leftmost among the
-entries' pending remainders and the next entry of the stream, so that a long
-edge does not hold the lanes while another edge waits at its first column. A
-horizontal edge 512 tiles wide then keeps every lane busy.
+The piece sort receives the stream of each pass into a four-stage intake,
+which finds each entry's first and last column in the row, and an
+eight-record stream buffer. It deals each span to the lanes in chunks of at
+most eight columns. After one chunk the rest of the span waits as a
+remainder, in an eight-entry queue kept in start order. The next chunk dealt
+is whichever starts leftmost among the waiting remainders and the next
+stream entry, with the remainder first on a tie, because its entry comes
+earlier in the list. Chunks are therefore dealt in (start column, list
+position) order, and one long edge cannot take every buffer. At most one
+chunk is dealt per cycle, and only to a free lane with a free buffer.
 
-Each lane computes the row span of its entry, then one piece every two cycles,
-left to right. The crossing of a column edge needs the division in the
-``cross`` step of the interface, which a lane computes in a short pipeline of
-restoring steps with the quotient limited to 7 bits.
+Each lane cuts its chunk into pieces left to right. A chunk of ``k`` columns
+has ``k + 1`` column edges: the first two are issued in back-to-back cycles,
+the rest one every two cycles, and the next chunk is loaded in the cycle of
+the last edge. A chunk thus holds its lane for exactly ``2 k`` cycles, and a
+lane has no fixed cost per chunk while chunks are dealt in time. Each edge
+goes through a five-stage pipeline, which includes the division in the
+``cross`` step of the interface, computed as restoring steps with the
+quotient limited to 7 bits. The first piece of a chunk can leave 7 cycles
+after the chunk is dealt, and each further piece 2 cycles later.
 
 The piece sort keeps eight chunk buffers, one for each chunk that a lane is
 cutting or that waits with pieces. It releases the smallest (column, list
-position) among the heads of the buffers, two per cycle, once no chunk that is
-still to be dealt can start at or left of that column. A piece at column ``c``
-can wait only for chunks that cover ``c``, so eight buffers keep the order
-exact while at most eight entries have a piece in one column. When a ninth
-would be needed, the row is marked as an order overflow and its remaining
-pieces are released in deal order.
+position) among the buffer heads, two per cycle, once no chunk that is still
+to be dealt can start at or left of that column. The next chunk's start
+column is known only when the next stream entry is present or the row-end
+marker has arrived, so the release waits for it. The deal waits while a
+buffer can still free.
+
+When more than eight entries of a row have a piece in one column, the
+buffers can fill with chunks that all wait at the column ``L`` where the
+next chunk starts. No piece can leave then, and no buffer can free. The piece
+sort closes the window at ``L`` when all of the following hold:
+
+* all eight buffers hold a chunk of the current pass,
+* the next piece of every one of them waits at ``L``, already cut by its
+  lane,
+* the next chunk to deal starts at ``L``.
+
+Every chunk in the buffers was dealt before the next one, so each waiting
+piece at ``L`` comes earlier in the list than any chunk still to be dealt at
+``L``. On a close the piece sort cuts every open chunk after ``L`` and stops
+every lane, because each lane then cuts a chunk of this pass right of ``L``.
+It releases the waiting pieces at ``L`` in list order. Remainders and stream
+entries that start at ``L`` are still dealt, as one-column chunks, and the
+ones that start right of ``L`` are skipped. Each buffer frees once its piece
+at ``L`` has left. Every piece of the pass at a column up to ``L`` thus
+leaves in exact order.
+
+The piece sort gives the merge its verdict on the pass in the cycle in which
+it deals the pass's last chunk. The verdict is done when nothing was cut or
+skipped, and replay otherwise. For a replay the intake clips each span of
+the next pass to start at ``W = L + 1``. An entry whose span ends left of
+``W`` is skipped, and a clipped chunk starts at a column edge, as a
+remainder does. Clipping keeps the list's start-column order. Window passes
+go on until one is done. A close at ``L`` needs nine entries with a piece at
+``L`` (eight open chunks of different entries and the next chunk), so a row
+takes at most ``1 + C`` streaming passes, where ``C`` is the number of its
+columns (column -1 counted) in which more than eight entries have a piece.
+The pieces of each pass leave after those of the pass before, so the row
+leaves in exact order over all its passes, and the backdrop needs nothing
+special.
+
+The signals between the units are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - signal
+     - direction
+     - meaning
+   * - ``verdict_valid``
+     - piece sort to merge
+     - high for one cycle per pass, in the cycle that deals the pass's last
+       chunk
+   * - ``verdict_replay``
+     - piece sort to merge
+     - with ``verdict_valid``: the pass cut or skipped a span, and a window
+       pass must follow
+   * - ``batch_rewind``
+     - merge to entry sort
+     - rotates the head batch by one slot
+   * - ``chunk_cancel``
+     - piece sort to every lane
+     - the lane drops its chunk and the edges in its pipeline, one cycle
+       after a close
 
 Strip emitter
 ~~~~~~~~~~~~~
