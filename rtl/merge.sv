@@ -75,6 +75,7 @@ module merge (
   logic        verdict_take;
   logic        replay_start;
   logic        row_done;
+  logic        pass_small;
   logic [2:0]  rewind_left;
 
   // Survivor reads and queue
@@ -263,14 +264,17 @@ module merge (
     end
   end
 
-  // The last batch is held until the piece sort finds the row done, so that a replay can merge it again
+  // The last batch is held until the piece sort finds the row done, so that a replay can merge it again.
+  // A window needs nine entries at one column, so a last pass of at most eight entries gets no verdict.
+  assign pass_small = ({1'b0, survivor_count} + {7'd0, pass_batch_count}) <= 11'd8;
   assign verdict_take = state == STATE_VERDICT && (verdict_held || verdict_valid) && rewind_left == 3'd0;
   assign replay_start = verdict_take && (verdict_held ? verdict_held_replay : verdict_replay);
   assign row_done = verdict_take && !replay_start;
 
   assign batch_release = (state == STATE_IDLE && batch_valid && batch_kind != BATCH_ROW && token_issue)
                          || release_empty_row
-                         || (state == STATE_DRAIN && pipeline_empty && pass_kind == PASS_BATCH)
+                         || (state == STATE_DRAIN && pipeline_empty
+                             && (pass_kind == PASS_BATCH || (pass_kind == PASS_LAST && pass_small)))
                          || row_done;
 
   // Turn the batch back to its first entry after the last pass took it
@@ -279,7 +283,7 @@ module merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rewind_left <= '0;
-    end else if (pass_done && pass_kind == PASS_LAST) begin
+    end else if (pass_done && pass_kind == PASS_LAST && !pass_small) begin
       rewind_left <= 3'(4'd8 - pass_batch_count);
     end else if (batch_rewind) begin
       rewind_left <= rewind_left - 3'd1;
@@ -337,14 +341,14 @@ module merge (
           end
         end
         STATE_DRAIN: begin
-          if (pipeline_empty && pass_kind == PASS_LAST) begin
+          if (pipeline_empty && pass_kind == PASS_LAST && !pass_small) begin
             state <= STATE_VERDICT;
           end else if (pipeline_empty) begin
             state <= STATE_IDLE;
             source_list <= !source_list;
             key_source_list <= !key_source_list;
             survivor_count <= written;
-            if (pass_kind == PASS_SORT) begin
+            if (pass_kind != PASS_BATCH) begin
               need_sort <= out_of_order;
             end
           end

@@ -233,6 +233,7 @@ module piece_sort #(
   logic        verdict_now;
   logic        verdict_cut;
   logic        verdict_sent;
+  logic [3:0]  pass_entries;
 
   // Chunk buffers
   logic [7:0]        buffer_valid;
@@ -756,9 +757,10 @@ module piece_sort #(
     end
   end
 
-  // Verdict in the cycle that deals the last chunk of the pass: done, or replay from the column after the close
+  // Verdict in the cycle that deals the last chunk of the pass: done, or replay from the column after the close.
+  // The merge waits for none after a pass of at most eight entries, which cannot close.
   assign verdict_now = head_valid && head.kind == STREAM_ROW_END && !remainder_valid && (!pending_valid || deal_now)
-                       && !verdict_sent;
+                       && !verdict_sent && pass_entries > 4'd8;
   assign verdict_cut = window_cut || (deal_now && closed && pending_columns != 3'd0);
   assign verdict_valid = verdict_now;
   assign verdict_replay = verdict_cut;
@@ -767,7 +769,13 @@ module piece_sort #(
     if (!rst_n) begin
       verdict_sent <= 1'b0;
       window_start <= '0;
+      pass_entries <= '0;
     end else begin
+      if (row_end_pop) begin
+        pass_entries <= '0;
+      end else if ((take_stream || head_skip || skip_stream) && pass_entries <= 4'd8) begin
+        pass_entries <= pass_entries + 4'd1;
+      end
       if (verdict_now) begin
         window_start <= verdict_cut ? close_column + 10'd1 : 10'd0;
       end
