@@ -153,7 +153,11 @@ The merge states are ``IDLE``, ``PASS``, ``ROW_END`` (sends the row-end
 marker), ``DRAIN`` (waits for the write pipeline to empty) and ``VERDICT``.
 In ``VERDICT`` the merge waits for the verdict and for the rotation. A
 verdict of done releases the batch, swaps the lists and returns to ``IDLE``.
-A verdict of replay starts a window pass at once.
+A verdict of replay starts a window pass at once. A window can close only
+where nine entries have a piece, so a last pass of at most eight entries
+(``S + b <= 8``) is never replayed. The piece sort sends no verdict for it,
+and the merge goes from ``DRAIN`` straight to ``IDLE``, as after a batch
+pass.
 
 The cost of each pass, in cycles, with ``S`` survivors and ``b`` entries in
 the pass's batch (``b = 0`` in a sorting pass):
@@ -181,8 +185,8 @@ the pass's batch (``b = 0`` in a sorting pass):
      - 1
 
 A batch pass therefore takes ``S + b + 9`` cycles (``b + 7`` when ``S = 0``),
-a sorting pass ``S + 10``, and a last or window pass ``S + b + 10`` up to its
-verdict. The last and
+a sorting pass ``S + 10``, a last pass of at most eight entries ``S + b + 9``,
+and any other last or window pass ``S + b + 10`` up to its verdict. The last and
 window passes stream to the piece sort, which holds eight stream credits. A
 select that finds no credit waits, and so does the row-end marker. The verdict
 comes in the cycle in which the piece sort deals the pass's last chunk, so it
@@ -266,8 +270,8 @@ The signals between the units are these:
      - meaning
    * - ``verdict_valid``
      - piece sort to merge
-     - high for one cycle per pass, in the cycle that deals the pass's last
-       chunk
+     - high for one cycle per pass of more than eight entries, in the cycle
+       that deals the pass's last chunk
    * - ``verdict_replay``
      - piece sort to merge
      - with ``verdict_valid``: the pass cut or skipped a span, and a window
