@@ -15,6 +15,14 @@ SAT_HIGH = (1 << 21) - 1
 OPEN_PER_COLUMN = 8
 BATCH = 8
 
+# Row time bound, in cycles of clk
+LANES = 4
+ROW_WALK = 3
+PASS_OVERHEAD = 12
+CHUNK_COLUMNS = 8
+CHUNK_COST = 2
+ROW_OVERHEAD = 64
+
 # Stimulus item kinds, as coded in bits [71:68] of a stimulus line
 BEAT = 0
 IDLE = 1
@@ -360,7 +368,6 @@ def add_backdrop(pieces):
 class OutputWord:
     word: int
     last: bool = False
-    free: bool = False
 
 
 @dataclass
@@ -371,10 +378,15 @@ class RowStats:
     entering: int
     batches: int
     sorting_passes: int
-    free: bool
+    crowded: int
+    chunks: int
     segments_with_pieces: int
     max_pieces_per_segment: int
     min_pieces_per_segment: int
+    work: int = 0
+    skipped: int = 0
+    shared: bool = False
+    bound: int = 0
 
 
 @dataclass
@@ -382,6 +394,11 @@ class PathResult:
     config: Config
     words: list
     rows: list
+    phase: int = 0
+    index: int = 0
+
+    def rows_with_pieces(self):
+        return [row for row in self.rows if row.pieces]
 
 
 # Sweep
@@ -392,11 +409,51 @@ def order_row(row, entries, width):
         for piece in cut(entry, row, width):
             pieces.append((piece.column, position, piece))
     pieces.sort(key=lambda item: item[:2])
+    return [piece for _, _, piece in pieces]
+
+
+def crowded_columns(pieces):
     counts = {}
-    for column, _, _ in pieces:
-        counts[column] = counts.get(column, 0) + 1
-    free = any(count > OPEN_PER_COLUMN for count in counts.values())
-    return [piece for _, _, piece in pieces], free
+    for piece in pieces:
+        counts[piece.column] = counts.get(piece.column, 0) + 1
+    return sum(count > OPEN_PER_COLUMN for count in counts.values())
+
+
+def row_work(survivors, entering, sorting_passes, pieces, chunks, crowded):
+    # sorting passes, batch passes, then one streaming pass and a window pass per crowded column
+    batches = -(-entering // BATCH)
+    sorting = sorting_passes * (survivors + PASS_OVERHEAD)
+    merging = sum(survivors + BATCH * k + PASS_OVERHEAD for k in range(1, batches))
+    lanes = -(-(CHUNK_COST * chunks + 2 * pieces) // LANES)
+    stream = max(survivors + entering, lanes, -(-pieces // 2))
+    return sorting + merging + (1 + crowded) * (stream + PASS_OVERHEAD)
+
+
+def bound_rows(rows):
+    # Rows without pieces send nothing, so their time falls to the next row with pieces.  A row whose
+    # last piece shares its beat with the next row's first piece ends when that row's first piece
+    # leaves, so it also carries the next row's bound.
+    total = 0
+    previous = -1
+    waiting = 0
+    measured = []
+    for row in rows:
+        total += row.pieces
+        if not row.pieces:
+            waiting += row.work
+            continue
+        row.skipped = row.row - previous - 1
+        row.bound = ROW_WALK * row.skipped + waiting + row.work + ROW_OVERHEAD
+        row.shared = total % 2 == 1
+        waiting = 0
+        previous = row.row
+        measured.append(row)
+    if measured:
+        measured[-1].shared = False
+    own = [row.bound for row in measured]
+    for index, row in enumerate(measured):
+        if row.shared:
+            row.bound += own[index + 1]
 
 
 def sweep(config, records):
@@ -415,32 +472,37 @@ def sweep(config, records):
         if not listed:
             continue
 
-        pieces, free = order_row(row, listed, config.width)
+        pieces = order_row(row, listed, config.width)
         for piece, backdrop in add_backdrop(pieces):
-            words.append(OutputWord(piece_word(piece, backdrop, row), free=free))
+            words.append(OutputWord(piece_word(piece, backdrop, row)))
 
         per_segment = [len(cut(entry, row, config.width)) for entry in listed]
         touched = [count for count in per_segment if count]
+        chunks = sum(-(-count // CHUNK_COLUMNS) for count in touched)
+        crowded = crowded_columns(pieces)
         stats.append(RowStats(row=row, pieces=len(pieces), survivors=len(survivors),
                               entering=len(entering), batches=-(-len(entering) // BATCH),
-                              sorting_passes=passes, free=free,
+                              sorting_passes=passes, crowded=crowded, chunks=chunks,
                               segments_with_pieces=len(touched),
                               max_pieces_per_segment=max(touched, default=0),
-                              min_pieces_per_segment=min(touched, default=0)))
+                              min_pieces_per_segment=min(touched, default=0),
+                              work=row_work(len(survivors), len(entering), passes, len(pieces), chunks,
+                                            crowded)))
     words[-1].last = True
+    bound_rows(stats)
     return PathResult(config=config, words=words, rows=stats)
 
 
 # Stream of items
 
+# Bit 1 of the status word stays zero, so the other flags keep their bit positions
 @dataclass
 class Status:
     seg_overflow: bool = False
-    order_overflow: bool = False
     config_error: bool = False
 
     def word(self):
-        return int(self.seg_overflow) | int(self.order_overflow) << 1 | int(self.config_error) << 2
+        return int(self.seg_overflow) | int(self.config_error) << 2
 
 
 @dataclass
@@ -479,7 +541,8 @@ class Binner:
                     status.seg_overflow = True
         if tlast:
             path = sweep(self.config, self.records)
-            status.order_overflow |= any(row.free for row in path.rows)
+            path.phase = len(self.result.phases) - 1
+            path.index = sum(other.phase == path.phase for other in self.result.paths)
             self.result.phases[-1].extend(path.words)
             self.result.paths.append(path)
             self.records = []
@@ -524,7 +587,7 @@ def expected_lines(result):
     lines = []
     for index, phase in enumerate(result.phases):
         for output in phase:
-            lines.append(f"{output.free << 65 | output.last << 64 | output.word:017x}")
+            lines.append(f"{output.last << 64 | output.word:017x}")
         if index < len(result.phases) - 1:
             lines.append(f"{1 << 66:017x}")
     lines.append(f"{1 << 67:017x}")

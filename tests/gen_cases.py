@@ -304,6 +304,9 @@ def case_banks():
     stimulus.idle(3000)
     stimulus.path(first[8:], dict(path_id=9, width=511))
     stimulus.drain()
+
+    # configuration rules on the same run
+    add_config_paths(stimulus)
     return stimulus
 
 
@@ -350,8 +353,7 @@ def case_passes():
     return stimulus
 
 
-def case_order():
-    stimulus = Stimulus()
+def add_order_paths(stimulus):
 
     # box across the whole band, top edge inside row 10
     stimulus.path(box(8, 64 * 10 + 20, 32760, 64 * 30 + 40), dict(path_id=0x400))
@@ -369,14 +371,12 @@ def case_order():
              + [(20 * index, 64 * 70, 20 * index + 5, 64 * 71) for index in range(5)])
     stimulus.path(nine + after + eight + left + split, dict(path_id=0x402, band_col=4))
 
-    # a free-order row whose other pieces lie far right of the crowded column
+    # a crowded column whose row has other pieces far to its right
     crowd = [(64 * 10 + 6 * index, 64 * 80 + 3 + index, 64 * 10 + 6 * index + 5, 64 * 80 + 60)
              for index in range(9)]
     far = [(64 * (200 + 60 * index), 64 * 80 + 2, 64 * (200 + 60 * index) + 1500, 64 * 80 + 40)
            for index in range(4)]
     stimulus.path(crowd + far, dict(path_id=0x403, band_col=0))
-    stimulus.drain()
-    return stimulus
 
 
 def case_overflow():
@@ -431,9 +431,7 @@ def case_reset():
     return stimulus
 
 
-def case_config():
-    stimulus = Stimulus()
-
+def add_config_paths(stimulus):
     # widths out of range are taken as 512, the other fields as they are
     stimulus.path(box(100, 100, 40000, 900), dict(band_row=1, band_col=2, width=0, fill_rule=1, path_id=0x700))
     stimulus.path(box(100, 100, 40000, 900), dict(band_row=3, band_col=4, width=513, path_id=0x701))
@@ -457,6 +455,120 @@ def case_config():
     stimulus.configure(band_row=11, band_col=12, width=13, fill_rule=1, path_id=0x706, last=True)
     stimulus.path([(5, 5, 700, 300)])
     stimulus.drain()
+
+
+# Label font: contours on a grid 8 wide and 12 tall, top down, holes wound the other way
+FONT = {
+    "A": [[(3, 0), (5, 0), (8, 12), (6, 12), (5, 9), (3, 9), (2, 12), (0, 12)], [(4, 3), (3, 7), (5, 7)]],
+    "B": [[(0, 0), (6, 0), (8, 2), (8, 4), (7, 6), (8, 8), (8, 10), (6, 12), (0, 12)],
+          [(2, 2), (2, 5), (5, 5), (6, 4), (6, 3), (5, 2)], [(2, 7), (2, 10), (5, 10), (6, 9), (6, 8), (5, 7)]],
+    "C": [[(2, 0), (8, 0), (8, 2), (3, 2), (2, 3), (2, 9), (3, 10), (8, 10), (8, 12), (2, 12), (0, 10), (0, 2)]],
+    "D": [[(0, 0), (5, 0), (8, 3), (8, 9), (5, 12), (0, 12)], [(2, 2), (2, 10), (4, 10), (6, 8), (6, 4), (4, 2)]],
+    "E": [[(1, 0), (7, 0), (7, 2), (3, 2), (3, 5), (6, 5), (6, 7), (3, 7), (3, 10), (7, 10), (7, 12), (1, 12)]],
+    "F": [[(1, 0), (7, 0), (7, 2), (3, 2), (3, 5), (6, 5), (6, 7), (3, 7), (3, 12), (1, 12)]],
+    "H": [[(0, 0), (2, 0), (2, 5), (6, 5), (6, 0), (8, 0), (8, 12), (6, 12), (6, 7), (2, 7), (2, 12), (0, 12)]],
+    "I": [[(3, 0), (5, 0), (5, 12), (3, 12)]],
+    "K": [[(0, 0), (2, 0), (2, 5), (6, 0), (8, 0), (4, 6), (8, 12), (6, 12), (2, 7), (2, 12), (0, 12)]],
+    "L": [[(1, 0), (3, 0), (3, 10), (7, 10), (7, 12), (1, 12)]],
+    "M": [[(0, 0), (2, 0), (4, 4), (6, 0), (8, 0), (8, 12), (6, 12), (6, 4), (4, 8), (2, 4), (2, 12), (0, 12)]],
+    "N": [[(0, 0), (2, 0), (6, 8), (6, 0), (8, 0), (8, 12), (6, 12), (2, 4), (2, 12), (0, 12)]],
+    "R": [[(0, 0), (6, 0), (8, 2), (8, 5), (6, 7), (8, 12), (6, 12), (4, 7), (2, 7), (2, 12), (0, 12)],
+          [(2, 2), (2, 5), (5, 5), (6, 4), (6, 3), (5, 2)]],
+    "T": [[(0, 0), (8, 0), (8, 2), (5, 2), (5, 12), (3, 12), (3, 2), (0, 2)]],
+    "0": [[(2, 0), (6, 0), (8, 2), (8, 10), (6, 12), (2, 12), (0, 10), (0, 2)],
+          [(3, 2), (2, 3), (2, 9), (3, 10), (5, 10), (6, 9), (6, 3), (5, 2)]],
+    "1": [[(3, 0), (5, 0), (5, 10), (7, 10), (7, 12), (1, 12), (1, 10), (3, 10), (3, 3), (1, 4), (1, 2)]],
+    "2": [[(0, 1), (2, 0), (6, 0), (8, 2), (8, 5), (3, 10), (8, 10), (8, 12), (0, 12), (0, 10), (6, 5), (6, 3),
+           (5, 2), (3, 2), (2, 3), (0, 3)]],
+    "4": [[(5, 0), (7, 0), (7, 7), (8, 7), (8, 9), (7, 9), (7, 12), (5, 12), (5, 9), (0, 9), (0, 7)],
+          [(5, 3), (2, 7), (5, 7)]],
+    "5": [[(0, 0), (8, 0), (8, 2), (2, 2), (2, 5), (6, 5), (8, 7), (8, 10), (6, 12), (0, 12), (0, 10), (6, 10),
+           (6, 7), (0, 7)]],
+    "7": [[(0, 0), (8, 0), (8, 2), (4, 12), (2, 12), (6, 2), (0, 2)]],
+    ".": [[(3, 10), (5, 10), (5, 12), (3, 12)]],
+    "-": [[(1, 5), (7, 5), (7, 7), (1, 7)]],
+    "/": [[(6, 0), (8, 0), (2, 12), (0, 12)]],
+}
+
+
+def text(line, left, top, scale, advance=10):
+    # scale is u per grid step, so a glyph is 12 * scale u tall
+    segments = []
+    for index, letter in enumerate(line):
+        for contour in FONT.get(letter, []):
+            x = left + index * advance * scale
+            segments += polygon([(x + scale * px, top + scale * py) for px, py in contour])
+    return segments
+
+
+def case_label():
+    stimulus = Stimulus()
+    label = dict(band_row=10, band_col=80, width=512, fill_rule=0)
+
+    # three lines of text, glyphs 15.75, 9.75 and 6 px tall
+    lines = [("THREADFIN LABEL", 64 * 3, 64 * 20, 21), ("LOT 2417-0B", 64 * 3, 64 * 26 + 20, 13),
+             ("BIN 0417-B TRACE 72.5 KM", 64 * 3, 64 * 30 + 8, 8), ("MADE 10/2024 A-1", 64 * 40, 64 * 30 + 40, 8),
+             ("NET 12.5 KM LOT 04", 64 * 3, 64 * 33 + 24, 10)]
+    for path_id, group in ((0x800, lines[:2]), (0x801, lines[2:4]), (0x804, lines[4:])):
+        segments = [edge for line, left, top, scale in group for edge in text(line, left, top, scale)]
+        assert len(segments) <= model.MAX_RECORDS, len(segments)
+        stimulus.path(segments, dict(label, path_id=path_id))
+
+    # barcode: bars of one to three modules of 1 px, 40 px tall, a quiet zone, then a rule under it
+    rng = random.Random(8001)
+    bars = []
+    x = 64 * 3
+    for _ in range(60):
+        width = 16 * rng.randint(1, 3)
+        bars += box(x, 64 * 40, x + width, 64 * 50)
+        x += width + 16 * rng.randint(1, 3)
+    bars += box(64 * 3, 64 * 51 + 8, x, 64 * 51 + 24)
+    stimulus.path(bars, dict(label, path_id=0x802))
+
+    # thin rule 2 px high from column 2 to 450, top and bottom edges on one key,
+    # and a filled tab whose left part lies far left of the band
+    rule = box(64 * 2 + 16, 64 * 60 + 16, 64 * 450 + 32, 64 * 60 + 48)
+    tab = [(600, 64 * 64), (600, 64 * 72)]
+    for tooth in range(42):
+        y = 64 * 72 - 12 * tooth
+        tab += [(-2600, y - 6), (-2000, y - 12)]
+    stimulus.path(rule + polygon(tab), dict(label, path_id=0x803))
+    stimulus.drain()
+    return stimulus
+
+
+def case_crowded():
+    stimulus = Stimulus()
+
+    # 64 entries, then 512, each with a piece in column 100 of rows 50 and 51; the 512 are
+    # vertical, so that they stay in key order and need no sorting pass
+    for count, lean, path_id in ((64, 64, 0x900), (512, 0, 0x901)):
+        edges = []
+        for index in range(count):
+            x = 64 * 100 + index % 60
+            top = 64 * 50 + index % 50
+            edges.append((x, top, x + lean * (index % 5) - lean // 2, 64 * 51 + 10 + index % 40))
+        stimulus.path(edges, dict(path_id=path_id))
+
+    # every column crowded: ten long edges across a band 64 tiles wide, from left of it
+    sweep = [(-200 - 30 * index, 64 * 5 + 4 * index, 64 * 70 + 50 * index, 64 * 5 + 40 + index)
+             for index in range(10)]
+    stimulus.path(sweep, dict(band_col=8, width=64, path_id=0x902))
+
+    # entering, surviving and ending edges sharing crowded columns 5 and 6 in row 12
+    shared = []
+    for index in range(3):
+        shared.append((64 * 5 + 10 + 7 * index, 64 * 11 + 5, 64 * 6 + 30 + 5 * index, 64 * 12 + 40 + index))
+    for index in range(2):
+        shared.append((64 * 5 + 30 + 9 * index, 64 * 11 + 20, 64 * 6 + 40 + 3 * index, 64 * 14 + 3))
+    for index in range(5):
+        shared.append((64 * 5 + 3 + 11 * index, 64 * 12 + 2 + 3 * index, 64 * 6 + 12 + 9 * index,
+                       64 * 13 + 20 + index))
+    shared.append((64 * 4 + 20, 64 * 12 + 30, 64 * 6 + 50, 64 * 12 + 60))
+    stimulus.path(shared, dict(path_id=0x903))
+
+    add_order_paths(stimulus)
+    stimulus.drain()
     return stimulus
 
 
@@ -467,30 +579,34 @@ CASES = {
     "edges": case_edges,
     "banks": case_banks,
     "passes": case_passes,
-    "order": case_order,
+    "label": case_label,
+    "crowded": case_crowded,
     "overflow": case_overflow,
     "reset": case_reset,
-    "config": case_config,
 }
 
 
 # Files
 
-ROW_FIELDS = ("[71] end, [69] free order, [68] measured, [67:60] path, [59:52] row, [51:36] pieces,"
-              " [35:24] survivors, [23:12] entering, [11:0] sorting passes")
+ROW_FIELDS = ("rows with pieces: [159] end, [158] measured, [157] last beat shared with the next row,"
+              " [151:144] phase, [143:132] path in the phase, [131:124] row, [123:108] pieces,"
+              " [107:96] survivors, [95:84] entering, [83:72] sorting passes, [71:64] rows skipped,"
+              " [63:54] crowded columns, [53:32] chunks, [31:0] row time bound in cycles")
 
 
 def row_lines(result, measure):
     lines = []
-    for index, path in enumerate(result.paths):
-        for row in path.rows:
+    for path in result.paths:
+        for row in path.rows_with_pieces():
             assert row.pieces < 1 << 16 and row.survivors < 1 << 12 and row.entering < 1 << 12
+            assert path.phase < 1 << 8 and path.index < 1 << 12 and row.bound < 1 << 32
             measured = measure and is_measured(row)
-            value = (int(row.free) << 69 | int(measured) << 68 | index << 60 | row.row << 52
-                     | row.pieces << 36 | row.survivors << 24 | row.entering << 12
-                     | min(row.sorting_passes, 0xFFF))
-            lines.append(f"{value:018x}")
-    lines.append(f"{1 << 71:018x}")
+            value = (int(measured) << 158 | int(row.shared) << 157 | path.phase << 144 | path.index << 132
+                     | row.row << 124 | row.pieces << 108 | row.survivors << 96 | row.entering << 84
+                     | min(row.sorting_passes, 0xFFF) << 72 | row.skipped << 64 | row.crowded << 54
+                     | row.chunks << 32 | row.bound)
+            lines.append(f"{value:040x}")
+    lines.append(f"{1 << 159:040x}")
     return lines
 
 
@@ -534,9 +650,12 @@ def main(arguments):
                    for suffix in (".in.hex", ".exp.hex", ".status.hex", ".rows.hex"))
         total += size
         words = sum(len(phase) for phase in result.phases)
-        free_rows = sum(row.free for path in result.paths for row in path.rows)
-        print(f"gen_cases: {name:9s} {len(result.paths):3d} paths {words:6d} words "
-              f"{free_rows:2d} free rows status {result.status.word():04x} {size // 1024:5d} KiB")
+        rows = [row for path in result.paths for row in path.rows_with_pieces()]
+        crowded = sum(row.crowded > 0 for row in rows)
+        bound = sum(row.bound for row in rows)
+        print(f"gen_cases: {name:9s} {len(result.paths):3d} paths {words:6d} words {len(rows):5d} rows "
+              f"{crowded:3d} crowded, bounds {bound:7d} cycles, status {result.status.word():04x} "
+              f"{size // 1024:5d} KiB")
     print(f"gen_cases: {total // 1024} KiB in {directory}")
     return 0
 

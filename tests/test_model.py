@@ -410,31 +410,88 @@ def test_segment_overflow():
     segments.insert(100, (7, 7, 7, 7))
     segments.append((1000, 30, 2000, 30))
     result, path = single_path(segments)
-    assert result.status.seg_overflow and not result.status.order_overflow
+    assert result.status.word() == 1
     assert all(decode(output.word)[0] == 0 for output in path.words[1:]) and len(path.words) == 513
     result, path = single_path(segments[:-1])
     assert not result.status.seg_overflow
 
 
-def test_order_overflow():
+def test_crowded_column_keeps_list_order():
+    # nine entries in column 200 of row 40 still leave in list order, and no flag is raised
     nine = [(64 * 200 + 6 * index, 64 * 40 + 3 + index, 64 * 200 + 6 * index + 5, 64 * 40 + 60) for index in range(9)]
     result, path = single_path(nine + [(0, 64 * 41, 500, 64 * 42)])
-    assert result.status.order_overflow
-    free = [decode(output.word)[0] for output in path.words[1:] if output.free]
-    normal = [decode(output.word)[0] for output in path.words[1:] if not output.free]
-    assert free == [40] * 9 and set(normal) == {41}
+    assert result.status.word() == 0
+    row40 = [decode(output.word) for output in path.words[1:] if decode(output.word)[0] == 40]
+    assert [piece[2] for piece in row40] == [6 * index % 64 for index in range(9)]
+    assert {row.row: row.crowded for row in path.rows} == {40: 1, 41: 0}
 
-    result, path = single_path(nine[:8])
-    assert not result.status.order_overflow
 
-    # column -1 counts as its own column
+# Row time bound
+
+def test_bound_counts():
+    # column -1 counts as a column: five entries there and five in column 0 crowd neither,
+    # four more in column 0 crowd it
     split = ([(74 - 20 * index, 0, 81 - 20 * index, 60) for index in range(5)]
              + [(130 + 10 * index, 0, 135 + 10 * index, 60) for index in range(5)])
-    result, path = single_path(split, band_col=2)
-    assert not result.status.order_overflow
-    result, path = single_path(split + [(70, 5, 60, 20), (71, 5, 72, 30), (73, 5, 74, 30), (79, 5, 70, 30)],
-                               band_col=2)
-    assert result.status.order_overflow
+    _, path = single_path(split, band_col=2)
+    assert path.rows[0].crowded == 0
+    _, path = single_path(split + [(130, 5, 140, 20), (131, 5, 132, 30), (133, 5, 134, 30), (139, 5, 130, 30)],
+                          band_col=2)
+    assert path.rows[0].crowded == 1
+    _, path = single_path([(100 - 10 * index, 0, 110 - 10 * index, 60) for index in range(9)], band_col=2)
+    assert (path.rows[0].crowded, path.rows[0].pieces) == (1, 9)
+
+    # a horizontal edge of 20 columns is three chunks, a vertical edge one
+    _, path = single_path([(10, 100, 64 * 20 - 10, 100), (700, 64, 700, 120)])
+    row = path.rows[0]
+    assert (row.row, row.pieces, row.chunks, row.entering, row.survivors) == (1, 21, 4, 2, 0)
+
+
+def test_bound_formula():
+    survivors, entering, passes, pieces, chunks, crowded = 30, 20, 2, 100, 40, 1
+    batches = 3
+    expected = (passes * (survivors + model.PASS_OVERHEAD)
+                + sum(survivors + 8 * k + model.PASS_OVERHEAD for k in (1, 2))
+                + (1 + crowded) * (max(survivors + entering,
+                                       math.ceil((model.CHUNK_COST * chunks + 2 * pieces) / model.LANES),
+                                       math.ceil(pieces / 2)) + model.PASS_OVERHEAD))
+    assert batches == math.ceil(entering / model.BATCH)
+    assert model.row_work(survivors, entering, passes, pieces, chunks, crowded) == expected
+
+    # the lanes, not the merge, set a row of long chunks
+    lanes = math.ceil((model.CHUNK_COST * 64 + 2 * 512) / model.LANES)
+    assert model.row_work(1, 0, 0, 512, 64, 0) == lanes + model.PASS_OVERHEAD
+
+
+def test_bound_rows_skipped_and_shared():
+    # rows 3 (one piece) and 7 (two pieces); row 3's last piece shares its beat with row 7's first
+    _, path = single_path([(10, 64 * 3 + 5, 20, 64 * 3 + 30), (10, 64 * 7 + 5, 20, 64 * 7 + 30),
+                           (300, 64 * 7 + 5, 310, 64 * 7 + 30)])
+    first, second = path.rows_with_pieces()
+    assert (first.row, first.skipped, first.shared) == (3, 3, True)
+    assert (second.row, second.skipped, second.shared) == (7, 3, False)
+    own_first = model.ROW_WALK * 3 + first.work + model.ROW_OVERHEAD
+    own_second = model.ROW_WALK * 3 + second.work + model.ROW_OVERHEAD
+    assert (first.bound, second.bound) == (own_first + own_second, own_second)
+
+    # a row of entries without pieces adds its passes to the next row with pieces
+    leaving = (64 * 98, 64 * 2 + 10, 64 * 1000, 64 * 4 + 10)
+    _, path = single_path([leaving, (10, 64 * 5 + 5, 20, 64 * 5 + 30)], width=100)
+    rows = {row.row: row for row in path.rows}
+    assert (rows[2].pieces, rows[3].pieces, rows[4].pieces, rows[5].pieces) == (2, 0, 0, 1)
+    assert rows[5].skipped == 2 and not rows[2].shared
+    assert rows[5].bound == (model.ROW_WALK * 2 + rows[3].work + rows[4].work + rows[5].work
+                             + model.ROW_OVERHEAD)
+
+
+def test_bound_of_crowded_rows():
+    # ten long edges across a band of 64 columns crowd every column and column -1
+    sweep = [(-200 - 30 * index, 64 * 5 + 4 * index, 64 * 70 + 50 * index, 64 * 5 + 40 + index)
+             for index in range(10)]
+    _, path = single_path([(x0 + 512, y0, x1 + 512, y1) for x0, y0, x1, y1 in sweep], band_col=8, width=64)
+    row = path.rows_with_pieces()[0]
+    assert (row.crowded, row.pieces, row.chunks) == (65, 650, 90)
+    assert row.bound == model.ROW_WALK * 5 + model.row_work(0, 10, 0, 650, 90, 65) + model.ROW_OVERHEAD
 
 
 # Exact geometry
@@ -636,5 +693,5 @@ def test_workload_rows():
         measured = [row for row in path.rows if gen_cases.is_measured(row)]
         assert len(measured) >= 5
         for row in path.rows:
-            assert row.entering <= 8 and not row.free and row.sorting_passes == 0
+            assert row.entering <= 8 and row.crowded == 0 and row.sorting_passes == 0
             assert row.max_pieces_per_segment <= 4
