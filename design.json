@@ -49,10 +49,10 @@
       "+test=edges +seed=3",
       "+test=banks +seed=4",
       "+test=passes",
-      "+test=order",
+      "+test=label",
+      "+test=crowded",
       "+test=overflow +seed=7",
       "+test=reset +seed=8",
-      "+test=config +seed=9",
       "+test=mbist",
       "+test=random2 +seed=11 +ready_percent=25"
     ]

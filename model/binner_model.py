@@ -385,7 +385,7 @@ class RowStats:
     min_pieces_per_segment: int
     work: int = 0
     skipped: int = 0
-    shared: bool = False
+    carried: int = 0
     bound: int = 0
 
 
@@ -430,30 +430,40 @@ def row_work(survivors, entering, sorting_passes, pieces, chunks, crowded):
 
 
 def bound_rows(rows):
-    # Rows without pieces send nothing, so their time falls to the next row with pieces.  A row whose
-    # last piece shares its beat with the next row's first piece ends when that row's first piece
-    # leaves, so it also carries the next row's bound.
-    total = 0
+    # Rows without pieces send nothing, so their time falls to the next row with pieces.  The path's
+    # last beat waits for the path end, which follows the walk of the remaining rows, so the last row
+    # with pieces carries them like a row of its own.  The emitter holds each beat until the next beat
+    # is formed, so a row's last beat also waits for the rows that hold the next two pieces.
     previous = -1
     waiting = 0
     measured = []
     for row in rows:
-        total += row.pieces
         if not row.pieces:
             waiting += row.work
             continue
         row.skipped = row.row - previous - 1
         row.bound = ROW_WALK * row.skipped + waiting + row.work + ROW_OVERHEAD
-        row.shared = total % 2 == 1
         waiting = 0
         previous = row.row
         measured.append(row)
-    if measured:
-        measured[-1].shared = False
+    if not measured:
+        return
+    measured[-1].bound += ROW_WALK * (ROWS - 1 - previous) + waiting + ROW_OVERHEAD
+
+    ends = []
+    total = 0
+    for row in measured:
+        total += row.pieces
+        ends.append(total)
     own = [row.bound for row in measured]
     for index, row in enumerate(measured):
-        if row.shared:
-            row.bound += own[index + 1]
+        last_piece = ends[index] - 1
+        needed = 2 * (last_piece // 2) + 3
+        following = index + 1
+        while following < len(measured) and ends[following - 1] <= needed:
+            following += 1
+        row.carried = following - index - 1
+        row.bound += sum(own[index + 1:following])
 
 
 def sweep(config, records):

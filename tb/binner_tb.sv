@@ -5,6 +5,7 @@
 module binner_tb;
 
   localparam int CASE_DEPTH = 1 << 18;
+  localparam int ROW_DEPTH = 1 << 14;
   localparam longint STALL_LIMIT = 100000;
   localparam int ROW_LINE_LIMIT = 40;
   localparam int MEASURED_PIECES = 512;
@@ -38,7 +39,6 @@ module binner_tb;
   wire [15:0] mbist_rdata;
   wire status_busy;
   wire status_seg_overflow;
-  wire status_order_overflow;
   wire status_config_error;
 
   binner dut (.*);
@@ -56,9 +56,7 @@ module binner_tb;
   logic [71:0] stimulus [CASE_DEPTH];
   logic [67:0] expected [CASE_DEPTH];
   logic [15:0] status_file [1];
-  logic [71:0] row_info [CASE_DEPTH];
-  bit have_row_info = 1'b0;
-  int row_info_index = 0;
+  logic [159:0] row_info [ROW_DEPTH];
   int stimulus_end = 0;
   int expected_end = 0;
 
@@ -147,31 +145,109 @@ module binner_tb;
   int held_paths = 0;
   int holding_edges = 0;
 
-  // Free-order row
-  bit group_open = 1'b0;
-  int group_start = 0;
-  int group_end = 0;
-  bit group_taken [CASE_DEPTH];
-  int group_running = 0;
-  int group_pending = 0;
-  int group_column = 0;
-  bit group_has_column = 1'b0;
-
   // Row timing
   bit row_open = 1'b0;
-  bit row_first_of_path = 1'b0;
   int row_number = 0;
   int row_pieces = 0;
   longint row_first_edge = 0;
   longint row_last_edge = 0;
-  longint row_gap = 0;
+  longint row_last_ready_low = 0;
   longint previous_row_end = 0;
-  int row_previous_cycles = 0;
+  longint previous_ready_low = 0;
+  longint ready_low_edges = 0;
   int row_cycles_max = -1;
   int measured_rows = 0;
   int row_lines = 0;
-  int slowest_cycles = -1;
+
+  // Row time against the bound of the rows file
+  int info_phase = 0;
+  int replay_phase = -1;
+  int path_info = -1;
+  longint rows_checked = 0;
+  longint rows_stalled = 0;
+  longint slowest_time = -1;
   string slowest_row = "";
+  longint least_margin = -1;
+  string least_margin_row = "";
+
+  function automatic bit info_is(input int index, input int phase, input int path);
+    return !row_info[index][159] && int'(row_info[index][151:144]) == phase && int'(row_info[index][143:132]) == path;
+  endfunction
+
+  // Point path_info at the first row of the path that starts now
+  function automatic void find_path_info();
+    info_phase = replay_phase >= 0 ? replay_phase : phase_number;
+    path_info = -1;
+    for (int i = 0; i < ROW_DEPTH && !row_info[i][159]; i++)
+      if (info_is(i, info_phase, phase_paths)) begin
+        path_info = i;
+        break;
+      end
+  endfunction
+
+  function automatic string row_counts(input logic [159:0] info);
+    string shared;
+    shared = "";
+    if (info[157:152] != 0)
+      shared = $sformatf(", last beat waits for %0d following rows", info[157:152]);
+    return $sformatf("%0d pieces, %0d survivors, %0d entering, %0d sorting passes, %0d crowded columns, %0d chunks, %0d rows skipped%s",
+                     info[123:108], info[107:96], info[95:84], info[83:72], info[63:54], info[53:32], info[71:64],
+                     shared);
+  endfunction
+
+  // Check the time from the path's previous row end (or header) to this row's last beat
+  function automatic void check_row_time(input longint cycles, input longint first_to_last);
+    int index;
+    logic [159:0] info;
+    longint stalled;
+    longint counted;
+    longint bound;
+    string where;
+    index = -1;
+    for (int i = path_info; i >= 0 && i < ROW_DEPTH && info_is(i, info_phase, phase_paths); i++)
+      if (int'(row_info[i][131:124]) == row_number) begin
+        index = i;
+        break;
+      end
+    where = $sformatf("phase %0d path %0d row %0d", info_phase, phase_paths, row_number);
+    if (index < 0) begin
+      fail($sformatf("row time: %s is not in the case's rows file", where));
+      return;
+    end
+    info = row_info[index];
+    if (int'(info[123:108]) != row_pieces) begin
+      fail($sformatf("row time: %s has %0d pieces, the rows file lists %0d", where, row_pieces, info[123:108]));
+      return;
+    end
+
+    // The bound holds while the receiver is ready, so a row with m_axis_tready low in its time is only counted
+    stalled = row_last_ready_low - previous_ready_low;
+    if (stalled > 0) begin
+      rows_stalled++;
+      return;
+    end
+    counted = cycles;
+    bound = longint'(info[31:0]);
+    rows_checked++;
+    if (counted > bound) begin
+      fail($sformatf("row time over its bound: %s: %0d cycles, bound %0d (%s)", where, counted, bound, row_counts(info)));
+      return;
+    end
+    if (counted > slowest_time) begin
+      slowest_time = counted;
+      slowest_row = $sformatf("%s: %0d cycles of %0d (%s)", where, counted, bound, row_counts(info));
+    end
+    if (least_margin < 0 || bound - counted < least_margin) begin
+      least_margin = bound - counted;
+      least_margin_row = $sformatf("%s: %0d cycles of %0d", where, counted, bound);
+    end
+    if (print_rows && (info[95:84] > 8 || info[83:72] > 0 || info[63:54] > 0 || counted > 1000)) begin
+      row_lines++;
+      if (row_lines <= ROW_LINE_LIMIT)
+        $display("row time: %s: %0d cycles of %0d, first to last beat %0d (%s)", where, counted, bound, first_to_last,
+                 row_counts(info));
+    end
+  endfunction
 
   function automatic void close_row(input bit keep);
     int cycles;
@@ -181,72 +257,30 @@ module binner_tb;
     if (!keep)
       return;
     cycles = int'(row_last_edge - row_first_edge + 1);
-    previous_row_end = row_last_edge;
     if (row_pieces == MEASURED_PIECES) begin
       measured_rows++;
       if (cycles > row_cycles_max)
         row_cycles_max = cycles;
     end
-    if (cycles > slowest_cycles) begin
-      slowest_cycles = cycles;
-      slowest_row = $sformatf("path %0d row %0d pieces %0d cycles %0d", paths_done + 1, row_number, row_pieces, cycles);
-    end
-    if (print_rows)
-      print_row(cycles);
-    row_previous_cycles = cycles;
-    row_first_of_path = 1'b0;
-  endfunction
-
-  // Print slow rows, using the row counts of the case where it has them
-  function automatic void print_row(input int cycles);
-    logic [71:0] info;
-    bit found;
-    bit many;
-    string order;
-    found = 1'b0;
-    while (have_row_info && !row_info[row_info_index][71] &&
-           (row_info[row_info_index][67:60] < 8'(paths_done) ||
-            (row_info[row_info_index][67:60] == 8'(paths_done) && row_info[row_info_index][59:52] < 8'(row_number))))
-      row_info_index++;
-    info = row_info[row_info_index];
-    if (have_row_info && !info[71] && info[67:60] == 8'(paths_done) && info[59:52] == 8'(row_number)) begin
-      found = 1'b1;
-      if (int'(info[51:36]) != row_pieces)
-        $display("note: row %0d of path %0d has %0d pieces, the case lists %0d", row_number, paths_done + 1,
-                 row_pieces, info[51:36]);
-    end
-    if (found)
-      many = info[23:12] > 8 || info[11:0] > 0 || info[69] || info[51:36] > 256;
-    else
-      many = row_first_of_path || (cycles > row_pieces / 2 + 64 && cycles > row_previous_cycles + 64);
-    if (!many)
-      return;
-    row_lines++;
-    if (row_lines > ROW_LINE_LIMIT)
-      return;
-    order = "";
-    if (found && info[69])
-      order = " free order";
-    if (found)
-      $display("row cycles: path %0d row %0d pieces %0d survivors %0d entering %0d sorting passes %0d%s: %0d cycles, %0d after the row before",
-               paths_done + 1, row_number, row_pieces, info[35:24], info[23:12], info[11:0], order, cycles, row_gap);
-    else
-      $display("row cycles: path %0d row %0d pieces %0d: %0d cycles, %0d after the row before", paths_done + 1, row_number,
-               row_pieces, cycles, row_gap);
+    check_row_time(row_last_edge - previous_row_end, cycles);
+    previous_row_end = row_last_edge;
+    previous_ready_low = row_last_ready_low;
   endfunction
 
   function automatic void count_row(input logic [63:0] word, input longint transfer_edge);
     if (row_open && int'(word[48:41]) != row_number)
       close_row(1'b1);
+    if (failed)
+      return;
     if (!row_open) begin
       row_open = 1'b1;
       row_number = int'(word[48:41]);
       row_pieces = 0;
       row_first_edge = transfer_edge;
-      row_gap = transfer_edge - previous_row_end;
     end
     row_pieces++;
     row_last_edge = transfer_edge;
+    row_last_ready_low = ready_low_edges;
   endfunction
 
   // Start a new phase after a reset
@@ -260,10 +294,8 @@ module binner_tb;
       void'(west_lasts.pop_front());
     end
     close_row(1'b0);
-    group_open = 1'b0;
     path_open = 1'b0;
     phase_paths = 0;
-    row_previous_cycles = 0;
     if (reset_from_stimulus) begin
       while (!expected[expected_index][66]) begin
         if (expected[expected_index][67]) begin
@@ -284,67 +316,6 @@ module binner_tb;
                    want, describe(want), got, describe(got)));
   endfunction
 
-  function automatic logic [63:0] without_backdrop(input logic [63:0] word);
-    return word & ~(64'h7ff << 30);
-  endfunction
-
-  // Open the free-order row that starts at the current expected word
-  function automatic void open_group();
-    logic [7:0] row;
-    group_start = expected_index;
-    group_end = expected_index;
-    row = expected[expected_index][48:41];
-    while (expected[group_end][65] && !expected[group_end][66] && !expected[group_end][67] &&
-           !expected[group_end][63] && expected[group_end][48:41] == row) begin
-      group_taken[group_end] = 1'b0;
-      group_end++;
-      if (expected[group_end - 1][64])
-        break;
-    end
-    group_open = 1'b1;
-    group_running = 0;
-    group_pending = 0;
-    group_has_column = 1'b0;
-  endfunction
-
-  // Match one piece of a free-order row and recompute its backdrop
-  function automatic void check_free_word(input logic [63:0] word);
-    int match;
-    int column;
-    logic [10:0] backdrop;
-    if (!group_open)
-      open_group();
-    match = -1;
-    for (int i = group_start; i < group_end; i++)
-      if (!group_taken[i] && without_backdrop(expected[i][63:0]) == without_backdrop(word)) begin
-        match = i;
-        break;
-      end
-    if (match < 0) begin
-      report_mismatch($sformatf("piece not found in free-order row (expected words %0d to %0d, backdrop masked)",
-                                group_start, group_end - 1), expected[expected_index][63:0], word);
-      return;
-    end
-    group_taken[match] = 1'b1;
-    column = word[58] ? -1 : int'(word[57:49]);
-    if (group_has_column && column != group_column) begin
-      group_running += group_pending;
-      group_pending = 0;
-    end
-    backdrop = group_running[10:0];
-    if (word[40:30] != backdrop) begin
-      report_mismatch($sformatf("backdrop %0d in free-order row, observed order gives %0d",
-                                $signed(word[40:30]), $signed(backdrop)), expected[match][63:0], word);
-      return;
-    end
-    if (word[29])
-      group_pending += word[28] ? -1 : 1;
-    group_column = column;
-    group_has_column = 1'b1;
-    if (expected_index + 1 == group_end)
-      group_open = 1'b0;
-  endfunction
-
   // Compare one output word with the expected stream
   function automatic void check_word(input logic [63:0] word, input bit last_here, input longint transfer_edge);
     logic [67:0] entry;
@@ -361,9 +332,7 @@ module binner_tb;
         report_mismatch("the path's last word has no tlast or is not last in its beat", entry[63:0], word);
       return;
     end
-    if (entry[65])
-      check_free_word(word);
-    else if (entry[63:0] !== word)
+    if (entry[63:0] !== word)
       report_mismatch("word mismatch", entry[63:0], word);
     if (failed)
       return;
@@ -400,8 +369,8 @@ module binner_tb;
       end
       close_row(1'b1);
       previous_row_end = transfer_edge;
-      row_first_of_path = 1'b1;
-      row_previous_cycles = 0;
+      previous_ready_low = ready_low_edges;
+      find_path_info();
       path_open = 1'b1;
     end else if (!path_open) begin
       fail($sformatf("path %0d does not begin with a header: %016h %s", paths_done + 1, first, describe(first)));
@@ -461,9 +430,9 @@ module binner_tb;
                          edge_count - release_edge, CLEAR_CYCLES));
         else if (!status_busy) begin
           clearing = 1'b0;
-          if (status_seg_overflow || status_order_overflow || status_config_error)
-            fail($sformatf("sticky flags not cleared by reset: seg_overflow %0b order_overflow %0b config_error %0b",
-                           status_seg_overflow, status_order_overflow, status_config_error));
+          if (status_seg_overflow || status_config_error)
+            fail($sformatf("sticky flags not cleared by reset: seg_overflow %0b config_error %0b",
+                           status_seg_overflow, status_config_error));
         end
       end
       if (reset_active && !rst_at_edge && edge_count > reset_edge && !status_busy)
@@ -507,6 +476,8 @@ module binner_tb;
 
       // Drive the receiver and take the beat of the coming edge
       m_axis_tready = backpressure ? (next_random() % 100 < ready_percent) : 1'b1;
+      if (!m_axis_tready)
+        ready_low_edges++;
       if (!failed && powered_up && m_axis_tvalid && m_axis_tready) begin
         take_beat(edge_count + 1);
         activity++;
@@ -685,23 +656,30 @@ module binner_tb;
       fail({base, ".in.hex has no end item"});
     else if (expected_end < 0)
       fail({base, ".exp.hex has no end marker"});
-    else if (status_file[0] > 16'h0007)
-      fail({base, ".status.hex does not hold one flag word"});
+    else if ((status_file[0] & ~16'h0005) != 0)
+      fail({base, ".status.hex does not hold one flag word of bits 0 and 2"});
     else if (resets != markers)
       fail($sformatf("%s has %0d resets but %s.exp.hex has %0d phase markers", base, resets, base, markers));
     else
       $display("%s: %0d stimulus items, %0d expected words, %0d resets, expected flags %03b",
                name, stimulus_end, expected_end - markers, resets, status_file[0][2:0]);
 
-    // Load the row counts for the printed rows; they are indexed by path, so a reset would misalign them
+    // Row time bounds, one line for each row with pieces
     handle = $fopen({base, ".rows.hex"}, "r");
-    if (handle != 0 && resets == 0 && print_rows) begin
-      $fclose(handle);
-      foreach (row_info[i]) row_info[i] = {1'b1, 71'h0};
-      $readmemh({base, ".rows.hex"}, row_info);
-      have_row_info = 1'b1;
-    end else if (handle != 0)
-      $fclose(handle);
+    if (handle == 0) begin
+      fail({"cannot open ", base, ".rows.hex"});
+      return;
+    end
+    $fclose(handle);
+    foreach (row_info[i]) row_info[i] = '0;
+    $readmemh({base, ".rows.hex"}, row_info);
+    for (int i = 0; i < ROW_DEPTH; i++) begin
+      if (row_info[i][159]) break;
+      if (i == ROW_DEPTH - 1 || row_info[i][31:0] == 0) begin
+        fail({base, ".rows.hex has a row without a bound or no end marker"});
+        return;
+      end
+    end
   endtask
 
   // Wait for the output, check that nothing more comes, and compare the flags
@@ -721,17 +699,29 @@ module binner_tb;
       if (status_busy)
         fail("status_busy high while the block is idle and empty");
     end
-    if ({status_config_error, status_order_overflow, status_seg_overflow} != flags) begin
-      fail($sformatf("status flags config_error %0b order_overflow %0b seg_overflow %0b, expected %0b %0b %0b",
-                     status_config_error, status_order_overflow, status_seg_overflow, flags[2], flags[1], flags[0]));
+    if ({status_config_error, status_seg_overflow} != {flags[2], flags[0]}) begin
+      fail($sformatf("status flags config_error %0b seg_overflow %0b, expected %0b %0b",
+                     status_config_error, status_seg_overflow, flags[2], flags[0]));
       return;
     end
     $display("%s: %0d paths, %0d words compared, flags %03b, %0d cycles", test_name, paths_done, words_compared,
              flags, edge_count);
-    if (slowest_cycles >= 0)
+    if (!backpressure && rows_stalled > 0) begin
+      fail($sformatf("%0d rows saw m_axis_tready low in a run that holds it high", rows_stalled));
+      return;
+    end
+    if (words_compared > paths_done && rows_checked == 0 && !(backpressure && rows_stalled > 0)) begin
+      fail("no row time was checked although pieces left");
+      return;
+    end
+    $display("%s: row time within its bound on %0d rows, %0d rows not checked because m_axis_tready fell in their time",
+             test_name, rows_checked, rows_stalled);
+    if (rows_checked > 0)
+      $display("%s: least margin %0d cycles at %s", test_name, least_margin, least_margin_row);
+    if (slowest_time >= 0)
       $display("%s: slowest row: %s", test_name, slowest_row);
     if (row_lines > ROW_LINE_LIMIT)
-      $display("%s: %0d more slow rows not printed", test_name, row_lines - ROW_LINE_LIMIT);
+      $display("%s: %0d more rows not printed", test_name, row_lines - ROW_LINE_LIMIT);
     if (test_name == "workload") begin
       if (measured_rows == 0) begin
         fail("no row of 512 pieces was measured");
@@ -995,6 +985,7 @@ module binner_tb;
     markers = 0;
     for (int i = 0; i < replay_first; i++)
       if (stimulus[i][71:68] == 4'd2) markers++;
+    replay_phase = markers;
     phase_start = 0;
     for (int i = 0; markers > 0; i++)
       if (expected[i][66]) begin
@@ -1076,7 +1067,7 @@ module binner_tb;
         fail("memory test started from an mbist_en that rose while status_busy was high");
     end
     mbist_en = 1'b0;
-    flags_after_replay = {status_config_error, status_order_overflow, status_seg_overflow};
+    flags_after_replay = {status_config_error, 1'b0, status_seg_overflow};
     repeat (4) next_cycle();
 
     memory_test();
@@ -1117,7 +1108,7 @@ module binner_tb;
     void'($value$plusargs("ready_percent=%d", ready_percent));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("period_ns=%f", period_ns));
-    print_rows = test_name == "passes" || test_name == "order";
+    print_rows = test_name == "passes" || test_name == "label" || test_name == "crowded";
     $display("%s: period %0.3f ns, %s", test_name, period_ns,
              backpressure ? $sformatf("seed %0d, m_axis_tready high %0d%%", seed, ready_percent) : "m_axis_tready high");
 

@@ -38,7 +38,6 @@ module reset_x_tb;
   wire [15:0] mbist_rdata;
   wire status_busy;
   wire status_seg_overflow;
-  wire status_order_overflow;
   wire status_config_error;
 
   binner dut (
@@ -69,7 +68,6 @@ module reset_x_tb;
     .mbist_rdata(mbist_rdata),
     .status_busy(status_busy),
     .status_seg_overflow(status_seg_overflow),
-    .status_order_overflow(status_order_overflow),
     .status_config_error(status_config_error)
   );
 
@@ -93,8 +91,6 @@ module reset_x_tb;
     if ($isunknown(status_busy)) fail($sformatf("UNKNOWN status_busy = %b, %s cycle %0d", status_busy, phase, cycle));
     if ($isunknown(status_seg_overflow))
       fail($sformatf("UNKNOWN status_seg_overflow = %b, %s cycle %0d", status_seg_overflow, phase, cycle));
-    if ($isunknown(status_order_overflow))
-      fail($sformatf("UNKNOWN status_order_overflow = %b, %s cycle %0d", status_order_overflow, phase, cycle));
     if ($isunknown(status_config_error))
       fail($sformatf("UNKNOWN status_config_error = %b, %s cycle %0d", status_config_error, phase, cycle));
   endtask

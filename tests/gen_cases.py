@@ -588,7 +588,7 @@ CASES = {
 
 # Files
 
-ROW_FIELDS = ("rows with pieces: [159] end, [158] measured, [157] last beat shared with the next row,"
+ROW_FIELDS = ("rows with pieces: [159] end, [158] measured, [157:152] following rows that the last beat waits for,"
               " [151:144] phase, [143:132] path in the phase, [131:124] row, [123:108] pieces,"
               " [107:96] survivors, [95:84] entering, [83:72] sorting passes, [71:64] rows skipped,"
               " [63:54] crowded columns, [53:32] chunks, [31:0] row time bound in cycles")
@@ -601,7 +601,8 @@ def row_lines(result, measure):
             assert row.pieces < 1 << 16 and row.survivors < 1 << 12 and row.entering < 1 << 12
             assert path.phase < 1 << 8 and path.index < 1 << 12 and row.bound < 1 << 32
             measured = measure and is_measured(row)
-            value = (int(measured) << 158 | int(row.shared) << 157 | path.phase << 144 | path.index << 132
+            assert row.carried < 1 << 6
+            value = (int(measured) << 158 | row.carried << 152 | path.phase << 144 | path.index << 132
                      | row.row << 124 | row.pieces << 108 | row.survivors << 96 | row.entering << 84
                      | min(row.sorting_passes, 0xFFF) << 72 | row.skipped << 64 | row.crowded << 54
                      | row.chunks << 32 | row.bound)

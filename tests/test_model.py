@@ -463,15 +463,16 @@ def test_bound_formula():
     assert model.row_work(1, 0, 0, 512, 64, 0) == lanes + model.PASS_OVERHEAD
 
 
-def test_bound_rows_skipped_and_shared():
-    # rows 3 (one piece) and 7 (two pieces); row 3's last piece shares its beat with row 7's first
+def test_bound_rows_skipped_and_carried():
+    # rows 3 (one piece) and 7 (two pieces): row 3's beat leaves when the next beat is formed, which
+    # takes row 7's pieces, and the last beat waits for the walk of rows 8 to 255 and the path end
     _, path = single_path([(10, 64 * 3 + 5, 20, 64 * 3 + 30), (10, 64 * 7 + 5, 20, 64 * 7 + 30),
                            (300, 64 * 7 + 5, 310, 64 * 7 + 30)])
     first, second = path.rows_with_pieces()
-    assert (first.row, first.skipped, first.shared) == (3, 3, True)
-    assert (second.row, second.skipped, second.shared) == (7, 3, False)
+    assert (first.row, first.skipped, first.carried) == (3, 3, 1)
+    assert (second.row, second.skipped, second.carried) == (7, 3, 0)
     own_first = model.ROW_WALK * 3 + first.work + model.ROW_OVERHEAD
-    own_second = model.ROW_WALK * 3 + second.work + model.ROW_OVERHEAD
+    own_second = model.ROW_WALK * 3 + second.work + model.ROW_OVERHEAD + model.ROW_WALK * 248 + model.ROW_OVERHEAD
     assert (first.bound, second.bound) == (own_first + own_second, own_second)
 
     # a row of entries without pieces adds its passes to the next row with pieces
@@ -479,9 +480,14 @@ def test_bound_rows_skipped_and_shared():
     _, path = single_path([leaving, (10, 64 * 5 + 5, 20, 64 * 5 + 30)], width=100)
     rows = {row.row: row for row in path.rows}
     assert (rows[2].pieces, rows[3].pieces, rows[4].pieces, rows[5].pieces) == (2, 0, 0, 1)
-    assert rows[5].skipped == 2 and not rows[2].shared
+    assert rows[5].skipped == 2 and rows[2].carried == 1
     assert rows[5].bound == (model.ROW_WALK * 2 + rows[3].work + rows[4].work + rows[5].work
-                             + model.ROW_OVERHEAD)
+                             + model.ROW_OVERHEAD + model.ROW_WALK * 250 + model.ROW_OVERHEAD)
+
+    # in a run of rows of two pieces each, every row waits for the next one
+    _, path = single_path([(10 + 64 * column, 64 * row + 5, 20 + 64 * column, 64 * row + 30)
+                           for row in range(4) for column in range(2)])
+    assert [row.carried for row in path.rows] == [1, 1, 1, 0]
 
 
 def test_bound_of_crowded_rows():
@@ -491,7 +497,8 @@ def test_bound_of_crowded_rows():
     _, path = single_path([(x0 + 512, y0, x1 + 512, y1) for x0, y0, x1, y1 in sweep], band_col=8, width=64)
     row = path.rows_with_pieces()[0]
     assert (row.crowded, row.pieces, row.chunks) == (65, 650, 90)
-    assert row.bound == model.ROW_WALK * 5 + model.row_work(0, 10, 0, 650, 90, 65) + model.ROW_OVERHEAD
+    assert row.bound == (model.ROW_WALK * 5 + model.row_work(0, 10, 0, 650, 90, 65) + model.ROW_OVERHEAD
+                         + model.ROW_WALK * 250 + model.ROW_OVERHEAD)
 
 
 # Exact geometry
