@@ -79,10 +79,6 @@ sampled by a register and every output comes from a register.
      - out
      - north
      - sticky: a path had more than 512 stored segments
-   * - ``status_order_overflow``
-     - out
-     - north
-     - sticky: a row left in free order (see Order overflow)
    * - ``status_config_error``
      - out
      - north
@@ -451,7 +447,10 @@ the header is its last beat, ``m_axis_tkeep`` is ``16'h00FF`` and bits [127:64]
 are zero.
 
 Within a row, pieces leave in ascending column, with column -1 before column
-0. Pieces of one column leave in list order.
+0. Pieces of one column leave in list order. This holds for any number of
+entries with a piece in one column, up to the whole list of 512 entries, so
+the output of every row is fully determined by the list and you can compare
+it word for word.
 
 Backdrop
 ~~~~~~~~
@@ -461,32 +460,113 @@ comes from the columns to its left. The emitter computes it in emission order
 with two sums that start at zero in each row. For each piece, if its column
 (-1 counted as such) differs from the previous piece's, the pending sum is
 added to the running sum and cleared. The piece's backdrop is the running sum.
-If the piece has the delta flag, its winding is added to the pending sum. In
-normal order this is the sum of the deltas of all columns to the left.
-
-Order overflow
-~~~~~~~~~~~~~~
-
-The piece sort holds up to eight segments open at one column. When more than
-eight entries of a row have a piece in one column (column -1 counted as its
-own), ``status_order_overflow`` is set and the order of that row's pieces is
-free: each piece still leaves exactly once, and the backdrop follows the rule
-above in the order in which the pieces actually leave. Other rows keep their
-order. When such a row is the last of its path, ``m_axis_tlast`` marks
-whichever of its pieces leaves last.
+If the piece has the delta flag, its winding is added to the pending sum.
+Because pieces leave in column order, this is the sum of the deltas of all
+columns to the left.
 
 Row time
 --------
 
-With ``S`` survivors, ``E`` entering segments in ``P = ceil(E / 8)`` batches,
-``B`` sorting passes and ``N`` pieces, a row takes about
-``max(N / 2, S + E)`` cycles in its last pass, plus ``S + 8 k`` cycles for
-each earlier pass ``k`` (the batch passes before the last) and ``S`` for each
-sorting pass, plus a fixed overhead of a few tens of cycles. Rows overlap in
-the pipeline, so the overhead shows only where the row's own work is short.
-A row of 512 pieces from 128 segments with at most eight entering takes about
-260 cycles at four lanes. Rows with many entering segments, such as the first
-row of a barcode, take longer; the testbench prints their cycles.
+The time of a row is counted in cycles of ``clk``, from the beat that carries
+the last piece of the path's previous row with pieces (or from the header
+beat, for the path's first row with pieces) to the beat that carries the
+row's last piece. It is stated for ``m_axis_tready`` held high. Every row with
+pieces stays within the bound below, which is a sum of the costs of the
+row's passes through the block.
+
+The bound uses these counts of the row, which the reference model computes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - term
+     - meaning
+   * - ``S``
+     - survivors: entries of the row's list that come from the row before
+   * - ``E``
+     - entering segments, merged in ``P = ceil(E / 8)`` batches
+   * - ``Q``
+     - sorting passes, counted as in List order: passes until one finds no
+       pair out of order, that one included
+   * - ``N``
+     - pieces of the row
+   * - ``K``
+     - chunks: the sum over the entries of ``ceil(n / 8)``, where ``n`` is
+       the entry's number of pieces in the row
+   * - ``C``
+     - crowded columns: columns, column -1 counted, in which more than eight
+       entries of the row have a piece
+   * - ``J``
+     - rows skipped: the rows between the previous row with pieces (or the
+       path's start) and this row
+
+The work of one row is
+
+``W = Q (S + Cp) + sum(k = 1 .. P - 1) (S + 8 k + Cp) + (1 + C) (max(S + E, ceil((Tc K + 2 N) / LANES), ceil(N / 2)) + Cp)``.
+
+The first sum is the sorting passes, each of which copies the survivors.
+The second is the batch passes, where pass ``k`` merges the survivors with
+the first ``k`` batches. The last term is the pass that streams the row to
+the clip stage, limited by the merge (one entry per cycle), the lanes (two
+cycles per piece and ``Tc`` per chunk, over ``LANES`` lanes) or the output
+(two pieces per beat). Each crowded column can close the window of the piece
+sort once, and every window pass streams the row again, so a row takes at
+most ``1 + C`` streaming passes.
+
+A row's own time is ``Tr = G J + Ws + W + Cr``, where ``Ws`` is the work of
+the skipped rows that hold entries but no pieces (their segments lie right
+of the band). For the last row with pieces of a path, ``Tr`` also contains
+``G (255 - r) + Cr`` and the work of any later rows, because the path's last
+beat waits for the end of the path, which the walk of the remaining rows
+precedes. The emitter holds each beat until the next beat is formed or the
+path ends. The bound of a row is therefore its own ``Tr`` plus the ``Tr`` of
+each following row that holds one of the two pieces after the beat of the
+row's last piece. When the path ends before those pieces, it is the ``Tr`` of
+every following row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - constant
+     - cycles
+     - what it covers
+   * - ``G``
+     - 3
+     - the row walker reads a row word, waits for the macro and takes it
+   * - ``Cp``
+     - 12
+     - one merge pass besides its entries: the start, the read latency of
+       the active list and the survivor queue, the end of the pass and the
+       drain of the five write stages
+   * - ``Tc``
+     - 2
+     - one chunk in a lane besides its two cycles per piece
+   * - ``LANES``
+     - 4
+     - clip lanes
+   * - ``Cr``
+     - 64
+     - one row through the pipeline: the walker's first batch (two cycles an
+       entry), the sort network, the piece sort, a lane, the emitter and the
+       port's skid buffer, and the last chunk of the lanes' schedule
+
+The constants are taken from the pipeline depths of the RTL. They are
+defined once, in the reference model, which writes each row's bound into
+the case's rows file. The testbench fails any row whose time is over its
+bound.
+
+A row of 512 pieces from 128 segments with at most eight entering takes
+about 260 cycles from its first to its last beat at four lanes. Rows with
+many entering segments take far longer, because of their batch passes. In
+``passes`` (the second line of text, row 124) a row of 230 pieces takes
+5,302 cycles, and 5,301 from its first to its last beat. The long time is not
+its own. Its last beat waits for the next beat, which holds the first pieces
+of row 125, and row 125 has 130 survivors and 177 entering segments, so 23
+batches. Its 22 batch passes take ``22 (130 + 12) + 8 (1 + 2 + ... + 22) =
+5,148`` cycles, and row 124's own 230 pieces take 115 more at the port. The
+bound of row 124 is 7,674 cycles.
 
 Flow control
 ------------
@@ -502,7 +582,8 @@ a beat stays unchanged until it is taken.
 Status
 ------
 
-The three error flags are sticky until reset. ``status_busy`` is high from the
+The two error flags, ``status_seg_overflow`` and ``status_config_error``, are
+sticky until reset. ``status_busy`` is high from the
 first beat of a path that the block takes until the last beat of its output
 has been taken, while a path is stored, during the table clear after reset and
 during a memory test. It is low only when the block is idle and empty.

@@ -160,6 +160,32 @@ The emitter sends the header beat of each path, adds the backdrop to each
 piece in emission order, packs two pieces per beat, and drives the east port
 from a registered skid buffer.
 
+Each beat is held until the next beat is formed or the path ends, because
+only then is it known whether the beat carries ``m_axis_tlast``. The last beat
+of a row therefore leaves with the next row's first pieces, and the path's
+last beat after the walker has passed row 255.
+
+Row time
+~~~~~~~~
+
+The time of each row is bounded by the sum of its passes, as the Binner
+interface states in its section Row time. The constants of that bound come
+from the pipeline above: three cycles for each row word that the walker
+reads, twelve cycles of merge pass overhead (the start, the two-cycle read
+into the survivor queue, the end of the pass and the five write stages),
+two cycles per chunk in a lane besides its two cycles per piece, and 64
+cycles for one row through the whole pipeline, from the walker's first batch
+to the port. Rows with many entering segments are the slow ones, because
+each batch pass copies the survivors and all earlier batches again. Crowded
+columns add at most one streaming pass each.
+
+Status
+~~~~~~
+
+The ``status`` unit keeps two sticky flags, ``status_seg_overflow`` and
+``status_config_error``, and drives ``status_busy``. No row leaves in free
+order, so there is no flag for it.
+
 Memories
 --------
 
@@ -414,8 +440,9 @@ Risks
        no clock gate on port registers
    * - macros block Metal1 to Metal4
      - lanes in the open lower channel; 120 um gaps in rows N and M; blockages
-   * - rows with many entering segments
-     - stated row time; multi-pass merge; measured and printed
+   * - rows with many entering segments or crowded columns
+     - multi-pass merge and window passes; a stated bound for each row,
+       which the testbench checks on every row
    * - revision B upper channel at 205 um
      - a trial placement of revision B, with its hold cells, before RTL freeze
 

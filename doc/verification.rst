@@ -8,14 +8,13 @@ model has written (``make cases``): the beats, idle gaps, resets and drains of
 the west port, and the words that the east port must send. The testbench
 never looks inside the block.
 
-The monitor compares every east word with the model, bit for bit. In a row
-that the model marks as free order (Binner interface, section Order
-overflow) it matches each piece once, ignoring its backdrop, and recomputes
-the backdrop from the order in which the pieces actually leave. It also
-checks the beat rules of ``m_axis_tkeep`` and ``m_axis_tlast``, that a valid
+The monitor compares every east word with the model, bit for bit, so every
+row must leave in exact column order, also where many entries meet in one
+column. It also checks each row's time against its bound (see Row time
+below), the beat rules of ``m_axis_tkeep`` and ``m_axis_tlast``, that a valid
 beat holds until it is taken, that ``s_axis_tready`` and ``m_axis_tvalid``
 stay low during reset and the table clear, ``status_busy`` while a path is
-held, the sticky flags at the end of the run, and the rules of the
+held, the two sticky flags at the end of the run, and the rules of the
 memory-test port. A watchdog ends a run that makes no progress.
 
 You run the testbench with ``make bench``, which runs sign-off's lock, design
@@ -26,8 +25,8 @@ Runs
 
 A run with ``+seed`` holds ``m_axis_tready`` high in a random 70% of the
 cycles, or the share that ``+ready_percent`` gives, and leaves random gaps
-between west beats. The others keep ``m_axis_tready`` high, so that the row
-times they print are those of the block.
+between west beats. The others keep ``m_axis_tready`` high, so that every one
+of their rows is held to its time bound.
 
 .. list-table::
    :header-rows: 1
@@ -51,33 +50,120 @@ times they print are those of the block.
        for each exponent, the band's limits and everything left of the band
    * - ``banks +seed=4``
      - three paths through one bank that reuse rows, back-to-back paths with
-       different configurations, empty paths, the first path after reset
+       different configurations, empty paths, the first path after reset;
+       then out-of-range widths, reserved bits, several configuration beats,
+       configuration after a segment, an empty path
    * - ``passes``
      - a survivor that ends in a row with nine entering segments, a barcode
        of 128 bars, two lines of text, shallow edges that cross three
        strokes in one row; prints the slow rows
-   * - ``order``
-     - a box across the whole band, a rule 2 px thick and 100 tiles wide,
-       nine and eight entries in one column, the left column, and a
-       free-order row whose other pieces lie far right of the crowded
-       column; prints the slow rows
+   * - ``label``
+     - a label typed in as outlines: five lines of text with glyphs 6, 9.75
+       and 15.75 px tall, whose tiles often hold more than eight edges, a
+       barcode of 60 bars with a rule under it, a rule 2 px high from column
+       2 to 450 whose top and bottom edges have one key, and a filled tab
+       with a serrated edge far left of the band, so that column -1 is
+       crowded in eight rows; prints the rows with crowded columns or many
+       entering segments
+   * - ``crowded``
+     - 64 entries, then 512, with a piece in one column of one row; ten long
+       edges that crowd every column of a band 64 tiles wide and column -1;
+       a row where entering, surviving and ending edges share the crowded
+       columns 5 and 6; a box across the whole band, a rule 2 px thick and
+       100 tiles wide, nine and eight entries in one column, the left column,
+       and a crowded column with other pieces far to its right
    * - ``overflow +seed=7``
      - more than 512 stored segments in one path, with dropped segments that
        do not count
    * - ``reset +seed=8``
      - resets alone, during output and during input, and a beat offered in
        the first cycle after reset ends
-   * - ``config +seed=9``
-     - out-of-range widths, reserved bits, several configuration beats,
-       configuration after a segment, an empty path
    * - ``mbist``
      - ``mbist_en`` raised during the table clear, in mid-path and while the
        output drains, where it must be ignored; every macro port written and
        read with masks and slices; no transfer after the test until a reset;
        the same paths again after it
 
-In the last bench run all twelve runs passed in 1.9 s of simulation
-together, the longest (``random1``) in 0.34 s, with ``row_cycles`` at 265.
+Sign-off allows twelve runs, so the paths of the former ``config`` case run
+at the end of ``banks`` and those of the former ``order`` case in
+``crowded``.
+
+Row time
+--------
+
+For each row with pieces the model writes a bound into the case's rows file
+(Binner interface, section Row time). The testbench measures every row in
+every run, from the last beat of the path's previous row with pieces, or
+from the header beat, to the beat with the row's last piece, and fails the
+run when a row is over its bound. The bound is stated for ``m_axis_tready``
+held high. In a run with ``+seed`` a row in whose time ``m_axis_tready`` fell
+is counted and not checked, and the run prints how many rows it checked and
+how many it could not. A run without ``+seed`` fails if any row was not
+checked. The figure ``row_cycles`` is measured apart from this, as before,
+from the first to the last beat of the workload's rows of 512 pieces.
+
+Each run prints its slowest row, the row with the least margin, and, in
+``passes``, ``label`` and ``crowded``, the rows with crowded columns, more
+than eight entering segments or sorting passes, with their counts.
+
+The check was seen to fail on a bad input: with the bounds of the workload's
+rows file halved, ``workload`` failed at path 0, row 36 (633 cycles against
+a bound of 408).
+
+Case files
+----------
+
+``tests/gen_cases.py`` writes four files for each case into
+``tests/cases/``, each with a header line that names its generator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - file
+     - contents
+   * - ``NAME.in.hex``
+     - stimulus items: beats, idle gaps, resets and drains
+   * - ``NAME.exp.hex``
+     - the east words of each phase, with the path's last word marked
+   * - ``NAME.status.hex``
+     - the sticky flags at the end of the run: bit 0
+       ``status_seg_overflow``, bit 2 ``status_config_error``; bit 1 is
+       unused and zero
+   * - ``NAME.rows.hex``
+     - one line of 160 bits for each row with pieces, with its phase, path,
+       counts and time bound; the fields are listed in the file's comment
+
+Results on the RTL before the order change
+------------------------------------------
+
+The testbench and cases of this document were run with ``make bench`` on
+the RTL of commit 2f3e6c7, which still leaves crowded rows in free order and
+has ``status_order_overflow``. The bench does not build there, because its
+port list has no ``status_order_overflow``. A copy of the testbench with that
+port declared again was run with sign-off's design and bench checks in the
+build folder. Nine runs passed and three failed, each on the first word that
+left out of column order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - first failure
+   * - ``label``
+     - row 30 of the second path, the 6 px text (four crowded columns): a
+       piece of column 6 where the model has one of column 5
+   * - ``crowded``
+     - row 50 of the first path, 64 entries around column 100: a piece of
+       column 100 where the model has one of column 99
+   * - ``random1 +seed=1``
+     - row 152 of the fourteenth path, the case's only crowded row: a piece
+       of column 0 where the model has one of column -1
+
+Every other row in those nine runs was within its bound, with at least 132
+cycles to spare, and ``row_cycles`` was 265. These failures are what the
+order change has to remove.
 
 Mutants
 -------
@@ -120,7 +206,8 @@ the five mutants on.
        cut them, so the window only feeds itself. It is set back to columns
        -1 to 2 at the next row switch or path marker, before any release in
        column order.
-     - ``order``, the free-order row with pieces far to the right: 7 cycles
+     - ``order`` (now in ``crowded``), the free-order row with pieces far to
+       the right: 7 cycles
    * - ``u_piece_sort.buffer_produced`` never reset
      - After a reset a buffer's count of cut pieces can be stale. The buffer
        is empty, because its valid bit is reset, and no lane holds a chunk for
