@@ -160,16 +160,15 @@ The emitter sends the header beat of each path, adds the backdrop to each
 piece in emission order, packs two pieces per beat, and drives the east port
 from a registered skid buffer.
 
-Each beat is held until the next beat is formed or the path ends, because
-only then is it known whether the beat carries ``m_axis_tlast``. The last beat
-of a row therefore leaves with the next row's first pieces, and the path's
-last beat after the walker has passed row 255.
-
 Row time
 ~~~~~~~~
 
 The time of each row is bounded by the sum of its passes, as the Binner
-interface states in its section Row time. The constants of that bound come
+interface states in its section Row time. The emitter holds each beat until
+the next beat is formed or the path ends, because only then is it known
+whether the beat carries ``m_axis_tlast``. The last beat of a row therefore
+leaves with the next row's first pieces, and the path's last beat after the
+walker has passed row 255. The constants of that bound come
 from the pipeline above: three cycles for each row word that the walker
 reads, twelve cycles of merge pass overhead (the start, the two-cycle read
 into the survivor queue, the end of the pass and the five write stages),

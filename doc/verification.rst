@@ -58,8 +58,8 @@ of their rows is held to its time bound.
        of 128 bars, two lines of text, shallow edges that cross three
        strokes in one row; prints the slow rows
    * - ``label``
-     - a label typed in as outlines: five lines of text with glyphs 6, 9.75
-       and 15.75 px tall, whose tiles often hold more than eight edges, a
+     - a label typed in as outlines: five lines of text with glyphs from 6 to
+       15.75 px tall, whose tiles often hold more than eight edges, a
        barcode of 60 bars with a rule under it, a rule 2 px high from column
        2 to 450 whose top and bottom edges have one key, and a filled tab
        with a serrated edge far left of the band, so that column -1 is

@@ -505,7 +505,7 @@ def case_label():
     stimulus = Stimulus()
     label = dict(band_row=10, band_col=80, width=512, fill_rule=0)
 
-    # three lines of text, glyphs 15.75, 9.75 and 6 px tall
+    # five lines of text, glyphs 15.75, 9.75, 7.5 and 6 px tall
     lines = [("THREADFIN LABEL", 64 * 3, 64 * 20, 21), ("LOT 2417-0B", 64 * 3, 64 * 26 + 20, 13),
              ("BIN 0417-B TRACE 72.5 KM", 64 * 3, 64 * 30 + 8, 8), ("MADE 10/2024 A-1", 64 * 40, 64 * 30 + 40, 8),
              ("NET 12.5 KM LOT 04", 64 * 3, 64 * 33 + 24, 10)]
