@@ -40,7 +40,6 @@ module scan_shift_tb;
   wire [15:0] mbist_rdata;
   wire status_busy;
   wire status_seg_overflow;
-  wire status_order_overflow;
   wire status_config_error;
 
   binner dut (
@@ -71,7 +70,6 @@ module scan_shift_tb;
     .mbist_rdata(mbist_rdata),
     .status_busy(status_busy),
     .status_seg_overflow(status_seg_overflow),
-    .status_order_overflow(status_order_overflow),
     .status_config_error(status_config_error)
   );
 
