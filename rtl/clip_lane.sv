@@ -276,9 +276,9 @@ module clip_lane (
       quotient3 <= '0;
     end else begin
       stage_info[3:1] <= stage_info[2:0];
-      for (int stage = 1; stage < 4; stage++) begin
-        stage_info[stage].valid <= stage_info[stage - 1].valid && !chunk_cancel;
-      end
+      stage_info[1].valid <= stage_info[0].valid && !chunk_cancel;
+      stage_info[2].valid <= stage_info[1].valid && !chunk_cancel;
+      stage_info[3].valid <= stage_info[2].valid && !chunk_cancel;
       stage_mantissa[3:1] <= stage_mantissa[2:0];
       stage_triple[2:1] <= stage_triple[1:0];
       stage_saturated <= {stage_saturated[2:1], remainder0[21:7] >= stage_mantissa[0]};
