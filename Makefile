@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
 
 PLACED_ODB = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)/3_3_place_gp.odb
 
@@ -18,11 +19,13 @@ help:
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off's lock, design and bench checks on the RTL"
 	@echo "make synth scan floorplan place cts grt route final   flow stages (REVISION=base or revb)"
+	@echo "make views       hand-off views of REVISION from its signed-off database into build/views/REVISION"
+	@echo "make compare     both revisions' abstracts against the outline revision rules"
 	@echo "make signoff     the base outline to GDS, the revision B trial, the own checks and the sign-off command"
 
 test: ci
 
-ci: model-test cases-check bench mutants reset-x reset-x-selftest flow-ci scan-shift scan-shift-selftest early
+ci: model-test cases-check views-selftest bench mutants reset-x reset-x-selftest flow-ci scan-shift scan-shift-selftest early
 
 # Reference model
 model-test:
@@ -31,11 +34,12 @@ model-test:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-# The committed cases must be what the model writes now
+# The committed cases must be what the model writes now (tests/cases/views
+# holds the hand-made inputs of the view checks)
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) tests/gen_cases.py build/cases-check
-	diff -r -q tests/cases build/cases-check
+	diff -r -q -x views tests/cases build/cases-check
 
 # Bench on the RTL
 bench:
