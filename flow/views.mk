@@ -52,7 +52,7 @@ views:
 	      RUN_LOG_NAME_STEM=views_timing_$${corner}_$$mode BINNER_VIEWS_CORNER=$$corner BINNER_VIEWS_MODE=$$mode \
 	      BINNER_VIEWS_SDC=$(VIEWS_DIR)/work/binner_$$mode.sdc > $(VIEWS_DIR)/work/timing_$${corner}_$$mode.log 2>&1 \
 	      || { echo "views: timing session $$corner $$mode failed"; exit 1; }; \
-	    grep -E '^(Mean clock|worst slack|Timing model)' $(VIEWS_DIR)/work/timing_$${corner}_$$mode.log; \
+	    grep -E '^(Clock arrival|worst slack|Timing model)' $(VIEWS_DIR)/work/timing_$${corner}_$$mode.log; \
 	  done & \
 	  jobs="$$jobs $$!"; \
 	done; \

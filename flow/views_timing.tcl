@@ -15,13 +15,23 @@ set ::clock_tree_built 1
 read_sdc $::env(BINNER_VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# Record the mean clock arrival, which the port budgets count from
-set arrival [mean_clock_arrival clk]
-set handle [open $views/work/arrival_${mode}_$corner.txt w]
-puts $handle "clk $arrival"
+# Record the clock arrival at each register that a port budget counts from:
+# late for -max delays, early for -min, as the budgets are timed here
+set constraints $views/work/binner_${mode}_$corner.sdc
+write_sdc -no_timestamp -digits 4 $constraints
+set handle [open $constraints]
+set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]*\}\]} [read $handle]]]
 close $handle
-puts [format "Mean clock arrival at the %s corner in %s: %.4f ns" $corner $mode $arrival]
-write_sdc -no_timestamp -digits 4 $views/work/binner_${mode}_$corner.sdc
+set handle [open $views/work/arrival_${mode}_$corner.txt w]
+foreach reference $references {
+  regexp -- {\{([^\}]*)\}} $reference -> name
+  set pin [get_pins $name]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  puts $handle "$name $late $early"
+  puts [format "Clock arrival at %s, %s corner, %s: late %.4f ns, early %.4f ns" $name $corner $mode $late $early]
+}
+close $handle
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
