@@ -1,0 +1,135 @@
+First hand-off views
+====================
+
+The hand-off scripts were first run on copies of two existing databases: the
+base outline's ECO result eco-8 (``6_final.odb``, ``.gds``, ``.sdc`` and
+``.v`` of flow variant ``base_eco``) and, for revision B, the global-route
+database of the trial revb-7 (``5_1_grt.odb``, with the 40 um row gaps of
+the first full pass). Revision B has no routed or signed-off database yet, so
+only its abstract was written, and it stands for a trial. The commands were::
+
+    make views REVISION=base VIEWS_SOURCE=build/trial/base_eco
+    make abstract REVISION=revb VIEWS_ODB=build/trial/revb/5_1_grt.odb
+    make compare VIEWS_AREA=build/trial/binner_scan.area
+    make views-selftest
+
+``binner_scan.area`` is the scan netlist's cell area of the clean build
+(2,247,491 um2), which both revisions place. The two timing sessions that run
+side by side used 2 threads each and the other sessions one, and
+``make views`` took 2 min 14 s.
+
+Comparison
+----------
+
+``make compare`` failed on the trial, with one failure::
+
+      revision              die (um)            core (um)  rows  cell area (um2)  utilization
+      base        2651.55 x  1767.70   2631.36 x  1746.36   462          2247491       48.91%
+      revb        2651.55 x  1578.70   2631.36 x  1557.36   412          2247491       54.84%
+
+      FAIL  revision B starting utilization 54.84% (412 rows) is the nearest to 55.0% on the row grid (54.98% at 411 rows)
+
+      side    base  revb  same place  same layer  moved  layers
+      west      68    68          68          68      0  Metal3
+      east     147   147         147         147      0  Metal3
+      south     74    74          74          74      0  Metal2, Metal4
+      north      4     4           4           4      0  Metal2, Metal4
+
+Every other check passed: the die width is the same, only the north edge
+moved (by 189.00 um), the base is at 48.91%, every west, east and south pin
+keeps its position, size and layer, and the four north pins keep their order
+and layers and lie on the new edge at y = 1,578.70 um.
+
+The cause is in ``flow/outline.py``. It scales the base's 462 rows by 49/55
+and rounds, which gives 412 rows (411.6). Because the base stands at 48.91%
+rather than 49%, the scaled core is short of 55%: 411 rows give 54.98% and
+412 rows 54.84%. The floorplan check accepts 412 rows, since it holds the
+core height to the base's times 49/55 within half a row. The outline is left
+as it is here, because changing it moves revision B's north edge by one row
+(3.78 um) and needs a new run of revision B. The fix would choose the row
+count whose utilization is nearest 55%, and hold the floorplan check to the
+same rule.
+
+Views of the base outline
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - size (bytes)
+   * - ``binner.gds``
+     - 150,227,186
+   * - ``binner.lef``
+     - 84,112
+   * - ``binner_slow.lib``, ``binner_fast.lib``
+     - 248,858 each
+   * - ``binner.v``
+     - 15,831,231
+   * - ``binner_power.v``
+     - 18,587,035
+   * - ``binner_slow.spef``, ``binner_fast.spef``
+     - 116,127,793 each
+   * - ``binner_func_slow.sdc``, ``binner_func_fast.sdc``
+     - 66,847 and 66,831
+   * - ``binner_shift_slow.sdc``, ``binner_shift_fast.sdc``
+     - 66,968 and 66,952
+   * - ``pins_west.csv``, ``pins_east.csv``, ``pins_south.csv``, ``pins_north.csv``
+     - 68, 147, 74 and 4 pins
+
+The abstract of revision B has the same size and the same pin counts. The
+netlist without supply connections is the same file as the flow's
+``6_final.v``. Both SPEF files are the same as sign-off's extraction of eco-8
+at that corner, apart from the date line. The timing sessions read a slow-corner setup
+slack of -0.085 ns in ``func``, as sign-off does on eco-8.
+
+``write_abstract_lef`` gave both supply pins with every TopMetal1 strap (69
+for ``VDD``, 70 for ``VSS``), so none had to be added. Its obstructions
+covered the whole die on Metal1 to Metal5 and TopMetal1, pins included. After
+the openings there are 79 rectangles on Metal2 and Metal4, 218 on Metal3 and
+418 on TopMetal1. ``write_timing_model`` wrote the supply pins as plain
+inputs and left the area attribute without its semicolon. Both are mended,
+and ``make views-check`` passed on the result.
+
+Timing model against the block
+------------------------------
+
+A scratch OpenSTA session, which is not part of the project, timed a wrapper
+around the slow model with ``binner_func_slow.sdc``, and the block itself
+with its netlist, the slow SPEF and the same constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - block slack (ns)
+     - model slack (ns)
+   * - ``s_axis_tvalid`` setup
+     - 0.618
+     - 0.82
+   * - ``s_axis_tvalid`` hold
+     - 0.527
+     - 0.68
+   * - ``s_axis_tready`` setup
+     - 1.30
+     - 1.20
+   * - ``m_axis_tvalid`` setup
+     - 3.56
+     - 3.45
+   * - ``scan_out[0]`` hold
+     - 1.46
+     - 1.48
+
+With the port constraints first written from the mean clock arrival, the
+required times differed by 0.12 ns. They now count from the reference
+register's late and early arrival and equal the block's. What remains is in
+the model's arcs, which leave out the 5% derates. Recomputing the block's
+``s_axis_tvalid`` path without them gives the model's setup arc (-0.67 ns)
+and hold arc (1.60 ns). This is open: the model is optimistic at the inputs
+by up to 0.20 ns.
+
+Not run
+-------
+
+The views of revision B, whose ECO result does not exist yet, and the fast
+model against the block at the fast corner.

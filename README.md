@@ -13,7 +13,8 @@ The picture is the routed layout of run eco-8 (RTL of commit 55fb63a, flow
 of commit d8adf4a), drawn by `scripts/draw_routed.tcl` (`make routed-picture`).
 
 You can read the design in `doc/`: the Binner specification, the Binner
-interface at the ports, the Design review and the Verification document. The
+interface at the ports, the Design review, the Verification document and the
+Binner integration notes. The
 runs that produced the figures below have their records in `runs/`.
 
 ## Status
@@ -100,6 +101,8 @@ d8adf4a, RTL of commit 55fb63a), unless the run column says otherwise.
 | size | about 31,000 cells, at most 1.5 x 62,000 | 73,367 synthesized cells | sign-off `size` |
 | power | reported | 140.2 mW | sign-off `power` |
 | revision B trial | 55%, upper channel routes globally | 54.84%, 0 overflow, 168 + 84 hold cells | revb-8 |
+| revision comparison | west, east and south pins unchanged, north pins in order on the new edge, revision B nearest 55% | pins as required; fails at 54.84% (412 rows), where 411 rows give 54.98% | `make compare`, eco-8 against revb-7 |
+| hand-off views | GDS, abstract, timing models at both corners, netlists, SPEF, SDC, pin order | written and read back for the base outline; revision B has its abstract only | `make views`, eco-8 |
 | scan shift, every chain | no mismatch | passed on the routed netlist | `make scan-shift-final`, eco-8 |
 | four-state reset | no unknown control output | passed | `make reset-x` |
 
@@ -126,7 +129,7 @@ revision comparison.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the committed cases against the model, `signoff` lock, design and bench, mutants and coverage, the four-state reset check, the flow through global placement with its floorplan and scan checks, the scan shift simulation of the scan netlist, and `signoff --early` on the placed database |
+| `make ci` | the test command: model tests, the committed cases against the model, the view checks on their test inputs, `signoff` lock, design and bench, mutants and coverage, the four-state reset check, the flow through global placement with its floorplan and scan checks, the scan shift simulation of the scan netlist, and `signoff --early` on the placed database |
 | `make signoff` | from a clean build folder: the base outline to GDS, the clock report, the scan shift simulation of the routed netlist, the revision B trial to global route, and the whole `signoff` run with its figures recorded |
 | `make model-test` | the reference model's tests |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -137,6 +140,9 @@ revision comparison.
 | `make scan-shift`, `make scan-shift-final` | flushes every scan chain of the scan netlist or of the routed netlist |
 | `make reset-x` | the four-state reset simulation of the RTL |
 | `make scan-shift-selftest`, `make reset-x-selftest` | shows that each check fails on broken copies |
+| `make views` | the hand-off views of `REVISION` from its ECO result into `build/views/REVISION/`, read back by `make views-check` (see the Binner integration notes) |
+| `make compare` | holds the abstracts of both revisions to the outline revision rules |
+| `make views-selftest` | runs the comparison and the view check on the hand-made inputs in `tests/cases/views`, bad ones included |
 
 `build/` holds everything that is built. It can be a link to a cache folder.
 A flow stage named on the command line is run again; a stage that a later
