@@ -22,7 +22,8 @@ Views
    * - file
      - contents
    * - ``binner.gds``
-     - the final layout with fill, a copy of the flow's ``6_final.gds``
+     - the final layout with its filler cells, a copy of the flow's
+       ``6_final.gds``
    * - ``binner.lef``
      - abstract: outline, signal pins with their layers, supply pins and
        obstructions
@@ -40,6 +41,9 @@ Views
    * - ``pins_west.csv``, ``pins_east.csv``, ``pins_south.csv``,
        ``pins_north.csv``
      - pin order of each side
+
+The GDS holds no density fill shapes (datatype 22 of the kit), because the
+flow adds none. Density fill over the block is left to the chip.
 
 Abstract
 --------
@@ -78,9 +82,9 @@ since ``write_timing_model`` writes them as plain inputs.
 
 Note that the arcs are nominal: ``write_timing_model`` leaves out the 5%
 on-chip variation that sign-off applies inside the block. On the base
-outline this makes the model 0.15 to 0.20 ns optimistic at the west inputs
-(setup and hold of ``s_axis_tvalid``) and up to 0.11 ns pessimistic at the
-outputs. The figures are in the run record of the first hand-off views. Use
+outline this makes the model up to 0.20 ns (slow corner) and 0.09 ns (fast
+corner) optimistic at the west inputs, in setup and hold of
+``s_axis_tvalid``, and up to 0.11 ns pessimistic at the outputs. The figures are in the run record of the first hand-off views. Use
 the netlist and SPEF for the block's side of any path where the margin is
 smaller than that.
 
@@ -105,9 +109,10 @@ clock arrival is added to each ``-max`` input delay and taken from each
 analysis of the mode, the loads and the fanout limit. Driving cells are left
 to the chip.
 
-Through the slow timing model, these constraints give the same required
-times at the ports as the block's own timing (``s_axis_tready`` 5.29 ns,
-``m_axis_tvalid`` 6.99 ns, hold at ``scan_out[0]`` 2.38 ns).
+Through the timing models, these constraints give the same arrival times at
+the inputs and required times at the outputs as the block's own timing at
+both corners (at the slow corner, ``s_axis_tready`` is required at 5.29 ns
+and ``m_axis_tvalid`` at 6.99 ns).
 
 Pin order
 ---------

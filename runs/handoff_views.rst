@@ -78,6 +78,9 @@ Views of the base outline
      - 68, 147, 74 and 4 pins
 
 The abstract of revision B has the same size and the same pin counts. The
+GDS spans exactly the die (0, 0 to 2,651.55, 1,767.70 um, read with KLayout)
+and holds the filler cells ``sg13g2_fill_1`` and ``sg13g2_fill_2``, but no
+shape on a density fill datatype (22). The
 netlist without supply connections is the same file as the flow's
 ``6_final.v``. Both SPEF files are the same as sign-off's extraction of eco-8
 at that corner, apart from the date line. The timing sessions read a slow-corner setup
@@ -95,41 +98,55 @@ Timing model against the block
 ------------------------------
 
 A scratch OpenSTA session, which is not part of the project, timed a wrapper
-around the slow model with ``binner_func_slow.sdc``, and the block itself
-with its netlist, the slow SPEF and the same constraints:
+around each model with the port constraints of its corner, and the block
+itself with its netlist, the corner's SPEF and the same constraints:
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - block slack (ns)
-     - model slack (ns)
+     - block, slow (ns)
+     - model, slow (ns)
+     - block, fast (ns)
+     - model, fast (ns)
    * - ``s_axis_tvalid`` setup
      - 0.618
      - 0.82
+     - 1.92
+     - 2.01
    * - ``s_axis_tvalid`` hold
      - 0.527
      - 0.68
+     - 0.14
+     - 0.21
    * - ``s_axis_tready`` setup
      - 1.30
      - 1.20
+     - 2.19
+     - 2.15
    * - ``m_axis_tvalid`` setup
      - 3.56
      - 3.45
+     - 4.11
+     - 4.06
    * - ``scan_out[0]`` hold
      - 1.46
      - 1.48
+     - 0.53
+     - 0.53
 
 With the port constraints first written from the mean clock arrival, the
-required times differed by 0.12 ns. They now count from the reference
-register's late and early arrival and equal the block's. What remains is in
-the model's arcs, which leave out the 5% derates. Recomputing the block's
-``s_axis_tvalid`` path without them gives the model's setup arc (-0.67 ns)
-and hold arc (1.60 ns). This is open: the model is optimistic at the inputs
-by up to 0.20 ns.
+times at the ports differed from the block's by 0.12 ns at the slow corner.
+They now count from the reference register's late and early arrival, and the
+arrival times at the inputs and required times at the outputs equal the
+block's at both corners. What remains is in the model's arcs, which leave out
+the 5% derates. Recomputing the block's ``s_axis_tvalid`` path without them
+gives the model's setup arc (-0.67 ns) and hold arc (1.60 ns). This is open:
+the model is optimistic at the inputs by up to 0.20 ns at the slow corner and
+0.09 ns at the fast one.
 
 Not run
 -------
 
-The views of revision B, whose ECO result does not exist yet, and the fast
-model against the block at the fast corner.
+The views of revision B, whose ECO result does not exist yet. The models
+were compared with the block on the five paths above only.
