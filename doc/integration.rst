@@ -143,7 +143,8 @@ fails unless the abstract's outline matches the die of the database, and the
 signal pins have the same names and directions in the abstract, both timing
 models and both netlists. It also requires the supply pins of the abstract as
 ``pg_pin`` groups in the models and as ports of the netlist with supply
-connections, and reads each model into OpenSTA.
+connections, and reads the abstract into OpenROAD and each model into
+OpenSTA.
 
 ``make compare`` reads the abstracts of both revisions and the scan netlist's
 cell area (``VIEWS_AREA``), and fails unless:

@@ -75,7 +75,7 @@ views:
 
 # Pin names and directions across the views, and the abstract against the die
 views-check:
-	openroad -no_splash -python -exit $(VIEWS_SCRIPTS)/check_views.py --lef $(VIEWS_DIR)/binner.lef \
+	openroad -no_splash -python -exit $(VIEWS_SCRIPTS)/check_views.py --lef $(VIEWS_DIR)/binner.lef --tech-lef $(TECH_LEF) \
 	  $(foreach corner,$(VIEWS_CORNERS),--liberty $(VIEWS_DIR)/binner_$(corner).lib) \
 	  --netlist $(VIEWS_DIR)/binner.v --power-netlist $(VIEWS_DIR)/binner_power.v --die $(VIEWS_ODB)
 

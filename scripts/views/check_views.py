@@ -15,6 +15,7 @@ parser.add_argument("--liberty", required=True, action="append")
 parser.add_argument("--netlist", required=True, help="netlist without supply connections")
 parser.add_argument("--power-netlist", required=True, help="netlist with supply connections")
 parser.add_argument("--die", required=True, help="database (.odb) or DEF that holds the die")
+parser.add_argument("--tech-lef", help="technology LEF, to read the abstract into OpenROAD as well")
 parser.add_argument("--top", default="binner")
 args = parser.parse_args()
 
@@ -152,6 +153,16 @@ check(abs(die[0]) < TOLERANCE and abs(die[1]) < TOLERANCE, f"die starts at ({die
 check(abs(macro["width"] - (die[2] - die[0])) < TOLERANCE and abs(macro["height"] - (die[3] - die[1])) < TOLERANCE,
       f"abstract {macro['width']:.3f} x {macro['height']:.3f} um matches the die "
       f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+
+if reader is not None and args.tech_lef:
+    try:
+        reader.readLef(args.tech_lef)
+        reader.readLef(args.lef)
+        master = reader.getDB().findMaster(args.top)
+        check(master is not None and len(master.getMTerms()) == len(macro["pins"]),
+              f"abstract reads into OpenROAD with {len(master.getMTerms()) if master else 0} pins")
+    except Exception as error:
+        check(False, f"abstract reads into OpenROAD ({error})")
 
 print("Pins")
 signals = {name: pin["direction"].lower() for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
