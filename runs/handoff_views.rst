@@ -16,7 +16,7 @@ only its abstract was written, and it stands for a trial. The commands were::
 ``binner_scan.area`` is the scan netlist's cell area of the clean build
 (2,247,491 um2), which both revisions place. The two timing sessions that run
 side by side used 2 threads each and the other sessions one, and
-``make views`` took 2 min 14 s.
+``make views`` took 2 min 43 s in its last run.
 
 Comparison
 ----------
