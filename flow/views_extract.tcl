@@ -3,8 +3,8 @@
 read_db $::env(BINNER_VIEWS_ODB)
 set views $::env(BINNER_VIEWS_DIR)
 
-# Set the cut resistances that sign-off extracts with, since the technology
-# LEF leaves some of them out and others differ
+# Set the cut resistances that sign-off extracts with. The technology LEF
+# gives the same values now, and this keeps the SPEF with sign-off if it changes.
 set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 foreach {layer ohms} $cuts {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
