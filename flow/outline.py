@@ -8,7 +8,6 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN = 10.0
 ASPECT = 1.5
-BASE_UTILIZATION = 0.49
 REVB_UTILIZATION = 0.55
 
 # The core starts on the first site and row at least 10 um inside the die
@@ -27,20 +26,25 @@ try:
 except (OSError, ValueError, IndexError) as error:
     sys.exit(f"outline: cannot read the cell area from {args.area_file}: {error}")
 
-# Base die: width 1.5 times its height, rows whole, utilization nearest 49%
-core_target = area / BASE_UTILIZATION
-b = ASPECT * (CORE_BOTTOM + MARGIN) + CORE_LEFT + MARGIN
-c = (CORE_LEFT + MARGIN) * (CORE_BOTTOM + MARGIN) - core_target
-raw_height = (b + math.sqrt(b * b - 4 * ASPECT * c)) / (2 * ASPECT)
-rows = round((raw_height - CORE_BOTTOM - MARGIN) / ROW_HEIGHT)
+# Base die: frozen at RTL freeze (commit 55fb63a), where 462 whole rows gave
+# that scan netlist 49% with the die 1.5 times as wide as tall. Later RTL
+# keeps this outline and reports its own starting utilization.
+FROZEN_ROWS = 462
+rows = FROZEN_ROWS
 die_width = ASPECT * (CORE_BOTTOM + rows * ROW_HEIGHT + MARGIN)
+core_right = CORE_LEFT + math.floor((die_width - MARGIN - CORE_LEFT) / SITE_WIDTH + 1e-9) * SITE_WIDTH
 
-# Revision B: the same width, the core height scaled by 49/55
+
+def row_utilization(count):
+    return area / ((core_right - CORE_LEFT) * count * ROW_HEIGHT)
+
+
+# Revision B: the same width, and the whole number of rows whose starting
+# utilization lies nearest 55%
 if args.revision == "revb":
-    rows = round(rows * BASE_UTILIZATION / REVB_UTILIZATION)
+    rows = min(range(1, FROZEN_ROWS + 1), key=lambda count: abs(row_utilization(count) - REVB_UTILIZATION))
 
 die_height = CORE_BOTTOM + rows * ROW_HEIGHT + MARGIN
-core_right = CORE_LEFT + math.floor((die_width - MARGIN - CORE_LEFT) / SITE_WIDTH + 1e-9) * SITE_WIDTH
 core_top = die_height - MARGIN
 utilization = area / ((core_right - CORE_LEFT) * (core_top - CORE_BOTTOM))
 print(f"outline {args.revision}: cell area {area:.0f} um2, die {die_width:.2f} x {die_height:.2f} um, "

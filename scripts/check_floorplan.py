@@ -127,10 +127,11 @@ for side, margin in margins.items():
 if args.revision == "base":
     check(abs(die_width / die_height - ASPECT) < 1e-4, f"die width over height {die_width / die_height:.4f} is {ASPECT}")
 else:
-    base_core_height = die_width / ASPECT - margins["south"] - margins["north"]
-    expected = base_core_height * TARGET_UTILIZATION["base"] / TARGET_UTILIZATION["revb"]
-    check(abs(core_height - expected) <= ROW_HEIGHT / 2 + 1e-3,
-          f"core height {core_height:.2f} um is the base core's {base_core_height:.2f} um times 49/55 ({expected:.2f})")
+    # Whole rows whose starting utilization lies nearest 55%
+    rows = round(core_height / ROW_HEIGHT)
+    nearest = min(range(rows - 2, rows + 3),
+                  key=lambda count: abs(100.0 * cell_area / (core_width * count * ROW_HEIGHT) - TARGET_UTILIZATION["revb"]))
+    check(nearest == rows, f"core of {rows} rows is the row count nearest {TARGET_UTILIZATION['revb']}% ({nearest} rows)")
 utilization = 100.0 * cell_area / (core_width * core_height)
 target = TARGET_UTILIZATION[args.revision]
 check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
