@@ -50,7 +50,7 @@
       "+test=banks +seed=4",
       "+test=passes",
       "+test=label",
-      "+test=crowded",
+      "+test=crowded +then=review",
       "+test=overflow +seed=7",
       "+test=reset +seed=8",
       "+test=mbist",

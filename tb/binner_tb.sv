@@ -51,6 +51,7 @@ module binner_tb;
   int unsigned ready_percent = 70;
   longint max_cycles = 1000000;
   bit print_rows = 1'b0;
+  string next_case = "";
 
   // Case data
   logic [71:0] stimulus [CASE_DEPTH];
@@ -730,10 +731,27 @@ module binner_tb;
       $display("%s: %0d rows of %0d pieces measured", test_name, measured_rows, MEASURED_PIECES);
       $display("FIGURE row_cycles %0d", row_cycles_max);
     end
-    if (!failed) begin
-      $display("BENCH PASS");
-      $finish;
-    end
+  endtask
+
+  // Play a further case after the first one, from a reset of its own
+  task automatic run_next_case(input string name);
+    $display("%s: next case %s", test_name, name);
+    load_case(name);
+    if (failed) return;
+    expected_index = 0;
+    phase_number = 0;
+    paths_done = 0;
+    words_compared = 0;
+    rows_checked = 0;
+    rows_stalled = 0;
+    slowest_time = -1;
+    least_margin = -1;
+    row_lines = 0;
+    driver_state = {"resetting before case ", name};
+    apply_reset(4, 1'b0, 1'b0);
+    play(0, stimulus_end - 1, -1);
+    if (!failed)
+      finish_run(status_file[0][2:0]);
   endtask
 
   // Memory test
@@ -1125,7 +1143,13 @@ module binner_tb;
         play(0, stimulus_end - 1, -1);
         if (!failed)
           finish_run(status_file[0][2:0]);
+        if (!failed && $value$plusargs("then=%s", next_case))
+          run_next_case(next_case);
       end
+    end
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
     end
   end
 

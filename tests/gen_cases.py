@@ -572,6 +572,148 @@ def case_crowded():
     return stimulus
 
 
+# Paths of the column-window review: the case of each finding, as closely as segments allow
+
+def review_n1(stimulus):
+    # eight survivors that cross columns 3 to 20 and end in row 20, then one vertical entry at column 0
+    fans = [(64 * 3 + 4 + 2 * index, 64 * 19 + 63, 64 * 20 + 30 + 2 * index, 64 * 20 + 40 + index)
+            for index in range(8)]
+    stimulus.path(fans + [(20, 64 * 21, 20, 64 * 22 + 10)], dict(path_id=0xA01))
+
+    # nine survivors, so the row gets a verdict of done, and the next row's entry at column 0
+    fans = [(64 * 3 + 4 + 2 * index, 64 * 29 + 63, 64 * 20 + 30 + 2 * index, 64 * 30 + 40 + index)
+            for index in range(8)]
+    fans.append((64 * 40 + 10, 64 * 29 + 50, 64 * 40 + 10, 64 * 30 + 30))
+    stimulus.path(fans + [(30, 64 * 31 + 2, 30, 64 * 32)], dict(path_id=0xA02))
+
+
+def review_n2(stimulus):
+    # nine entries whose first three rows lie right of a band 8 tiles wide; each reaches the band later
+    right = [(64 * (20 + 2 * index) + 5, 7 + index, 64 * 7 + 10, 64 * (3 + index) + 30) for index in range(9)]
+    stimulus.path(right, dict(path_id=0xA03, width=8))
+
+    # one of them replaced by a vertical edge in column 0, the only chunk of rows 0 to 2
+    stimulus.path([(20, 5, 20, 64 * 3 + 10)] + right[1:], dict(path_id=0xA04, width=8))
+
+    # 300 survivors over columns 1 to 200 and nine vertical entries in column 0 in row 40
+    many = []
+    for index in range(300):
+        x = 64 * (1 + index * 200 // 300) + 10 + 5 * (index % 3)
+        many.append((x, 64 * (2 + index // 8) + 20, x, 64 * 40 + 30))
+    column_zero = [(8 + 5 * index, 64 * 40 + 2, 8 + 5 * index, 64 * 40 + 50) for index in range(9)]
+    stimulus.path(many + column_zero, dict(path_id=0xA05))
+
+
+def review_n3(stimulus):
+    # eight shallow edges across the whole width in row 0, two vertical entries in row 1 and a later row
+    for width, count, path_id in ((512, 8, 0xA06), (256, 8, 0xA07), (128, 8, 0xA08), (512, 7, 0xA09),
+                                  (64, 8, 0xA0A)):
+        spans = [(2 * index, 2 + index, 64 * width - 8 - 3 * index, 50 + index) for index in range(count)]
+        spans += [(64 * 3 + 5, 64 * 1 + 4, 64 * 3 + 5, 64 * 2 + 8), (64 * 9 + 5, 64 * 1 + 4, 64 * 9 + 5, 64 * 2 + 8)]
+        spans.append((64 * 5 + 5, 64 * 6 + 4, 64 * 5 + 40, 64 * 6 + 50))
+        stimulus.path(spans, dict(path_id=path_id, width=width))
+
+
+def review_n4(stimulus):
+    # eight vertical survivors in column 5 and one entry from column 5 to 12 that starts there
+    verticals = [(64 * 5 + 4 + 6 * index, 64 * 29 + 10, 64 * 5 + 4 + 6 * index, 64 * 30 + 50) for index in range(8)]
+    wide = (64 * 5 + 60, 64 * 30 + 5, 64 * 12 + 30, 64 * 30 + 40)
+    stimulus.path(verticals + [wide], dict(path_id=0xA0B))
+
+    # the same with eight more in column 12, so the window pass that starts at 6 closes again
+    others = [(64 * 12 + 40 + 2 * index, 64 * 29 + 20, 64 * 12 + 40 + 2 * index, 64 * 30 + 60) for index in range(8)]
+    stimulus.path(verticals + [wide] + others, dict(path_id=0xA0C))
+
+
+def review_n5(stimulus):
+    # ten entering, nine vertical in column 2 and one from column 2 to 6, no survivor
+    column_two = [(64 * 2 + 5 + 5 * index, 64 * 50 + 3, 64 * 2 + 5 + 5 * index, 64 * 50 + 60) for index in range(9)]
+    wide = (64 * 2 + 55, 64 * 50 + 10, 64 * 6 + 30, 64 * 50 + 50)
+    stimulus.path(column_two + [wide], dict(path_id=0xA0D))
+
+    # four survivors and nine entering, so the last batch holds one entry
+    survivors = [(64 * 2 + 3 + 4 * index, 64 * 49 + 10, 64 * 2 + 3 + 4 * index, 64 * 50 + 60) for index in range(4)]
+    entering = [(64 * 2 + 25 + 5 * index, 64 * 50 + 3, 64 * 2 + 25 + 5 * index, 64 * 50 + 60) for index in range(5)]
+    entering += [(64 * 30 + 5 * index, 64 * 50 + 8, 64 * 30 + 5 * index, 64 * 50 + 40) for index in range(3)]
+    stimulus.path(survivors + entering + [wide], dict(path_id=0xA0E))
+
+
+def review_n6(stimulus):
+    # nine vertical edges from the top of row 255 in column 3 and one from column 3 to 6, all with delta
+    def crowded_row(row):
+        edges = [(64 * 3 + 4 + 5 * index, 64 * row, 64 * 3 + 4 + 5 * index, 64 * row + 64) for index in range(9)]
+        return edges + [(64 * 3 + 50, 64 * row, 64 * 6 + 30, 64 * row + 60)]
+
+    stimulus.path([(64 * 50, 64 * 250 + 5, 64 * 50 + 30, 64 * 250 + 40)] + crowded_row(255), dict(path_id=0xA0F))
+
+    # the same in row 100 with the next row's pieces right behind it
+    after = [(64 * 1 + 20, 64 * 101, 64 * 1 + 20, 64 * 102), (64 * 2 + 10, 64 * 101 + 30, 64 * 9, 64 * 101 + 30)]
+    stimulus.path(crowded_row(100) + after, dict(path_id=0xA10))
+
+
+def review_n7(stimulus):
+    # two pieces in row 5, three in row 10, one in row 250 and two in row 251
+    stimulus.path([(64 * 10 + 5, 64 * 5 + 10, 64 * 11 + 30, 64 * 5 + 50)]
+                  + [(64 * 20 + 3 + 5 * index, 64 * 10 + 5, 64 * 20 + 3 + 5 * index, 64 * 10 + 60) for index in range(3)]
+                  + [(64 * 30, 64 * 250 + 5, 64 * 30, 64 * 250 + 50),
+                     (64 * 40 + 5, 64 * 251 + 5, 64 * 41 + 30, 64 * 251 + 40)], dict(path_id=0xA11))
+
+
+def review_n8(stimulus):
+    # nine vertical edges in column 0 over rows 60 to 62: entering, then surviving
+    nine = [(8 + 6 * index, 64 * 60 + 3, 8 + 6 * index, 64 * 62 + 10) for index in range(9)]
+    stimulus.path(nine, dict(path_id=0xA12))
+
+    # the same with three more in column 1 and ten in column 4
+    more = [(64 + 8 + 6 * index, 64 * 60 + 3, 64 + 8 + 6 * index, 64 * 62 + 10) for index in range(3)]
+    more += [(64 * 4 + 8 + 5 * index, 64 * 60 + 3, 64 * 4 + 8 + 5 * index, 64 * 62 + 10) for index in range(10)]
+    stimulus.path(nine + more, dict(path_id=0xA13))
+
+
+def review_n9(stimulus):
+    # a column that fills up, eight edges a row, to 100 entries, beside 60 edges of one piece each
+    column = [(64 * 7 + index % 60, 64 * (68 + index // 8) + 20, 64 * 7 + index % 60, 64 * 80 + 50)
+              for index in range(100)]
+    spread = [(64 * (20 + index) + 30, 64 * (70 + index // 8) + 10, 64 * (20 + index) + 30, 64 * 80 + 50)
+              for index in range(60)]
+    stimulus.path(column + spread, dict(path_id=0xA14))
+
+
+def review_n10(stimulus):
+    # two entries from column 0 to 12, whose remainders tie at column 8, and seven vertical edges there
+    wide = [(10 + 10 * index, 64 * 90 + 5 + index, 64 * 12 + 30, 64 * 90 + 50 + index) for index in range(2)]
+    column_eight = [(64 * 8 + 5 + 6 * index, 64 * 90 + 2, 64 * 8 + 5 + 6 * index, 64 * 90 + 60) for index in range(7)]
+    stimulus.path(wide + column_eight, dict(path_id=0xA15))
+
+    # three such entries and six vertical edges
+    wide = [(10 + 10 * index, 64 * 90 + 5 + index, 64 * 12 + 30, 64 * 90 + 50 + index) for index in range(3)]
+    stimulus.path(wide + column_eight[:6], dict(path_id=0xA16))
+
+
+# N3 goes last: its rows are over the bound on the current RTL, and the run stops at the first failure
+REVIEW_PATHS = {
+    "N1": review_n1,
+    "N2": review_n2,
+    "N4": review_n4,
+    "N5": review_n5,
+    "N6": review_n6,
+    "N7": review_n7,
+    "N8": review_n8,
+    "N9": review_n9,
+    "N10": review_n10,
+    "N3": review_n3,
+}
+
+
+def case_review(findings=None):
+    stimulus = Stimulus()
+    for finding, add in REVIEW_PATHS.items():
+        if findings is None or finding in findings:
+            add(stimulus)
+    stimulus.drain()
+    return stimulus
+
+
 CASES = {
     "workload": case_workload,
     "random1": case_random1,
@@ -583,6 +725,7 @@ CASES = {
     "crowded": case_crowded,
     "overflow": case_overflow,
     "reset": case_reset,
+    "review": case_review,
 }
 
 
