@@ -520,10 +520,15 @@ of the band). For the last row with pieces of a path, ``Tr`` also contains
 ``G (255 - r) + Cr`` and the work of any later rows, because the path's last
 beat waits for the end of the path, which the walk of the remaining rows
 precedes. The emitter holds each beat until the next beat is formed or the
-path ends. The bound of a row is therefore its own ``Tr`` plus the ``Tr`` of
-each following row that holds one of the two pieces after the beat of the
-row's last piece. When the path ends before those pieces, it is the ``Tr`` of
-every following row.
+path ends. The beat of a row's last piece therefore leaves only when every
+piece up to the end of the next beat is formed: the two pieces of the next
+beat, and also the second piece of its own beat when the row's last piece is
+the first one there. The bound of a row is its own ``Tr`` plus the ``Tr`` of
+each following row that holds one of those pieces. For example, rows 5, 10,
+250 and 251 of a path hold pieces 0 and 1, 2 to 4, 5, and 6 and 7. Row 10's
+last beat holds pieces 4 and 5 and leaves with the beat of pieces 6 and 7, so
+its bound adds the ``Tr`` of rows 250 and 251. When the path ends before
+those pieces, the bound adds the ``Tr`` of every following row.
 
 .. list-table::
    :header-rows: 1

@@ -433,7 +433,8 @@ def bound_rows(rows):
     # Rows without pieces send nothing, so their time falls to the next row with pieces.  The path's
     # last beat waits for the path end, which follows the walk of the remaining rows, so the last row
     # with pieces carries them like a row of its own.  The emitter holds each beat until the next beat
-    # is formed, so a row's last beat also waits for the rows that hold the next two pieces.
+    # is formed, so a row's last beat also waits for every row that holds a piece up to the end of the
+    # next beat: three pieces when the row's last piece is first in its beat, else two.
     previous = -1
     waiting = 0
     measured = []

@@ -586,6 +586,12 @@ def review_n1(stimulus):
     fans.append((64 * 40 + 10, 64 * 29 + 50, 64 * 40 + 10, 64 * 30 + 30))
     stimulus.path(fans + [(30, 64 * 31 + 2, 30, 64 * 32)], dict(path_id=0xA02))
 
+    # the next row's entry on the first column of the fans, and right of them
+    for x, path_id in ((64 * 3 + 2, 0xA17), (64 * 25 + 2, 0xA18)):
+        fans = [(64 * 3 + 4 + 2 * index, 64 * 19 + 63, 64 * 20 + 30 + 2 * index, 64 * 20 + 40 + index)
+                for index in range(8)]
+        stimulus.path(fans + [(x, 64 * 21, x, 64 * 22 + 10)], dict(path_id=path_id))
+
 
 def review_n2(stimulus):
     # nine entries whose first three rows lie right of a band 8 tiles wide; each reaches the band later
@@ -668,6 +674,11 @@ def review_n8(stimulus):
     more = [(64 + 8 + 6 * index, 64 * 60 + 3, 64 + 8 + 6 * index, 64 * 62 + 10) for index in range(3)]
     more += [(64 * 4 + 8 + 5 * index, 64 * 60 + 3, 64 * 4 + 8 + 5 * index, 64 * 62 + 10) for index in range(10)]
     stimulus.path(nine + more, dict(path_id=0xA13))
+
+    # ten to sixteen in column 0, with the first rows' entries starting lower in the row each time
+    for count, path_id in ((10, 0xA19), (11, 0xA1A), (12, 0xA1B), (16, 0xA1C)):
+        stimulus.path([(8 + 3 * index, 64 * 60 + 3 + 2 * count, 8 + 3 * index, 64 * 62 + 10) for index in range(count)],
+                      dict(path_id=path_id))
 
 
 def review_n9(stimulus):

@@ -489,6 +489,20 @@ def test_bound_rows_skipped_and_carried():
                            for row in range(4) for column in range(2)])
     assert [row.carried for row in path.rows] == [1, 1, 1, 0]
 
+    # a row whose last piece is first in its beat waits for three more pieces: rows 5, 10, 250 and 251
+    # hold pieces 0-1, 2-4, 5 and 6-7, so beat [4, 5] leaves with beat [6, 7] and row 10 carries two rows
+    _, path = single_path([(64 * 10 + 5, 64 * 5 + 10, 64 * 11 + 30, 64 * 5 + 50)]
+                          + [(64 * 20 + 3 + 5 * index, 64 * 10 + 5, 64 * 20 + 3 + 5 * index, 64 * 10 + 60)
+                             for index in range(3)]
+                          + [(64 * 30, 64 * 250 + 5, 64 * 30, 64 * 250 + 50),
+                             (64 * 40 + 5, 64 * 251 + 5, 64 * 41 + 30, 64 * 251 + 40)])
+    rows = path.rows_with_pieces()
+    assert [(row.row, row.pieces) for row in rows] == [(5, 2), (10, 3), (250, 1), (251, 2)]
+    assert [row.carried for row in rows] == [1, 2, 1, 0]
+    own = [model.ROW_WALK * row.skipped + row.work + model.ROW_OVERHEAD for row in rows]
+    own[-1] += model.ROW_WALK * 4 + model.ROW_OVERHEAD
+    assert rows[1].bound == own[1] + own[2] + own[3]
+
 
 def test_bound_of_crowded_rows():
     # ten long edges across a band of 64 columns crowd every column and column -1
