@@ -65,13 +65,14 @@ of their rows is held to its time bound.
        with a serrated edge far left of the band, so that column -1 is
        crowded in eight rows; prints the rows with crowded columns or many
        entering segments
-   * - ``crowded``
+   * - ``crowded +then=review``
      - 64 entries, then 512, with a piece in one column of one row; ten long
        edges that crowd every column of a band 64 tiles wide and column -1;
        a row where entering, surviving and ending edges share the crowded
        columns 5 and 6; a box across the whole band, a rule 2 px thick and
        100 tiles wide, nine and eight entries in one column, the left column,
-       and a crowded column with other pieces far to its right
+       and a crowded column with other pieces far to its right; then, after
+       a reset of its own, the ``review`` case (see below)
    * - ``overflow +seed=7``
      - more than 512 stored segments in one path, with dropped segments that
        do not count
@@ -86,7 +87,119 @@ of their rows is held to its time bound.
 
 Sign-off allows twelve runs, so the paths of the former ``config`` case run
 at the end of ``banks`` and those of the former ``order`` case in
-``crowded``.
+``crowded``. The option ``+then=NAME`` plays a second case after the first
+one has passed, from a reset of its own, which is how ``review`` runs.
+
+Column-window review paths
+--------------------------
+
+The ``review`` case holds one directed path or more for each finding of the
+column-window review (ids N1 to N10 of the Design review document), each
+typed in as segments. A finding's case gives cycles inside the piece sort,
+which the ports cannot set, so each path builds the entries, columns and pass
+sizes of the case and leaves the timing to the block. The N3 paths run last,
+because the run stops at its first failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - id
+     - path IDs
+     - path
+   * - N1
+     - ``A01``, ``A02``, ``A17``, ``A18``
+     - eight survivors over columns 3 to 20 that end in row 20 (a last pass
+       of eight entries, no verdict), then one vertical entry in column 0
+       of row 21; the same with a ninth survivor in column 40 (a verdict of
+       done); the next row's entry in column 3 and in column 25
+   * - N2
+     - ``A03``, ``A04``, ``A05``
+     - (a) a band 8 tiles wide with nine entries whose first three rows lie
+       right of it: nine entering, then nine survivors, without a chunk;
+       (b) the same with one of them a vertical edge in column 0, the only
+       chunk of the pass; (c) 300 survivors over columns 1 to 200 and nine
+       vertical entries in column 0 of row 40, which close the window at
+       column 0 early in a long pass
+   * - N3
+     - ``A06`` to ``A0A``
+     - eight shallow edges across a band 512, 256, 128 and 64 tiles wide,
+       and seven across 512, all in row 0, then two vertical entries in
+       row 1 and a later row
+   * - N4
+     - ``A0B``, ``A0C``
+     - (a) eight vertical survivors in column 5 and an entry from column 5
+       to 12 that starts there; (b) the same with eight more in column 12,
+       so that the window pass from column 6 skips the eight that end in
+       column 5 and closes again at 12
+   * - N5
+     - ``A0D``, ``A0E``
+     - ten entering and no survivor (batches of 8 and 2), nine of them in
+       column 2 and one from column 2 to 6, so the window pass from column 3
+       carries one entry; four survivors and nine entering (a last batch of
+       one) around the same crowded column
+   * - N6
+     - ``A0F``, ``A10``
+     - nine vertical edges from the top of row 255 in column 3 and one from
+       column 3 to 6, each with delta, in the path's last row; the same in
+       row 100 with pieces of row 101 right behind it
+   * - N7
+     - ``A11``
+     - rows 5, 10, 250 and 251 with 2, 3, 1 and 2 pieces, so row 10's last
+       piece is first in its beat
+   * - N8
+     - ``A12``, ``A13``, ``A19`` to ``A1C``
+     - nine vertical edges in column 0 over rows 60 to 62 (entering, then
+       surviving); with three more in column 1 and ten in column 4; ten,
+       eleven, twelve and sixteen in column 0
+   * - N9
+     - ``A14``
+     - a column that fills up by eight edges a row to 100 entries beside 60
+       edges of one piece; its rows are printed with their cycles and bound
+   * - N10
+     - ``A15``, ``A16``
+     - two, then three entries from column 0 to 12 whose remainders tie at
+       column 8, with vertical edges there that crowd it
+
+A remainder tie of N10 can only show at the ports when a window closes at
+the tie's column while one of the tied remainders is still to be dealt. By
+the deal rule, the eight buffered chunks and that remainder then all have a
+piece in the column before it, which is crowded as well. ``A15`` and ``A16``
+set up the tie and the close, but they may not be able to show a wrong tie
+order.
+
+Results of the review paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench`` was run on the RTL of commit 2bcf083 with these paths. The run
+``crowded +then=review`` fails at the first N3 path, and the eleven other
+runs pass. To see every path, each was also written as a case of its own by
+the generator's functions and run alone on the same testbench, built from
+the same RTL outside sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - id
+     - result on commit 2bcf083
+   * - N1, N2, N4, N5, N6, N8, N10
+     - every word equal to the model, every row within its bound, no hang
+   * - N3
+     - row 0 over its bound in four of five paths: 3,252 cycles against
+       2,458 (band 512), 1,620 against 1,306 (256), 804 against 730 (128),
+       2,932 against 2,170 (512, seven edges); the band of 64 took 396 of
+       442
+   * - N7
+     - within the bound, which already counted rows 250 and 251 for row 10
+   * - N9
+     - the crowded column of 16 to 156 entries took 68 to 431 cycles a row,
+       at most 2.2 cycles for each piece, within every bound
+
+The N3 rows stay in as a listed miss. The bound's lane term assumes that
+the lanes are busy for the whole pass, which eight buffers of one chunk each
+do not give when eight spans cross every column, and which term is right
+depends on how the design removes that limit.
 
 Row time
 --------
