@@ -151,16 +151,21 @@ in sorted order again.
 
 The merge states are ``IDLE``, ``PASS``, ``ROW_END`` (sends the row-end
 marker), ``DRAIN`` (waits for the write pipeline to empty) and ``VERDICT``.
-In ``VERDICT`` the merge waits for the verdict and for the rotation. A
-verdict of done releases the batch, swaps the lists and returns to ``IDLE``.
-A verdict of replay starts a window pass at once. A window can close only
-where nine entries have a piece, so a last pass of at most eight entries
-(``S + b <= 8``) is never replayed. The piece sort sends no verdict for it,
-and the merge goes from ``DRAIN`` straight to ``IDLE``, as after a batch
-pass.
+The merge sizes a last pass as ``n = S + b``, where ``S`` is the size of its
+source list (the row's survivors and every earlier batch of the row) and ``b``
+the size of the last batch. That is exactly the number of entries that the
+pass streams, and the piece sort counts the same entries, those without a
+piece in the row included. A window can close only where nine entries have a
+piece, so a pass with ``n <= 8`` is never replayed. The piece sort sends no
+verdict for it, and the merge goes from ``DRAIN`` straight to ``IDLE``, as
+after a batch pass. A pass with ``n > 8`` gets exactly one verdict. The merge
+holds a verdict that arrives in any state, and acts on it in ``VERDICT``
+once the rotation has ended. A verdict of done releases the batch, swaps the
+lists and returns to ``IDLE``. A verdict of replay starts a window pass at
+once, with the same ``n``.
 
-The cost of each pass, in cycles, with ``S`` survivors and ``b`` entries in
-the pass's batch (``b = 0`` in a sorting pass):
+The cost of each pass, in cycles, with ``S`` entries in its source list and
+``b`` entries in its batch (``b = 0`` in a sorting pass):
 
 .. list-table::
    :header-rows: 1
@@ -188,24 +193,27 @@ A batch pass therefore takes ``S + b + 9`` cycles (``b + 7`` when ``S = 0``),
 a sorting pass ``S + 10``, a last pass of at most eight entries ``S + b + 9``,
 and any other last or window pass ``S + b + 10`` up to its verdict. The last and
 window passes stream to the piece sort, which holds eight stream credits. A
-select that finds no credit waits, and so does the row-end marker. The verdict
-comes in the cycle in which the piece sort deals the pass's last chunk, so it
-is later than the earliest figure above while chunks of the pass still wait
-for a buffer or a lane.
+select that finds no credit waits, and so does the row-end marker. The
+verdict comes when the piece sort has nothing of the pass left to deal (see
+the next section), so it is later than the earliest figure above while
+chunks of the pass still wait for a buffer or a lane.
 
 Clip stage and piece sort
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The piece sort receives the stream of each pass into a four-stage intake,
-which finds each entry's first and last column in the row, and an
-eight-record stream buffer. It deals each span to the lanes in chunks of at
-most eight columns. After one chunk the rest of the span waits as a
-remainder, in an eight-entry queue kept in start order. The next chunk dealt
-is whichever starts leftmost among the waiting remainders and the next
-stream entry, with the remainder first on a tie, because its entry comes
-earlier in the list. Chunks are therefore dealt in (start column, list
-position) order, and one long edge cannot take every buffer. At most one
-chunk is dealt per cycle, and only to a free lane with a free buffer.
+which finds each entry's first and last column in the row, and an eight-record
+stream buffer. It deals each span to the lanes in chunks of at most eight
+columns. After one chunk the rest of the span waits as a remainder, in an
+eight-entry first-in, first-out queue. The next chunk dealt is whichever
+starts leftmost among the head of that queue and the next stream entry, with
+the remainder first on a tie, because its entry comes earlier in the list.
+Remainders enter the queue in the order in which their chunks are dealt, each
+eight columns right of its chunk, so the queue stays in (start column, list
+position) order and equal starts keep list order. Chunks are therefore dealt
+in (start column, list position) order, and one long edge cannot take every
+buffer. At most one chunk is dealt per cycle, and only to a free lane with a
+free buffer.
 
 Each lane cuts its chunk into pieces left to right. A chunk of ``k`` columns
 has ``k + 1`` column edges: the first two are issued in back-to-back cycles,
@@ -219,11 +227,26 @@ after the chunk is dealt, and each further piece 2 cycles later.
 
 The piece sort keeps eight chunk buffers, one for each chunk that a lane is
 cutting or that waits with pieces. It releases the smallest (column, list
-position) among the buffer heads, two per cycle, once no chunk that is still
-to be dealt can start at or left of that column. The next chunk's start
-column is known only when the next stream entry is present or the row-end
-marker has arrived, so the release waits for it. The deal waits while a
-buffer can still free.
+position) among the buffer heads, two per cycle, once no chunk of the same
+pass that is still to be dealt can start at or left of that column. The next
+chunk's start column is known only when the next stream entry is present or
+the row-end marker has arrived, so the release waits for it. The deal waits
+while a buffer can still free. A buffer frees only when the last piece of
+its chunk has left.
+
+Every streaming pass ends with its row-end marker, and each chunk carries a
+one-bit pass tag that flips at each marker. The dealer takes the marker, and
+with it the next pass's entries, only when no chunk or remainder of its own
+pass is left to deal, so it is never more than one pass ahead of the
+release. The release, the test for chunks still to be dealt and the window
+close consider only the buffers of the oldest pass. Once the dealer has
+taken that pass's marker, nothing of the pass is still to be dealt, so its
+pieces leave without waiting and no window closes. Chunks of the next pass
+take the buffers that free in the meantime, but none of their pieces leaves
+before every buffer of the older pass is empty. Then the release moves on to
+the next pass. The same holds when the next pass belongs to the next row,
+which the merge starts without a verdict after a pass of at most eight
+entries. A path marker is taken only when every buffer is empty.
 
 When more than eight entries of a row have a piece in one column, the
 buffers can fill with chunks that all wait at the column ``L`` where the
@@ -242,22 +265,57 @@ every lane, because each lane then cuts a chunk of this pass right of ``L``.
 It releases the waiting pieces at ``L`` in list order. Remainders and stream
 entries that start at ``L`` are still dealt, as one-column chunks, and the
 ones that start right of ``L`` are skipped. Each buffer frees once its piece
-at ``L`` has left. Every piece of the pass at a column up to ``L`` thus
-leaves in exact order.
+at ``L`` has left. From the close on, a piece at ``L`` leaves as soon as it
+is the smallest (column, list position) head, although one-column chunks at
+``L`` are still to be dealt, because each of them comes later in the list
+than every chunk in the buffers. Every piece of the pass at a column up to
+``L`` thus leaves in exact order.
 
-The piece sort gives the merge its verdict on the pass in the cycle in which
-it deals the pass's last chunk. The verdict is done when nothing was cut or
-skipped, and replay otherwise. For a replay the intake clips each span of
-the next pass to start at ``W = L + 1``. An entry whose span ends left of
-``W`` is skipped, and a clipped chunk starts at a column edge, as a
-remainder does. Clipping keeps the list's start-column order. Window passes
-go on until one is done. A close at ``L`` needs nine entries with a piece at
-``L`` (eight open chunks of different entries and the next chunk), so a row
-takes at most ``1 + C`` streaming passes, where ``C`` is the number of its
-columns (column -1 counted) in which more than eight entries have a piece.
-The pieces of each pass leave after those of the pass before, so the row
-leaves in exact order over all its passes, and the backdrop needs nothing
-special.
+``chunk_cancel`` is registered, so the lanes see it in the cycle after the
+close. In the close cycle no piece at ``L`` can leave yet, and a buffer frees
+in the cycle after its last piece has left, so all eight buffers stay full
+through the cycle of the cancel and no chunk is dealt while it is asserted.
+The first chunk after a close is dealt two cycles after it at the earliest,
+and the lanes cut it in full.
+
+The piece sort gives the merge its verdict on the pass once the pass's
+row-end marker is at the head of the stream buffer and no chunk or remainder
+of the pass is left to deal. That is the cycle that deals the pass's last
+chunk, or the first cycle of the marker at the head when nothing was left to
+deal by then, as in a pass in which no entry has a piece in the row. The
+piece sort counts the entries of the pass, those without a piece in the row
+included, and sends the verdict only for more than eight, as the merge
+expects. The verdict is replay exactly when the pass dropped a piece right
+of ``L``, that is when one of these happened:
+
+* a chunk open at the close still had pieces right of ``L``,
+* a chunk dealt after the close had more than one column,
+* a remainder, or a stream entry with a piece in the row, was skipped after
+  the close.
+
+Entries without a piece in the pass, such as those that a window pass's clip
+empties, never count. Otherwise the verdict is done, also after a close that
+dropped nothing. For a replay the intake clips each span of the next pass to
+start at ``W = L + 1``. An entry whose span ends left of ``W`` is skipped, and
+a clipped chunk starts at a column edge, as a remainder does. Clipping keeps
+the list's start-column order. Window passes go on until one is done. A close
+at ``L`` needs nine entries with a piece at ``L`` (eight open chunks of
+different entries and the next chunk), so a row takes at most ``1 + C``
+streaming passes, where ``C`` is the number of its columns (column -1 counted)
+in which more than eight entries have a piece. The pieces of each pass leave
+after those of the pass before, so the row leaves in exact order over all its
+passes, and the backdrop needs nothing special.
+
+Long spans that share columns are slower than the lanes allow. Pieces leave
+column by column across all buffers, so a buffer that holds eight columns of
+a long span frees only near the end of the release of those eight columns
+in every buffer. The next eight chunks are then dealt together, four of them
+wait 16 cycles for a lane, and no piece of their first column can leave
+before the last of them has been cut. Eight spans that share columns
+therefore take about 51 cycles for each eight columns instead of 32. In
+testbench runs of one row of a band 512 columns wide, eight such spans took
+3,252 cycles for 4,096 pieces and seven took 2,932 cycles for 3,584 pieces.
+The row time bound of the Binner interface has to cover this.
 
 The signals between the units are these:
 
@@ -270,12 +328,12 @@ The signals between the units are these:
      - meaning
    * - ``verdict_valid``
      - piece sort to merge
-     - high for one cycle per pass of more than eight entries, in the cycle
-       that deals the pass's last chunk
+     - high for one cycle per pass of more than eight entries, once nothing
+       of the pass is left to deal
    * - ``verdict_replay``
      - piece sort to merge
-     - with ``verdict_valid``: the pass cut or skipped a span, and a window
-       pass must follow
+     - with ``verdict_valid``: the pass dropped a piece right of the close
+       column, and a window pass must follow
    * - ``batch_rewind``
      - merge to entry sort
      - rotates the head batch by one slot
@@ -290,6 +348,20 @@ Strip emitter
 The emitter sends the header beat of each path, adds the backdrop to each
 piece in emission order, packs two pieces per beat, and drives the east port
 from a registered skid buffer.
+
+The emitter gets no row-end marker. It starts a new backdrop sum at each
+piece whose row differs from the row of the piece before it, and at the
+first piece after a path start. The pieces of one row thus carry one sum
+over all the row's passes. Pieces are packed in emission order whatever
+their row, the earlier one in bits [63:0], so a beat can hold the last piece
+of one row and the first of the next. Each beat is held until the next beat
+has been formed or the path-end marker has arrived, because only then is it
+known whether the beat carries ``m_axis_tlast``. A row's last piece thus
+leaves once two more pieces have been emitted when it is in bits [127:64]
+of its beat, and three when it is in bits [63:0]. The piece sort passes the
+path-end marker on only when every buffer is empty and nothing is left to
+deal, and the merge sends it after the final pass of the path's last row, so
+``m_axis_tlast`` is on the beat with the path's last piece.
 
 Row time
 ~~~~~~~~
