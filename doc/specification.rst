@@ -306,15 +306,43 @@ in which more than eight entries have a piece. The pieces of each pass leave
 after those of the pass before, so the row leaves in exact order over all its
 passes, and the backdrop needs nothing special.
 
-Long spans that share columns are slower than the lanes allow. Pieces leave
-column by column across all buffers, so a buffer that holds eight columns of
-a long span frees only near the end of the release of those eight columns
-in every buffer. The next eight chunks are then dealt together, four of them
-wait 16 cycles for a lane, and no piece of their first column can leave
-before the last of them has been cut. Eight spans that share columns
-therefore take about 51 cycles for each eight columns instead of 32. In
-testbench runs of one row of a band 512 columns wide, eight such spans took
-3,252 cycles for 4,096 pieces and seven took 2,932 cycles for 3,584 pieces.
+Long spans that share columns can be slower than the lanes allow. Pieces
+leave column by column across all buffers, so a buffer that holds eight
+columns of a long span frees only near the end of the release of those eight
+columns in every buffer. With up to four such spans the lanes set the pace,
+at 16 cycles for each chunk on its lane. With more, the next chunks are dealt
+together when the buffers free, those beyond the fourth wait 16 cycles for a
+lane, and no piece of their first column can leave before the last of them
+has been cut. Eight spans that share columns thus take about 51 cycles for
+each eight columns instead of 32. Testbench runs on the RTL of commit
+2bcf083, each of one row of spans across a band 512 columns wide, measured
+these row times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - spans
+     - pieces
+     - cycles
+     - cycles per chunk
+   * - 4
+     - 2,048
+     - 1,029
+     - 4.0
+   * - 6
+     - 3,072
+     - 1,889
+     - 4.9
+   * - 7
+     - 3,584
+     - 2,932
+     - 6.5
+   * - 8
+     - 4,096
+     - 3,252
+     - 6.4
+
 The row time bound of the Binner interface has to cover this.
 
 The signals between the units are these:
