@@ -55,7 +55,7 @@ none, and the test or run that covers it. Bench runs are named by their
        pieces, 1,024 cycles.
      - high
      - Spans are dealt to the lanes in chunks of at most eight columns.
-     - ``order`` (the wide box, cycles printed, order checked against the
+     - ``crowded`` run, its paths of the former ``order`` case (the wide box, cycles printed, order checked against the
        model)
    * - R6
      - Rows are merge-bound at one entry per cycle, and rows with many
@@ -122,7 +122,7 @@ none, and the test or run that covers it. Bench runs are named by their
      - high
      - Chunks are dealt by start column, leftmost first among the pending
        remainders and the next entry.
-     - ``order`` (a rule 2 px thick and 100 tiles wide)
+     - ``crowded`` run, its paths of the former ``order`` case (a rule 2 px thick and 100 tiles wide)
    * - S2
      - A 20-bit fixed-point slope cannot cover both shallow and steep
        segments; a steep edge's lower end lands 12 tiles off.
@@ -155,3 +155,140 @@ none, and the test or run that covers it. Bench runs are named by their
      - The top x is stored signed and unclamped; the clip lanes gather
        everything left of the band into column -1, per tile row.
      - ``edges`` (segments crossing the band's left edge) against the model
+
+Exact column order
+------------------
+
+After the first full pass the plan was changed so that every row leaves in
+column order for any number of entries with a piece in one column. One
+reviewer who had no part in the change read the requirements and the amended
+plan (findings W1 to W4). The detailed design, column-window passes with a
+replay of the row's last merge pass, was then read by a second reviewer who
+got only the requirements and the changed sections of the specification and
+the interface, and worked cases through a cycle model of the stated rules
+(findings N1 to N10). Each N finding was then traced through the RTL and
+given a path of the ``review`` case, which runs after ``crowded`` in one bench
+run. Only N3 showed in the RTL; the others were faults of the text, which now
+states what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - W1
+     - Edges of small text cross a crowded column, some entering and some
+       ending in the row. The list that the last pass wrote is advanced and
+       has lost the ended ones, so a second window pass has nothing correct
+       to re-read.
+     - high
+     - A window pass replays the row's last merge pass with writes off: it
+       re-reads that pass's source list (survivors and earlier batches,
+       unadvanced, ended ones included) and the last batch, which is held
+       until the verdict. The next row waits for the verdict.
+     - ``crowded`` (entering, surviving and ending edges sharing crowded
+       columns 5 and 6)
+   * - W2
+     - 128 segments of four columns: lanes take eight cycles a chunk while
+       entries come one a cycle, so all buffers are busy for nine cycles, and
+       closing the window then would cut the row into about 30 passes.
+     - high
+     - The window closes only when all buffers are full, each waits with its
+       piece at the next chunk's start column, so waiting cannot help.
+     - ``workload`` (``bench_row_cycles`` 267); the row bound on every row of
+       every run
+   * - W3
+     - A thin rule's top edge fills all eight buffers with its own chunks, so
+       each pass releases one column.
+     - high
+     - Chunks are dealt by start column; the rest of a span waits as a
+       remainder.
+     - ``label`` (the 2 px rule from column 2 to 450 with tied edge keys)
+   * - W4
+     - The rework could grow the netlist past what the frozen outline holds
+       within half a point of 49%.
+     - medium
+     - The change adds 503 cells (73,893 synthesized); the scan netlist's
+       starting utilization on the frozen outline is 48.89%.
+     - Floorplan check on the new scan netlist (``make check-floorplan``)
+   * - N1
+     - Entries of the next row reach the piece sort while this row's chunks
+       are still buffered: release either deadlocks or lets a column-0 piece
+       of the next row out between this row's pieces.
+     - high
+     - Not in the RTL: each chunk carries a pass tag, the dealer runs at most
+       one pass ahead, and release, dealing and close look only at the oldest
+       pass. The specification now says so.
+     - ``review`` paths A01, A02, A17, A18
+   * - N2
+     - A pass that deals no chunk, or whose last chunk is dealt before the
+       pass's end marker, never gives its verdict, and the merge waits
+       forever.
+     - high
+     - Not in the RTL: the verdict is given once the pass's end marker is at
+       the head of the stream and nothing of the pass is left to deal, and the
+       merge holds it in any state. Text corrected.
+     - ``review`` paths A03 to A05
+   * - N3
+     - Eight near-horizontal edges across a band 512 columns wide: a buffer
+       frees only when its chunk's last piece leaves, so lanes stand idle and
+       the row takes 3,252 cycles against its bound of 2,458.
+     - medium
+     - In the RTL. Letting a buffer take its own entry's next chunk needs
+       flow control into the lanes or twice the buffers, well over the cell
+       budget. The bound's lane term does not hold for such rows and is not
+       yet restated. Listed as open.
+     - ``review`` paths A06 to A0A (four rows over their bound, an open item)
+   * - N4
+     - A one-column chunk at the closing column whose entry runs further
+       right gives no replay, so its later pieces are lost.
+     - high
+     - Not in the RTL: a replay is given when a piece right of the closing
+       column was dropped for any reason. Text corrected.
+     - ``review`` paths A0B, A0C
+   * - N5
+     - Merge and piece sort disagree on which passes get a verdict when the
+       source list holds earlier batches, so a verdict is lost or awaited
+       forever.
+     - high
+     - Not in the RTL: both count the source list and the batch. Text
+       corrected.
+     - ``review`` paths A0D, A0E
+   * - N6
+     - A row-end marker after every pass would clear the backdrop or set
+       ``m_axis_tlast`` before a window pass's pieces.
+     - medium
+     - Not in the RTL: the emitter starts a new backdrop sum when the row
+       changes, and ``m_axis_tlast`` follows the path end. Text corrected.
+     - ``review`` paths A0F, A10 (row 255, last row of the path)
+   * - N7
+     - The bound's carried rows missed a row whose last piece is first in its
+       beat.
+     - medium
+     - The model already counted it; the interface's Row time text now says
+       so.
+     - ``review`` path A11; model test
+   * - N8
+     - A chunk dealt in the cycle of the lanes' cancel is lost.
+     - medium
+     - Not in the RTL: the cancel follows the close by one cycle, and no deal
+       can meet it. Text corrected.
+     - ``review`` paths A12, A13, A19 to A1C
+   * - N9
+     - After a close the release rule was not stated, and read literally
+       gives half a piece per cycle.
+     - low
+     - The release point moves one column past the closing column. Text
+       corrected.
+     - ``review`` path A14 (cycles printed and bounded)
+   * - N10
+     - Remainders tied on start column must leave in list order.
+     - low
+     - Not in the RTL: the remainder queue is first-in first-out in deal
+       order. Text corrected.
+     - ``review`` paths A15, A16 (they may not be able to show a wrong order
+       at the ports)
