@@ -28,6 +28,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SDC_FILE = $(BINNER_ROOT)/constraints/binner_flow.sdc
 export BINNER_SDC = $(SDC_FILE)
 
+# Wire parasitics of the estimates, in place of the platform's
+export LAYER_PARASITICS_FILE = $(BINNER_FLOW)/set_rc.tcl
+
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(BINNER_RTL)
