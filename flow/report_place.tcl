@@ -8,18 +8,24 @@ if {$stage ne "3_place"} {
   set ::clock_tree_built 1
   set clocks propagated
 }
-estimate_parasitics -placement
+
+# Time a globally routed stage on its routes, as the flow's repair does
+set estimate placement
+if {[string match 5_* $stage]} {
+  set estimate global_routing
+}
+estimate_parasitics -$estimate
 
 set corner slow
 set report_file $::env(BINNER_REPORT)
 set report [open $report_file w]
-puts $report "# Written by flow/report_place.tcl from $stage.odb, estimated parasitics, $clocks clocks"
+puts $report "# Written by flow/report_place.tcl from $stage.odb, $estimate estimates, $clocks clocks"
 close $report
 
 # Report under the flow's constraints, then under the functional mode's
 foreach sdc [list $::env(BINNER_SDC) $::env(BINNER_ROOT)/constraints/binner_func.sdc] {
   read_sdc $sdc
-  estimate_parasitics -placement
+  estimate_parasitics -$estimate
   set paths_file $report_file.paths
   report_checks -path_delay max -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
     -sort_by_slack -format summary > $paths_file
