@@ -56,6 +56,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(BINNER_FLOW)/place_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(BINNER_FLOW)/connect_supplies.tcl
 export POST_RESIZE_TCL = $(BINNER_FLOW)/connect_supplies.tcl
 

@@ -46,7 +46,7 @@ $(REVISION_BUILD)/outline.mk: $(SCAN_BUILD)/binner_scan.v $(BINNER_ROOT)/flow/ou
 
 # Settings and scripts that the floorplan and placement read
 PLACE_INPUTS = $(REVISION_BUILD)/outline.mk $(SCAN_BUILD)/binner_scan.v \
-  $(addprefix $(BINNER_ROOT)/flow/,config.mk floorplan.tcl tracks.tcl pdn.tcl connect_supplies.tcl check_place.tcl) \
+  $(addprefix $(BINNER_ROOT)/flow/,config.mk floorplan.tcl tracks.tcl pdn.tcl place_registers.tcl connect_supplies.tcl check_place.tcl) \
   $(wildcard $(BINNER_ROOT)/constraints/*.sdc)
 
 # Floorplan, macros, pins and power grid. The flow's own targets would copy
