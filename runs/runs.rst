@@ -164,8 +164,54 @@ core grid with Metal5 straps.
      - 0
      - not routed
      - 2,542,868 um2
+   * - place-r0
+     - 55fb63a, 4 threads
+     - detailed placement
+     - -0.173
+     - -3.99
+     - -0.225
+     - not routed
+     - not routed
+     - 2,366,427 um2
+   * - place-r1
+     - 55fb63a, registers at their pins
+     - detailed placement
+     - -0.482
+     - -13.95
+     - -0.250
+     - not routed
+     - not routed
+     - 2,361,534 um2
+   * - place-r2
+     - 55fb63a, as place-r1, committed script
+     - detailed placement
+     - -0.306
+     - -8.90
+     - -0.271
+     - not routed
+     - not routed
+     - 2,365,660 um2
+   * - cts-r1
+     - 55fb63a, on place-r1
+     - clock tree and repair
+     - -0.020
+     - -0.060
+     - 0.026
+     - 
+     - 
+     - 2,502,719 um2
+   * - grt-r1
+     - 55fb63a, on cts-r1
+     - global route and repair
+     - 0.159
+     - 0.000
+     - 0.032
+     - 0
+     - 
+     - 2,524,939 um2
 
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
 revision B trial and the first sign-off run) and Row gaps and the routed ECO
-(place-8 to eco-8 and revb-8).
+(place-8 to eco-8 and revb-8), and Register placement at the SRAM and port
+pins (place-r0 to grt-r1).
