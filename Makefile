@@ -11,7 +11,7 @@ include flow/views.mk
 
 PLACED_ODB = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)/3_3_place_gp.odb
 
-.PHONY: ci test model-test cases cases-check bench mutants early help signoff signoff-run revb-trial
+.PHONY: ci test model-test cases cases-check bench mutants early help signoff revision-signoff signoff-run signoff-run-revb release
 
 help:
 	@echo "make ci          what CI runs: model tests, cases, bench and mutants, flow to global placement, early sign-off"
@@ -21,7 +21,8 @@ help:
 	@echo "make synth scan floorplan place cts grt route final   flow stages (REVISION=base or revb)"
 	@echo "make views       hand-off views of REVISION from its signed-off database into build/views/REVISION"
 	@echo "make compare     both revisions' abstracts against the outline revision rules"
-	@echo "make signoff     the base outline to GDS, the revision B trial, the own checks and the sign-off command"
+	@echo "make signoff     both outlines to GDS with their ECOs, the own checks, the comparison and the sign-off command on each"
+	@echo "make release     make signoff from an empty build folder with sign-off's release bars"
 
 test: ci
 
@@ -52,27 +53,44 @@ mutants:
 early: $(PLACED_ODB)
 	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES) --early $(PLACED_ODB)
 
-# Sign-off level: the base outline to GDS with its ECO, the revision B trial
-# to global route beside it, the own checks, then the sign-off command with
-# its figures recorded. Every check runs, and the target fails if any failed.
+# Sign-off level: both outlines to GDS with their ECOs, revision B placed
+# beside the base once the base's global placement exists (its floorplan
+# check compares pins with the base), the own checks of each, the comparison
+# of their abstracts, then the sign-off command on each with its figures
+# recorded. Every check runs, and the target fails if any failed.
 BASE_PLACE = $(BINNER_BUILD)/results/ihp-sg13g2/binner/base/3_place.odb
-REVB_TRIAL_LOG = $(BINNER_BUILD)/revb_trial.log
+REVB_LOG = $(BINNER_BUILD)/revb_signoff.log
+SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) $(BASE_PLACE) REVISION=base
 	failed=""; \
-	{ $(MAKE) revb-trial > $(REVB_TRIAL_LOG) 2>&1; echo $$? > $(REVB_TRIAL_LOG).status; } & \
-	$(MAKE) eco REVISION=base || failed="$$failed eco"; \
-	for check in clock-report scan-shift-final reset-x; do \
-	  $(MAKE) $$check REVISION=base || failed="$$failed $$check"; \
-	done; \
+	{ $(MAKE) revision-signoff REVISION=revb > $(REVB_LOG) 2>&1; echo $$? > $(REVB_LOG).status; } & \
+	$(MAKE) revision-signoff REVISION=base || failed="$$failed base"; \
 	wait; \
-	tail -n 20 $(REVB_TRIAL_LOG); \
-	test "$$(cat $(REVB_TRIAL_LOG).status)" = 0 || failed="$$failed revb-trial"; \
+	tail -n 30 $(REVB_LOG); \
+	test "$$(cat $(REVB_LOG).status)" = 0 || failed="$$failed revb"; \
+	$(MAKE) reset-x || failed="$$failed reset-x"; \
+	$(MAKE) compare || failed="$$failed compare"; \
 	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
+	$(MAKE) signoff-run-revb || failed="$$failed signoff-run-revb"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
-revb-trial:
-	$(MAKE) grt REVISION=revb
+# One outline through its ECO and its own checks
+revision-signoff:
+	failed=""; \
+	$(MAKE) eco REVISION=$(REVISION) || failed="$$failed eco"; \
+	for check in check-floorplan clock-report scan-shift-final abstract; do \
+	  $(MAKE) $$check REVISION=$(REVISION) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(REVISION) failed:$$failed"; exit 1; fi
 
 signoff-run:
-	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-run-revb:
+	$(SIGNOFF) run signoff/binner_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# Release: the same from an empty build folder, with sign-off's release bars
+release:
+	test ! -e $(BINNER_BUILD) || { echo "release: $(BINNER_BUILD) must not exist"; exit 1; }
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"

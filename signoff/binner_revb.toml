@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/scan/binner_scan.v"
-odb = "build/flow/results/ihp-sg13g2/binner/revb/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/binner/revb/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/binner/revb_eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/binner/revb_eco/6_final.gds"
 
 [[mode]]
 name = "func"
