@@ -245,14 +245,59 @@ gave the same SPEF, apart from its date. ``flow/eco.tcl`` still sources the
 platform's ``setRC.tcl``, so the nets that its repair creates are estimated
 with the platform's values until its last extraction.
 
+Trial at global route
+---------------------
+
+The global-route stage was then run once more on cts-8's database with
+``set_rc.tcl`` (run grt-8rc: ``do-5_1_grt``, 4 threads, 13 minutes), to see
+what repair does with the new values. Its result was not routed in detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of cts-8
+     - platform values (grt-8)
+     - ``set_rc.tcl`` (grt-8rc)
+   * - WNS before timing repair, flow constraints (ns)
+     - -0.694
+     - -1.353
+   * - endpoints failing before timing repair
+     - 1,430
+     - 1,306
+   * - WNS and TNS after repair, the flow's own figure (ns)
+     - -0.277, -2.10
+     - -0.023, -0.047
+   * - WNS and TNS after repair, ``func`` (ns)
+     - -0.277, -2.10
+     - -0.023, -0.044
+   * - hold WNS, fast (ns)
+     - -0.034
+     - 0.031
+   * - buffers from repair_design, repair_timing and hold repair
+     - 130, 54, 13
+     - 144, 52, 56
+   * - instance area (um2)
+     - 2,527,724
+     - 2,526,310
+   * - global route wire (um), overflow
+     - 7,176,124, 0
+     - 7,175,959, 0
+
+The figures after repair are global-route estimates, the first column's with
+the platform's values. Repair now starts from the long nets that extraction
+showed (``entries[981]`` first) and ends 23 ps short of zero.
+
 Not checked
 -----------
 
-The flow was not run again with ``set_rc.tcl``, so it is not known whether
-repair at global route now closes with margin, how much longer it takes, or
-whether route-9 meets the extracted timing. The fit rests on route-8 alone,
-and the 2.5% was chosen on it. Placement estimates keep the platform's
-values and were not fitted, so placement and clock tree repair still work on
-estimates that missed these paths, and the ORFS detailed placement step
-sources the platform's file whatever ``LAYER_PARASITICS_FILE`` says. The shift mode, revision B,
-eco-8 and the typical corner were not timed here.
+Only the global-route stage was run again with ``set_rc.tcl``, so it is not
+known whether its result, once routed and extracted, meets the timing that
+the estimate shows. Repair at global route runs with no setup margin, so the
+0.19 ns that the estimate misses on the ``walk_entry`` bus can come back after
+routing. The fit rests on route-8 alone, and the 2.5% was chosen on it.
+
+Placement estimates keep the platform's values and were not fitted, so
+placement and clock tree repair still work on estimates that missed these
+paths. The ORFS detailed placement step sources the platform's file whatever
+``LAYER_PARASITICS_FILE`` says. The shift mode, revision B, eco-8 and the
+typical corner were not timed here.

@@ -155,6 +155,15 @@ core grid with Metal5 straps.
      - 0
      - 0 router markers; decks: no marker in the main rules
      - 2,530,781 um2
+   * - grt-8rc
+     - 55fb63a, on cts-8, wire RC from extraction
+     - global route and repair
+     - -0.023
+     - -0.047
+     - 0.031
+     - 0
+     - not routed
+     - 2,526,310 um2
    * - revb-8
      - 55fb63a, 120 um row gaps
      - global route and repair
