@@ -37,7 +37,7 @@ the platform's estimate gave it +0.590 ns.
 Method
 ------
 
-Each database was timed in an openroad session of its own (4 threads) at the
+Each database was timed in openroad sessions of its own (2 or 4 threads) at the
 slow and fast corners, with the ``func`` constraints and again with the flow's
 constraints, clocks propagated. The global route was timed with
 ``estimate_parasitics -global_routing``. The routed database was extracted as
