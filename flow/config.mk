@@ -72,6 +72,11 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(BINNER_FLOW)/pre_cts.tcl
 export BINNER_MACRO_LEAD = 0.88
 export HOLD_SLACK_MARGIN = 0.03
+# Repair after the tree and at global route aims 0.1 ns past zero: the
+# global-route estimate is 0.17 ns optimistic on average over route-8's worst
+# 100 endpoints, most of them behind long buses (Global-route estimate
+# against extraction)
+export SETUP_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BINNER_FLOW)/post_cts.tcl
 
