@@ -289,6 +289,12 @@ against 171 counted).
      - -0.271
      - -0.532, -87.6
      - 
+   * - place-d1
+     - -0.314
+     - -7.576
+     - -0.232
+     - -0.314, -28.5
+     - 
    * - cts-8
      - 0.001
      - 0.000
@@ -317,8 +323,9 @@ against 171 counted).
 Place-r2 is place-r1 again with the committed script. Its registers take
 the same sites, with eight pairs of skid slots swapped, yet setup at
 placement moved by 0.18 ns, so placement figures carry about that much
-noise. Global
-route of grt-r1 had no overflow on any layer and 7,173,828 um of wire
+noise. Place-d1 is a trial with a copy of the script that places the DOUT
+registers alone and leaves the port registers to the placer (the copy is not
+committed). Global route of grt-r1 had no overflow on any layer and 7,173,828 um of wire
 (grt-8: 7,176,124 um). The flow's own global-route report, with
 global-route parasitics, reads -0.03 ns, TNS -0.13 ns and 8 endpoints
 against -0.28 ns, TNS -2.10 ns and 19 endpoints for grt-8.
@@ -369,8 +376,8 @@ clocks (the SRAM branch's lead is not in these figures):
 
 The worst path out of ``active_0`` runs from ``active_0.dout[25]``
 (sg13g2_sdfrbpq_1, 0.15 pF, 0.93 ns to Q) through the merge into
-``u_entry_sort/sorted_keys[101]``. Repair after the tree upsizes or buffers
-such a driver, and no DOUT register path was among the worst after cts-r1.
+``u_entry_sort/sorted_keys[101]``. Repair after the tree took care of such
+paths, since none was among the 20 worst of cts-r1.
 
 At placement the worst paths stay in the piece sort's release logic
 (``column0`` to ``column2``), as in place-r0. Both placements with the
@@ -380,10 +387,14 @@ buffer now drives 0.14 pF (0.66 ns against 0.27 ns)::
 
      4    0.14    0.86    0.66    4.93 ^ input664/X (sg13g2_buf_1)
 
+Place-d1 reads the same in the piece sort (-0.314 ns), so either the DOUT
+registers alone bring that loss or it is noise. The ``scan_en`` loss comes
+with the port registers, since place-d1 does not have it.
+
 After the tree and repair, the 20 worst paths of cts-r1 are all in the piece
 sort, within -0.02 to 0.05 ns, and no DOUT register is among them or among
 those of grt-r1, whose worst path is ``s_axis_tvalid`` into the
-``s_axis_tready`` register (0.16 ns). Hold repair now also meets the port
+``s_axis_tready`` register (0.16 ns). Hold repair now also works on the port
 registers, whose paths from the pins are short (``u_ingress/slot_0_q[12]``
 at -0.189 ns at global route, ``u_memory_test/wdata_q`` after the tree), but
 only 5 of the 214 hold cells after the tree sit directly in front of a
@@ -394,8 +405,9 @@ Not checked
 
 - Detailed routing, extraction and sign-off were not run, so the
   capacitance check on the DOUT pins is not yet confirmed.
-- Revision B was not placed with the script. It finds rows and halos by
-  query, but its upper channel is 90 um lower.
+- Revision B was not placed. The script was run alone on its floorplan,
+  in a session of its own, and gave the same distance table as the base
+  outline.
 - The skew of the port registers after the tree was not measured.
 - Seven of the placed registers (``link_0.dout[0]``, four in
   ``u_memory_test``, ``u_status/status_busy``) came out of global route
@@ -404,5 +416,6 @@ Not checked
 - ``status_busy`` leaves through an inverter behind its register, not from
   the register itself.
 - The scan ports and ``m_axis_tready`` are left to the placer.
-- Whether the placement loss in the piece sort comes from the port
-  registers or from the DOUT registers, or is noise, was not settled.
+- Whether the piece sort's loss at placement is caused by the DOUT
+  registers or is noise was not settled. Each of the three placements with
+  them was run once.

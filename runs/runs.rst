@@ -191,6 +191,15 @@ core grid with Metal5 straps.
      - not routed
      - not routed
      - 2,365,660 um2
+   * - place-d1
+     - 55fb63a, DOUT registers alone at their pins (trial)
+     - detailed placement
+     - -0.314
+     - -7.58
+     - -0.232
+     - not routed
+     - not routed
+     - 2,360,187 um2
    * - cts-r1
      - 55fb63a, on place-r1
      - clock tree and repair
@@ -214,4 +223,4 @@ The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
 revision B trial and the first sign-off run) and Row gaps and the routed ECO
 (place-8 to eco-8 and revb-8), and Register placement at the SRAM and port
-pins (place-r0 to grt-r1).
+pins (place-r0 to grt-r1 and place-d1).
