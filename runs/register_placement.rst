@@ -17,7 +17,7 @@ The flow left the registers to global placement, which pulls each one
 toward the logic that its output feeds. In the routed run eco-8 the DOUT
 registers lay a median of 88 to 768 um from their pins, the farthest
 1,071 um (``row_table_0`` A port), and 165 of the 416 DOUT nets had a buffer
-from repair. Sign-off's capacitance check failed on 9 DOUT pins, the worst
+from repair. Sign-off's capacitance check failed on 9 pins, the worst
 ``active_1`` ``A_DOUT[50]`` at 85 fF against 64 fF. The port registers were
 no better: the memory-test registers sat up to 1,907 um from the south pins
 and the ingress skid buffer up to 560 um from the west pins. Place-r0 shows
