@@ -200,6 +200,15 @@ core grid with Metal5 straps.
      - not routed
      - not routed
      - 2,365,660 um2
+   * - place-d1
+     - 55fb63a, DOUT registers alone at their pins (trial)
+     - detailed placement
+     - -0.314
+     - -7.58
+     - -0.232
+     - not routed
+     - not routed
+     - 2,360,187 um2
    * - cts-r1
      - 55fb63a, on place-r1
      - clock tree and repair
@@ -225,4 +234,4 @@ revision B trial and the first sign-off run), Row gaps and the routed ECO
 (place-8 to eco-8 and revb-8), First hand-off views (the views of eco-8
 and the comparison with revb-7), Global-route estimate against extraction
 (route-8's databases timed again, with the wire parasitics that later runs
-use), and Register placement at the SRAM and port pins (place-r0 to grt-r1).
+use), and Register placement at the SRAM and port pins (place-r0 to grt-r1 and place-d1).
