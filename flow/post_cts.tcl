@@ -27,6 +27,32 @@ while {$net ne $port_net && [llength [$net getITerms]] == 1 && [llength [$net ge
 puts "SRAM branch: fed from the clock port, $removed cells removed ahead of its root"
 estimate_parasitics -placement
 
+# Balance the register tree at the slow and the fast corner. The tree builder
+# balances the branches behind the unit clock gates against the free
+# registers only by whole buffers, so every subtree that arrives early of the
+# latest register is delayed by a short chain ahead of its root.
+set ::binner_window $::env(BINNER_CLOCK_WINDOW)
+set ::binner_balance_count 0
+puts "Registers moved off inner tree nets: [binner_isolate_registers]"
+estimate_parasitics -placement
+lassign [binner_tree_spread] slow_spread fast_spread ::binner_slow_target ::binner_fast_target
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [binner_tree_spread] slow_spread fast_spread
+  puts [format "Register arrival spread before round %d: %.3f ns slow, %.3f ns fast" $round $slow_spread $fast_spread]
+  set before $::binner_balance_count
+  foreach top [binner_tree_tops] {
+    binner_balance_subtree $top
+  }
+  puts "  delay cells added: [expr {$::binner_balance_count - $before}]"
+  if {$::binner_balance_count == $before} {
+    break
+  }
+  estimate_parasitics -placement
+}
+lassign [binner_tree_spread] slow_spread fast_spread
+puts [format "Register arrival spread after balance: %.3f ns slow, %.3f ns fast, %d delay cells" \
+  $slow_spread $fast_spread $::binner_balance_count]
+
 # Measure the SRAM clock lead at the slow corner
 set lead [binner_macro_lead]
 puts [format "SRAM clock lead before trim: %.3f ns" $lead]
