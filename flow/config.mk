@@ -63,13 +63,15 @@ export POST_RESIZE_TCL = $(BINNER_FLOW)/connect_supplies.tcl
 # The SRAMs leave the register tree and get a branch of their own after it,
 # clocked ahead of their registers (design review R10), with the lead trimmed
 # to BINNER_MACRO_LEAD. Leaves stay within the library's fanout limit of 8.
+# Each clock net gets a root buffer in each channel before the tree, and the
+# register tree is balanced at both corners after it.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(BINNER_FLOW)/pre_cts.tcl
 export BINNER_MACRO_LEAD = 0.88
-# Register arrival windows at the slow and the fast corner (ns) for the
-# balance after the tree, below the 250 ps skew target to leave room for routing
-export BINNER_CLOCK_WINDOW = 0.14 0.16
+# Register arrival windows (ns, slow and fast corner) for the balance after
+# the tree, below the 250 ps skew target to leave room for routing
+export BINNER_CLOCK_WINDOW = 0.12 0.14
 export HOLD_SLACK_MARGIN = 0.03
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BINNER_FLOW)/post_cts.tcl

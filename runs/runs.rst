@@ -164,8 +164,18 @@ core grid with Metal5 straps.
      - 0
      - not routed
      - 2,542,868 um2
+   * - cts-9d
+     - 55fb63a, on place-8
+     - clock tree and repair
+     - 0.074
+     - 0.000
+     - 0.030
+     - not routed
+     - not routed
+     - 
 
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
-revision B trial and the first sign-off run) and Row gaps and the routed ECO
-(place-8 to eco-8 and revb-8).
+revision B trial and the first sign-off run) Row gaps and the routed ECO
+(place-8 to eco-8 and revb-8), and Clock tree balance across the channels
+and the unit gates (cts-9a to cts-9d).
