@@ -176,6 +176,6 @@ core grid with Metal5 straps.
 
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
-revision B trial and the first sign-off run) Row gaps and the routed ECO
+revision B trial and the first sign-off run), Row gaps and the routed ECO
 (place-8 to eco-8 and revb-8), and Clock tree balance across the channels
 and the unit gates (cts-9a to cts-9d).
