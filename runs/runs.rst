@@ -227,6 +227,15 @@ core grid with Metal5 straps.
      - 0
      - 
      - 2,524,939 um2
+   * - cts-9d
+     - 55fb63a, on place-8
+     - clock tree and repair
+     - 0.074
+     - 0.000
+     - 0.030
+     - not routed
+     - not routed
+     - 
 
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
@@ -234,4 +243,6 @@ revision B trial and the first sign-off run), Row gaps and the routed ECO
 (place-8 to eco-8 and revb-8), First hand-off views (the views of eco-8
 and the comparison with revb-7), Global-route estimate against extraction
 (route-8's databases timed again, with the wire parasitics that later runs
-use), and Register placement at the SRAM and port pins (place-r0 to grt-r1 and place-d1).
+use), Register placement at the SRAM and port pins (place-r0 to grt-r1 and
+place-d1), and Clock tree balance across the channels and the unit gates
+(cts-9a to cts-9d).
