@@ -6,7 +6,7 @@ set source_dir $::env(BINNER_ECO_SOURCE)
 read_db $source_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(BINNER_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
