@@ -4,7 +4,7 @@
 # They are fitted to the extraction of the routed run route-8 (sign-off's
 # rules) against each net's routed length by layer, and the capacitance is
 # raised by 2.5%, which brought the estimated WNS and TNS of route-8 to the
-# extracted ones (runs/correlation.rst). No signal wire runs on Metal1, so its
+# extracted ones (run record Global-route estimate against extraction). No signal wire runs on Metal1, so its
 # values come from the technology LEF.
 set binner_layer_rc {
   Metal1 0.844 0.069
