@@ -124,6 +124,17 @@ eco: | $(REVISION_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds:
 	$(MAKE) eco REVISION=$(REVISION)
 
+# Trial ECO that keeps the wiring of unchanged nets and reroutes only what it
+# changed, in a flow variant of its own. It does not converge yet (run record
+# ECO on extracted parasitics), so make signoff uses the stage above.
+ORFS_ECO_INCREMENTAL = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_eco_incremental BINNER_REVISION=$(REVISION)
+eco-incremental: | $(REVISION_RESULTS)/6_final.gds
+	$(ORFS_ECO_INCREMENTAL) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
+	  BINNER_ECO_SOURCE=$(REVISION_RESULTS)
+	$(ORFS_ECO_INCREMENTAL) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco_incremental.tcl RUN_LOG_NAME_STEM=6_eco \
+	  BINNER_ECO_SOURCE=$(REVISION_RESULTS)
+	$(ORFS_ECO_INCREMENTAL) do-6_report do-gds
+
 # Skew, insertion delay and SRAM lead from the routed database, one corner a session
 CLOCK_REPORT = $(REVISION_BUILD)/clock_report
 clock-report: | $(ECO_RESULTS)/6_final.gds
@@ -137,7 +148,7 @@ clock-report: | $(ECO_RESULTS)/6_final.gds
 	done; \
 	exit $$failed
 
-.PHONY: cts grt route final eco clock-report
+.PHONY: cts grt route final eco eco-incremental clock-report
 
 # Picture of the routed layout, committed under runs/
 routed-picture: | $(ECO_RESULTS)/6_final.gds

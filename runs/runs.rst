@@ -164,6 +164,15 @@ core grid with Metal5 straps.
      - 0
      - not routed
      - 2,526,310 um2
+   * - eco-9
+     - 55fb63a, on route-8
+     - ECO, stopped in the second detailed route (antennas)
+     - -0.321 (ECO step, before routing)
+     - -1.553
+     - 0.073 (slow), 0.030 (fast), before routing
+     - 0
+     - 221 router markers after the first route
+     - not measured
    * - revb-8
      - 55fb63a, 120 um row gaps
      - global route and repair
@@ -245,4 +254,4 @@ and the comparison with revb-7), Global-route estimate against extraction
 (route-8's databases timed again, with the wire parasitics that later runs
 use), Register placement at the SRAM and port pins (place-r0 to grt-r1 and
 place-d1), and Clock tree balance across the channels and the unit gates
-(cts-9a to cts-9d).
+(cts-9a to cts-9d), and ECO on extracted parasitics (eco-9).
