@@ -19,9 +19,15 @@ BATCH = 8
 LANES = 4
 ROW_WALK = 3
 PASS_OVERHEAD = 12
-CHUNK_COLUMNS = 8
-CHUNK_COST = 2
 ROW_OVERHEAD = 64
+
+# Piece sort rules that set its timing
+CHUNK_COLUMNS = 8
+BUFFERS = 8
+REMAINDERS = 8
+LANE_CYCLES = 2
+PIECE_LATENCY = 7
+RELEASE_WIDTH = 2
 
 # Stimulus item kinds, as coded in bits [71:68] of a stimulus line
 BEAT = 0
@@ -383,6 +389,7 @@ class RowStats:
     segments_with_pieces: int
     max_pieces_per_segment: int
     min_pieces_per_segment: int
+    streaming_passes: int = 1
     work: int = 0
     skipped: int = 0
     carried: int = 0
@@ -419,14 +426,155 @@ def crowded_columns(pieces):
     return sum(count > OPEN_PER_COLUMN for count in counts.values())
 
 
-def row_work(survivors, entering, sorting_passes, pieces, chunks, crowded):
-    # sorting passes, batch passes, then one streaming pass and a window pass per crowded column
+# Piece sort timing
+
+@dataclass
+class Chunk:
+    position: int
+    pieces: list
+    freed: int = -1
+
+
+def next_chunk(remainders, stream, taken, arrived, last_first):
+    # Leftmost of the remainder head and the next entry, the remainder first on a tie.  Without the next
+    # entry a remainder still goes when it starts at or left of the last entry taken, since the list is
+    # in start order.  Returns (start, last, position, from remainders), None when nothing is left, or
+    # False when the next start is not known yet.
+    remainder = remainders[0] if remainders else None
+    if taken < len(stream) and taken >= arrived:
+        if remainder is not None and remainder[0] <= last_first:
+            return remainder + (True,)
+        return False
+    entry = stream[taken] if taken < len(stream) else None
+    if entry is not None and entry[0] is None:
+        return False
+    if remainder is not None and (entry is None or remainder[0] <= entry[0]):
+        return remainder + (True,)
+    if entry is None:
+        return None
+    return entry + (False,)
+
+
+def sort_pass(spans, window=None, released=None):
+    # Step one streaming pass through the piece sort by its stated rules: entry i of the list arrives
+    # in cycle i, one chunk is dealt per cycle to a free lane with a free buffer, and two pieces leave
+    # per cycle.  spans holds (first, last) columns per list entry, or None without a piece in the
+    # row.  Returns the pass's cycles, the close column or None, and whether a piece right of it was
+    # dropped.  The pieces that leave are appended to released as (column, position).
+    stream = []
+    for position, span in enumerate(spans):
+        if span is None or (window is not None and span[1] < window):
+            stream.append((None, None, position))
+        elif window is not None:
+            stream.append((max(span[0], window), span[1], position))
+        else:
+            stream.append((span[0], span[1], position))
+
+    lanes = [0] * LANES
+    buffers = []
+    remainders = []
+    taken = 0
+    last_first = -1
+    closed = None
+    dropped = False
+    last_release = -1
+    cycle = 0
+    while True:
+        arrived = min(cycle + 1, len(stream))
+        buffers = [chunk for chunk in buffers if chunk.freed < 0 or chunk.freed > cycle]
+        held = [chunk for chunk in buffers if chunk.freed < 0]
+        upcoming = next_chunk(remainders, stream, taken, arrived, last_first)
+
+        # Close the window when every buffer waits at the next chunk's column
+        closing = False
+        if closed is None and upcoming and len(held) == BUFFERS:
+            column = upcoming[0]
+            if all(chunk.pieces[0][0] == column and chunk.pieces[0][1] <= cycle for chunk in held):
+                closed = column
+                closing = True
+                for chunk in held:
+                    dropped = dropped or len(chunk.pieces) > 1
+                    del chunk.pieces[1:]
+                lanes = [cycle + 2] * LANES
+
+        # Release the two smallest heads that are ready and not ahead of the dealer
+        for _ in range(RELEASE_WIDTH if not closing else 0):
+            heads = [chunk for chunk in buffers if chunk.freed < 0]
+            if not heads:
+                break
+            chunk = min(heads, key=lambda item: (item.pieces[0][0], item.position))
+            column, ready = chunk.pieces[0]
+            if ready > cycle:
+                break
+            if closed is None and upcoming is False:
+                break
+            if closed is None and upcoming and upcoming[0] <= column:
+                break
+            chunk.pieces.pop(0)
+            last_release = cycle
+            if released is not None:
+                released.append((column, chunk.position))
+            if not chunk.pieces:
+                chunk.freed = cycle + 1
+
+        # Skip what lies right of the close column
+        if closed is not None:
+            if remainders and remainders[0][0] != closed:
+                remainders.pop(0)
+                dropped = True
+            if taken < arrived and stream[taken][0] is not None and stream[taken][0] != closed:
+                taken += 1
+                dropped = True
+
+        # Drop an entry without a piece in the pass, or deal the next chunk
+        if taken < arrived and stream[taken][0] is None:
+            taken += 1
+        else:
+            upcoming = next_chunk(remainders, stream, taken, arrived, last_first)
+            lane = min(range(LANES), key=lambda index: lanes[index])
+            held = [chunk for chunk in buffers if chunk.freed < 0 or chunk.freed > cycle]
+            beyond = closed is not None and upcoming and upcoming[0] != closed
+            if upcoming and not beyond and lanes[lane] <= cycle and len(held) < BUFFERS:
+                start, last, position, from_remainders = upcoming
+                needs_remainder = closed is None and last >= start + CHUNK_COLUMNS
+                if from_remainders or not needs_remainder or len(remainders) < REMAINDERS:
+                    if from_remainders:
+                        remainders.pop(0)
+                    else:
+                        taken += 1
+                        last_first = start
+                    columns = min(CHUNK_COLUMNS, last - start + 1)
+                    if closed is not None:
+                        dropped = dropped or columns > 1
+                        columns = 1
+                    lanes[lane] = cycle + LANE_CYCLES * columns
+                    buffers.append(Chunk(position, [(start + index, cycle + PIECE_LATENCY + LANE_CYCLES * index)
+                                                    for index in range(columns)]))
+                    if needs_remainder:
+                        remainders.append((start + CHUNK_COLUMNS, last, position))
+                        remainders.sort(key=lambda item: item[:1] + item[2:])
+
+        if taken == len(stream) and not remainders and not buffers:
+            return max(len(stream), last_release + 1), closed, dropped
+        cycle += 1
+        assert cycle < 1 << 22, "piece sort stepping made no progress"
+
+
+def row_work(survivors, entering, sorting_passes, spans):
+    # sorting passes, batch passes, then the streaming pass and the window passes that it needs
     batches = -(-entering // BATCH)
     sorting = sorting_passes * (survivors + PASS_OVERHEAD)
     merging = sum(survivors + BATCH * k + PASS_OVERHEAD for k in range(1, batches))
-    lanes = -(-(CHUNK_COST * chunks + 2 * pieces) // LANES)
-    stream = max(survivors + entering, lanes, -(-pieces // 2))
-    return sorting + merging + (1 + crowded) * (stream + PASS_OVERHEAD)
+    streaming = 0
+    passes = 0
+    window = None
+    while True:
+        cycles, closed, dropped = sort_pass(spans, window)
+        streaming += max(survivors + entering, cycles) + PASS_OVERHEAD
+        passes += 1
+        if not dropped:
+            return sorting + merging + streaming, passes
+        window = closed + 1
 
 
 def bound_rows(rows):
@@ -487,18 +635,20 @@ def sweep(config, records):
         for piece, backdrop in add_backdrop(pieces):
             words.append(OutputWord(piece_word(piece, backdrop, row)))
 
-        per_segment = [len(cut(entry, row, config.width)) for entry in listed]
-        touched = [count for count in per_segment if count]
+        cuts = [cut(entry, row, config.width) for entry in listed]
+        spans = [(parts[0].column, parts[-1].column) if parts else None for parts in cuts]
+        touched = [len(parts) for parts in cuts if parts]
         chunks = sum(-(-count // CHUNK_COLUMNS) for count in touched)
         crowded = crowded_columns(pieces)
+        work, streaming_passes = row_work(len(survivors), len(entering), passes, spans)
+        assert streaming_passes <= 1 + crowded
         stats.append(RowStats(row=row, pieces=len(pieces), survivors=len(survivors),
                               entering=len(entering), batches=-(-len(entering) // BATCH),
                               sorting_passes=passes, crowded=crowded, chunks=chunks,
                               segments_with_pieces=len(touched),
                               max_pieces_per_segment=max(touched, default=0),
                               min_pieces_per_segment=min(touched, default=0),
-                              work=row_work(len(survivors), len(entering), passes, len(pieces), chunks,
-                                            crowded)))
+                              streaming_passes=streaming_passes, work=work))
     words[-1].last = True
     bound_rows(stats)
     return PathResult(config=config, words=words, rows=stats)

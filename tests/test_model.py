@@ -448,19 +448,92 @@ def test_bound_counts():
 
 
 def test_bound_formula():
-    survivors, entering, passes, pieces, chunks, crowded = 30, 20, 2, 100, 40, 1
-    batches = 3
+    # two sorting passes, three batches, then one streaming pass stepped through the piece sort
+    survivors, entering, passes = 30, 20, 2
+    spans = [(2 * index, 2 * index + 3) for index in range(survivors + entering)]
+    cycles, closed, dropped = model.sort_pass(spans)
+    assert closed is None and not dropped
     expected = (passes * (survivors + model.PASS_OVERHEAD)
                 + sum(survivors + 8 * k + model.PASS_OVERHEAD for k in (1, 2))
-                + (1 + crowded) * (max(survivors + entering,
-                                       math.ceil((model.CHUNK_COST * chunks + 2 * pieces) / model.LANES),
-                                       math.ceil(pieces / 2)) + model.PASS_OVERHEAD))
-    assert batches == math.ceil(entering / model.BATCH)
-    assert model.row_work(survivors, entering, passes, pieces, chunks, crowded) == expected
+                + max(survivors + entering, cycles) + model.PASS_OVERHEAD)
+    assert model.row_work(survivors, entering, passes, spans) == (expected, 1)
 
     # the lanes, not the merge, set a row of long chunks
-    lanes = math.ceil((model.CHUNK_COST * 64 + 2 * 512) / model.LANES)
-    assert model.row_work(1, 0, 0, 512, 64, 0) == lanes + model.PASS_OVERHEAD
+    work, _ = model.row_work(1, 0, 0, [(0, 511)])
+    assert work == model.sort_pass([(0, 511)])[0] + model.PASS_OVERHEAD > 1 + model.PASS_OVERHEAD
+
+
+def test_piece_sort_steps():
+    # one column: dealt in cycle 0, its piece ready and gone in cycle 7
+    assert model.sort_pass([(0, 0)]) == (8, None, False)
+
+    # sixteen columns of one entry: the remainder goes to a second lane in cycle 1, and its pieces at
+    # columns 8 to 15 are ready from cycle 8, behind column 7 of the first chunk at cycle 21
+    assert model.sort_pass([(0, 15)])[0] == 26
+
+    # nine entries in column 0 close the window there without dropping a piece: the eighth chunk is
+    # dealt in cycle 7 and cut by cycle 14, the close takes that cycle and the lanes restart at 16
+    assert model.sort_pass([(0, 0)] * 9) == (24, 0, False)
+    assert model.sort_pass([(0, 0)] * 9 + [(0, 3)]) == (25, 0, True)
+
+    # an entry without a piece in the row still takes its cycle of the stream
+    assert model.sort_pass([None] * 20 + [(0, 0)])[0] == 28
+
+
+def test_piece_sort_order_and_passes():
+    # pieces leave in (column, position) order over all passes, and a row needs at most 1 + C passes
+    generator = random.Random(5)
+    for _ in range(400):
+        count = generator.randint(1, 40)
+        widest = generator.choice([3, 6, 12, 30])
+        starts = sorted(generator.randint(-1, widest) for _ in range(count))
+        spans = [(start, min(widest + 10, start + generator.choice([0, 0, 1, 2, 5, 8, 9, 15, 20])))
+                 for start in starts]
+        expected = sorted((column, position) for position, (first, last) in enumerate(spans)
+                          for column in range(first, last + 1))
+        counts = {}
+        for column, _ in expected:
+            counts[column] = counts.get(column, 0) + 1
+        crowded = sum(value > model.OPEN_PER_COLUMN for value in counts.values())
+        released = []
+        window = None
+        passes = 0
+        while True:
+            _, closed, dropped = model.sort_pass(spans, window, released)
+            passes += 1
+            if not dropped:
+                break
+            assert counts[closed] > model.OPEN_PER_COLUMN
+            window = closed + 1
+        assert released == expected
+        assert passes <= 1 + crowded
+
+
+def test_bound_of_buffer_limited_rows():
+    # Eight spans that share every column: four lanes cut four chunks of a group of eight columns, the
+    # other four wait 16 cycles for a lane, no piece of the group's first column leaves before the
+    # eighth is dealt, and its 64 pieces then leave at two a cycle while the lanes stand idle.  Each
+    # group thus takes at least 16 + 3 + 32 cycles, less the three in which the next group's first
+    # buffers free.  Four spans keep the lanes busy at 16 cycles a chunk.
+    four = model.sort_pass([(0, 511)] * 4)[0]
+    eight = model.sort_pass([(0, 511)] * 8)[0]
+    assert 64 * 16 <= four <= 64 * 16 + 16
+    assert eight >= 64 * (16 + 3 + 32 - 3)
+
+    # review paths A06 to A0A: row 0 of each against the cycles that the bench run crowded +then=review
+    # measured on the RTL, which the former lane term did not cover
+    measured = {0xA06: (8, 4096, 3252), 0xA07: (8, 2048, 1620), 0xA08: (8, 1024, 804), 0xA09: (7, 3584, 2932),
+                0xA0A: (8, 512, 396)}
+    result = model.run(gen_cases.case_review(["N3"]).items)
+    assert [path.config.path_id for path in result.paths] == list(measured)
+    for path in result.paths:
+        entering, pieces, cycles = measured[path.config.path_id]
+        row = path.rows_with_pieces()[0]
+        assert (row.row, row.entering, row.pieces, row.crowded) == (0, entering, pieces, 0)
+        former = (max(entering, -(-(2 * row.chunks + 2 * pieces) // model.LANES), pieces // 2)
+                  + model.PASS_OVERHEAD + model.ROW_OVERHEAD)
+        assert row.work + model.ROW_OVERHEAD > cycles > former
+        assert row.bound > cycles
 
 
 def test_bound_rows_skipped_and_carried():
@@ -511,8 +584,8 @@ def test_bound_of_crowded_rows():
     _, path = single_path([(x0 + 512, y0, x1 + 512, y1) for x0, y0, x1, y1 in sweep], band_col=8, width=64)
     row = path.rows_with_pieces()[0]
     assert (row.crowded, row.pieces, row.chunks) == (65, 650, 90)
-    assert row.bound == (model.ROW_WALK * 5 + model.row_work(0, 10, 0, 650, 90, 65) + model.ROW_OVERHEAD
-                         + model.ROW_WALK * 250 + model.ROW_OVERHEAD)
+    assert row.streaming_passes <= 1 + row.crowded
+    assert row.bound == model.ROW_WALK * 5 + row.work + model.ROW_OVERHEAD + model.ROW_WALK * 250 + model.ROW_OVERHEAD
 
 
 # Exact geometry
