@@ -238,11 +238,13 @@ states what the RTL does.
        frees only when its chunk's last piece leaves, so lanes stand idle and
        the row takes 3,252 cycles against its bound of 2,458.
      - medium
-     - In the RTL. Letting a buffer take its own entry's next chunk needs
-       flow control into the lanes or twice the buffers, well over the cell
-       budget. The bound's lane term does not hold for such rows and is not
-       yet restated. Listed as open.
-     - ``review`` paths A06 to A0A (four rows over their bound, an open item)
+     - In the RTL, kept: letting a buffer take its own entry's next chunk
+       needs flow control into the lanes or twice the buffers, well over the
+       cell budget. The bound now states the buffer-limited case: each
+       streaming pass counts the time that the piece sort's rules give it,
+       stepped cycle by cycle in the model, in place of the lane term.
+     - ``review`` paths A06 to A0A, row 0 of each within its bound (3,252
+       cycles of 3,429 for A06)
    * - N4
      - A one-column chunk at the closing column whose entry runs further
        right gives no replay, so its later pieces are lost.

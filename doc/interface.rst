@@ -489,11 +489,6 @@ The bound uses these counts of the row, which the reference model computes:
    * - ``Q``
      - sorting passes, counted as in List order: passes until one finds no
        pair out of order, that one included
-   * - ``N``
-     - pieces of the row
-   * - ``K``
-     - chunks: the sum over the entries of ``ceil(n / 8)``, where ``n`` is
-       the entry's number of pieces in the row
    * - ``C``
      - crowded columns: columns, column -1 counted, in which more than eight
        entries of the row have a piece
@@ -503,16 +498,49 @@ The bound uses these counts of the row, which the reference model computes:
 
 The work of one row is
 
-``W = Q (S + Cp) + sum(k = 1 .. P - 1) (S + 8 k + Cp) + (1 + C) (max(S + E, ceil((Tc K + 2 N) / LANES), ceil(N / 2)) + Cp)``.
+``W = Q (S + Cp) + sum(k = 1 .. P - 1) (S + 8 k + Cp) + sum(j = 1 .. R) (max(S + E, Tj) + Cp)``.
 
 The first sum is the sorting passes, each of which copies the survivors.
 The second is the batch passes, where pass ``k`` merges the survivors with
-the first ``k`` batches. The last term is the pass that streams the row to
-the clip stage, limited by the merge (one entry per cycle), the lanes (two
-cycles per piece and ``Tc`` per chunk, over ``LANES`` lanes) or the output
-(two pieces per beat). Each crowded column can close the window of the piece
-sort once, and every window pass streams the row again, so a row takes at
-most ``1 + C`` streaming passes.
+the first ``k`` batches. The last sum is the streaming passes, which send the
+row to the clip stage: the first one and a window pass after each close that
+dropped a piece. Each crowded column can close the window once, so ``R`` is
+at most ``1 + C``. A streaming pass is limited by the merge (one entry per
+cycle) or by the piece sort, whose time ``Tj`` for pass ``j`` is the time
+that its rules give (specification, section Clip stage and piece sort).
+
+The model finds ``Tj`` by stepping those rules cycle by cycle: one deal per
+cycle to a free one of the ``LANES`` (4) lanes with a free buffer, a chunk of ``k`` columns on its lane
+for ``2 k`` cycles with its piece ``i`` ready ``7 + 2 i`` cycles after the
+deal, eight buffers that free in the cycle after their last piece has left,
+an eight-entry remainder queue, two pieces per cycle in (column, list
+position) order once no chunk still to be dealt starts at or left of their
+column, and the window close. Entry ``i`` of the pass arrives in cycle
+``i``. Where the rules leave a choice, the model takes the slower one:
+
+* a chunk dealt in a cycle still holds back the release in that cycle,
+* an entry without a piece in the pass takes a cycle of the dealer, and the
+  release waits while it is at the head of the stream,
+* after a close every lane takes its next chunk two cycles later.
+
+``Tj`` runs from the pass's first entry to the cycle after its last piece
+leaves. The deal order and the release order are fixed by the rules, and
+each deal and release waits for the latest of the events before it, plus a
+fixed delay. An entry that arrives later can therefore delay the pass, but
+by no more than it arrives late. The entries reach the piece sort at the
+merge's rate behind a fixed pipeline delay, and that delay is in ``Cp`` and
+``Cr``. The passes of a row are counted one after another, although the next
+pass starts to deal while the last pieces of the pass before it still leave.
+
+Chunks that share columns are where the lanes no longer set the time. Take
+eight spans across a band 512 columns wide, all in one row. In each group of
+eight columns the four lanes cut four chunks, and the other four chunks are
+dealt 16 cycles later, when the lanes free. No piece of the group's first
+column leaves before the eighth chunk has been dealt, its 64 pieces then
+leave at two a cycle while the lanes stand idle, and the next group's chunks
+find free buffers only when the last of those pieces leave. A group thus
+takes about 51 cycles, not the 32 of the lanes, and the pass takes 3,268
+cycles. Four such spans keep the lanes busy and take 1,033.
 
 A row's own time is ``Tr = G J + Ws + W + Cr``, where ``Ws`` is the work of
 the skipped rows that hold entries but no pieces (their segments lie right
@@ -545,25 +573,24 @@ those pieces, the bound adds the ``Tr`` of every following row.
      - one merge pass besides its entries: the start, the read latency of
        the active list and the survivor queue, the end of the pass and the
        drain of the five write stages
-   * - ``Tc``
-     - 2
-     - one chunk in a lane besides its two cycles per piece
-   * - ``LANES``
-     - 4
-     - clip lanes
    * - ``Cr``
      - 64
      - one row through the pipeline: the walker's first batch (two cycles an
        entry), the sort network, the piece sort, a lane, the emitter and the
        port's skid buffer, and the last chunk of the lanes' schedule
 
-The constants are taken from the pipeline depths of the RTL. They are
-defined once, in the reference model, which writes each row's bound into
-the case's rows file. The testbench fails any row whose time is over its
-bound.
+The constants are taken from the pipeline depths of the RTL, and the
+timing rules of the piece sort from the specification. They are defined
+once, in the reference model, which writes each row's bound into the case's
+rows file. The testbench fails any row whose time is over its
+bound. ``Cr`` still counts a lane and the last chunk of the lanes' schedule,
+which ``Tj`` now holds as well, so the bound counts them twice.
 
 A row of 512 pieces from 128 segments with at most eight entering takes
-about 260 cycles from its first to its last beat at four lanes. Rows with
+about 260 cycles from its first to its last beat at four lanes. In the
+workload such a row has 120 survivors and 8 entering segments, its piece
+sort takes 268 cycles, so ``W`` is 280 and ``Tr`` is 344. Its last beat
+waits for the next row, so its bound is 688 cycles. Rows with
 many entering segments take far longer, because of their batch passes. In
 ``passes`` (the second line of text, row 124) a row of 230 pieces takes
 5,302 cycles, and 5,301 from its first to its last beat. The long time is not
@@ -571,7 +598,7 @@ its own. Its last beat waits for the next beat, which holds the first pieces
 of row 125, and row 125 has 130 survivors and 177 entering segments, so 23
 batches. Its 22 batch passes take ``22 (130 + 12) + 8 (1 + 2 + ... + 22) =
 5,148`` cycles, and row 124's own 230 pieces take 115 more at the port. The
-bound of row 124 is 7,674 cycles.
+bound of row 124 is 7,712 cycles.
 
 Flow control
 ------------

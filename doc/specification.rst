@@ -343,7 +343,9 @@ these row times:
      - 3,252
      - 6.4
 
-The row time bound of the Binner interface has to cover this.
+The row time bound of the Binner interface covers these rows, because the
+model steps the rules of this section for each streaming pass (Binner
+interface, section Row time).
 
 The signals between the units are these:
 
@@ -403,11 +405,12 @@ walker has passed row 255. The constants of that bound come
 from the pipeline above: three cycles for each row word that the walker
 reads, twelve cycles of merge pass overhead (the start, the two-cycle read
 into the survivor queue, the end of the pass and the five write stages),
-two cycles per chunk in a lane besides its two cycles per piece, and 64
-cycles for one row through the whole pipeline, from the walker's first batch
-to the port. Rows with many entering segments are the slow ones, because
-each batch pass copies the survivors and all earlier batches again. Crowded
-columns add at most one streaming pass each.
+and 64 cycles for one row through the whole pipeline, from the walker's
+first batch to the port. Each streaming pass takes the larger of its entries
+and the time that the rules of the piece sort above give it. Rows with many
+entering segments are the slow ones, because each batch pass copies the
+survivors and all earlier batches again. Crowded columns add at most one
+streaming pass each.
 
 Status
 ~~~~~~

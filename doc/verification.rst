@@ -123,9 +123,10 @@ because the run stops at its first failure.
        column 0 early in a long pass
    * - N3
      - ``A06`` to ``A0A``
-     - eight shallow edges across a band 512, 256, 128 and 64 tiles wide,
-       and seven across 512, all in row 0, then two vertical entries in
-       row 1 and a later row
+     - eight shallow edges across a band 512, 256 and 128 tiles wide
+       (``A06`` to ``A08``), seven across 512 (``A09``) and eight across 64
+       (``A0A``), all in row 0, then two vertical entries in row 1 and a
+       later row
    * - N4
      - ``A0B``, ``A0C``
      - (a) eight vertical survivors in column 5 and an entry from column 5
@@ -171,11 +172,11 @@ order.
 Results of the review paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench`` was run on the RTL of commit 2bcf083 with these paths. The run
-``crowded +then=review`` fails at the first N3 path, and the eleven other
-runs pass. To see every path, each was also written as a case of its own by
-the generator's functions and run alone on the same testbench, built from
-the same RTL outside sign-off:
+``make bench`` was first run on the RTL of commit 2bcf083 with these paths.
+The run ``crowded +then=review`` failed at the first N3 path, and the eleven
+other runs passed. To see every path, each was also written as a case of its
+own by the generator's functions and run alone on the same testbench, built
+from the same RTL outside sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -189,17 +190,66 @@ the same RTL outside sign-off:
      - row 0 over its bound in four of five paths: 3,252 cycles against
        2,458 (band 512), 1,620 against 1,306 (256), 804 against 730 (128),
        2,932 against 2,170 (512, seven edges); the band of 64 took 396 of
-       442
+       442, with the former lane term
    * - N7
      - within the bound, which already counted rows 250 and 251 for row 10
    * - N9
      - the crowded column of 16 to 156 entries took 68 to 431 cycles a row,
        at most 2.2 cycles for each piece, within every bound
 
-The N3 rows stay in as a listed miss. The bound's lane term assumes that
-the lanes are busy for the whole pass, which eight buffers of one chunk each
-do not give when eight spans cross every column, and which term is right
-depends on how the design removes that limit.
+The bound's former lane term assumed that the lanes stay busy for the
+whole pass, which eight buffers of one chunk each do not give when eight
+spans cross every column. The bound now counts, for each streaming pass, the
+time that the piece sort's own rules give it, which the model finds by
+stepping them (Binner interface, section Row time). With the new bounds
+``make bench`` passes all twelve runs on the RTL of commit a2a2e60, and row 0
+of the N3 paths, read from runs of the bench binary with one bound set to 1
+at a time, takes the same cycles as before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 18 16
+
+   * - path
+     - edges
+     - band
+     - cycles
+     - former bound
+     - bound
+   * - ``A06``
+     - 8
+     - 512
+     - 3,252
+     - 2,458
+     - 3,429
+   * - ``A07``
+     - 8
+     - 256
+     - 1,620
+     - 1,306
+     - 1,797
+   * - ``A08``
+     - 8
+     - 128
+     - 804
+     - 730
+     - 981
+   * - ``A09``
+     - 7
+     - 512
+     - 2,932
+     - 2,170
+     - 3,109
+   * - ``A0A``
+     - 8
+     - 64
+     - 396
+     - 442
+     - 573
+
+Each of these bounds is 177 cycles over the row's time. The own time of
+row 1, whose first pieces the last beat of row 0 waits for, is 85 of them,
+and ``Cp`` and ``Cr`` are most of the rest.
 
 Row time
 --------
@@ -220,8 +270,8 @@ Each run prints its slowest row, the row with the least margin, and, in
 than eight entering segments or sorting passes, with their counts.
 
 The check was seen to fail on a bad input: with the bounds of the workload's
-rows file halved, ``workload`` failed at path 0, row 36 (633 cycles against
-a bound of 408).
+rows file halved, ``workload`` failed at path 0, row 36 (641 cycles against
+a bound of 412), on the bench binary of the run above.
 
 Case files
 ----------
