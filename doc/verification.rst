@@ -331,10 +331,16 @@ order change has to remove.
 Mutants
 -------
 
-The last mutants run caught 26 of the 30 mutants of the general draw and 19
-of the 20 in control logic. One more was proved equivalent by sign-off and one
-set aside. Five survive. Each of them was checked against the RTL, and none
-can change a port, so each stays listed with the reason below.
+The last mutants run (``make mutants``, after the row time bound was
+restated and every bench run passed) caught 26 of the 30 mutants of the
+general draw and 19 of the 20 in control logic. Two more were proved
+equivalent by sign-off and one set aside. Five survive. Four of them, and
+``advance_by_three`` of an earlier draw, were checked against the RTL, and
+none can change a port, so each stays listed with the reason below. The
+fifth, ``u_merge.verdict_held`` stuck at 0, is new in this draw and not yet
+traced through the RTL. It also survives the eleven other runs with the
+former bounds, and there ``crowded +then=review`` fails at the same N3 row
+as without a mutant, so the new bound did not lose it.
 
 To show that the runs reach each mutated condition, the twelve runs were
 repeated once with probes on the internal signals, in a separate build that
@@ -397,3 +403,7 @@ the five mutants on.
        while ``status_busy`` is low, when the walker reads nothing.
      - every run, 61 times in ``passes`` with an ingress write in the same
        cycle
+   * - ``u_merge.verdict_held`` stuck at 0
+     - Not yet traced. With it the merge takes a verdict only in a cycle in
+       which it waits for one.
+     - not counted yet
