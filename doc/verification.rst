@@ -334,13 +334,13 @@ Mutants
 The last mutants run (``make mutants``, after the row time bound was
 restated and every bench run passed) caught 26 of the 30 mutants of the
 general draw and 19 of the 20 in control logic. Two more were proved
-equivalent by sign-off and one set aside. Five survive. Four of them, and
+equivalent by sign-off and one set aside. Five survive. All five, and
 ``advance_by_three`` of an earlier draw, were checked against the RTL, and
 none can change a port, so each stays listed with the reason below. The
-fifth, ``u_merge.verdict_held`` stuck at 0, is new in this draw and not yet
-traced through the RTL. It also survives the eleven other runs with the
-former bounds, and there ``crowded +then=review`` fails at the same N3 row
-as without a mutant, so the new bound did not lose it.
+fifth, ``u_merge.verdict_held`` stuck at 0, is new in this draw. It also
+survives the eleven other runs with the former bounds, and there
+``crowded +then=review`` fails at the same N3 row as without a mutant, so
+the new bound did not lose it.
 
 To show that the runs reach each mutated condition, the twelve runs were
 repeated once with probes on the internal signals, in a separate build that
@@ -403,7 +403,24 @@ the five mutants on.
        while ``status_busy`` is low, when the walker reads nothing.
      - every run, 61 times in ``passes`` with an ingress write in the same
        cycle
-   * - ``u_merge.verdict_held`` stuck at 0
-     - Not yet traced. With it the merge takes a verdict only in a cycle in
-       which it waits for one.
-     - not counted yet
+   * - ``u_merge.verdict_held`` stuck at 0 where it holds its own value
+     - Sign-off ties the register to 0 only in its hold term, so a verdict
+       that is not taken at once is still held for exactly one cycle. It is
+       lost only if the merge cannot take it in the next cycle either, and
+       that never happens. Take ``t`` as the cycle of the pass's last select.
+       ``ROW_END`` sends the marker at ``t + 2`` at the earliest, and the
+       intake and the stream buffer take six more cycles, so the verdict
+       comes at ``t + 8`` or later. The write pipeline is empty at ``t + 6``,
+       so the merge is in ``VERDICT`` from ``t + 7`` (earlier in a window
+       pass, which writes nothing). The rotation of a batch of ``b`` entries
+       ends at ``t + 10 - b``, and a batch of none needs no rotation. The
+       merge can therefore act at ``t + 9`` at the latest, one cycle after
+       the earliest verdict, and only when ``b = 1``. A stall on stream
+       credits or in the deal delays the marker or the verdict, never the
+       merge's own wait.
+     - 22 of the 621 verdicts of the twelve runs come one cycle before the
+       rotation ends, each in a pass with ``b = 1`` (7 of them replays), in
+       ``random2``, ``banks``, ``passes``, ``label`` and
+       ``crowded +then=review``. None is held for a second cycle and none
+       comes before ``VERDICT``. With the register stuck at 0 in full, in a
+       copy of the RTL, those five runs hang.
