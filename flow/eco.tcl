@@ -9,6 +9,7 @@ read_sdc $::env(BINNER_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source $::env(BINNER_ROOT)/flow/eco_detours.tcl
 
 # Extract, and scale the capacitance for each corner as sign-off does (max
 # RC at the slow corner, min RC at the fast one, 12% either side)
@@ -45,6 +46,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -verbose -slew_margin 10 -cap_margin 10
+split_detours
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
