@@ -32,28 +32,29 @@ the core area) comes nearest 55%.
      - revision B
    * - die (um)
      - 2,651.55 x 1,767.70
-     - 2,651.55 x 1,578.70
+     - 2,651.55 x 1,574.92
    * - die area (um2)
      - 4,687,145
-     - 4,186,002
+     - 4,175,979
    * - core (um), from (10.08, 11.34)
      - 2,631.36 x 1,746.36
-     - 2,631.36 x 1,557.36
+     - 2,631.36 x 1,553.58
    * - starting utilization
-     - 48.91%
-     - 54.84%
+     - 48.89%
+     - 54.96%
    * - west, east and south pins
      - as in the pin table
      - the same positions and layers
    * - north pins
      - on the north edge, y = 1,767.70 um
-     - on the north edge, y = 1,578.70 um, same x positions and order
+     - on the north edge, y = 1,574.92 um, same x positions and order
    * - TopMetal1 supply straps
      - the height of the core
      - the same x positions, the height of the lower core
 
-The strip is 189.00 um deep. The core height is scaled by 49/55 and rounded
-to whole cell rows, which is why revision B reaches 54.84% rather than 55%.
+The strip is 192.78 um deep (51 cell rows). Revision B takes the whole
+number of cell rows whose starting utilization lies nearest 55%, which is
+54.96%.
 Inside the block, the two northern SRAM rows move down and the logic channels
 lose height. The southern SRAM row and the pins on the other three edges keep
 their places.

@@ -563,6 +563,13 @@ over the planning estimate because the standard cells are about 73,000 and
 not 31,000. The outline that 49% gives is used by every run from the freeze
 on.
 
+The RTL changed once after freeze, at commit a2a2e60, so that every row
+leaves in exact column order (window passes, and ``status_order_overflow``
+removed). The reason was a review of the first full pass: free order gave
+wrong fill on small text. The outline stays. The new scan netlist has
+2,246,782 um2 of cells, which gives 48.89% on the base core, and revision B
+takes the 411 rows that come nearest 55% for it (54.96%).
+
 .. list-table::
    :header-rows: 1
 
@@ -575,12 +582,12 @@ on.
      - 2,651.55 x 1,767.70
      - 4,687,145
      - 2,631.36 x 1,746.36, from (10.08, 11.34)
-     - 48.91%
+     - 48.89% (48.91% for the frozen netlist)
    * - revision B
-     - 2,651.55 x 1,578.70
-     - 4,186,002
-     - 2,631.36 x 1,557.36, from (10.08, 11.34)
-     - 54.84%
+     - 2,651.55 x 1,574.92
+     - 4,175,979
+     - 2,631.36 x 1,553.58, from (10.08, 11.34)
+     - 54.96% (54.98% for the frozen netlist)
 
 The core edges lie on the row and site grid, so the margins are 10.08 um on
 the west and east and 11.34 um on the south, with 10.00 um left on the
