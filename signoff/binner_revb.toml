@@ -1,10 +1,14 @@
 include = "signoff/binner_revb.limits.toml"
 design = "design.json"
 
+# The ECO's result; -D result=revb judges the routed database before it
+[vars]
+result = "revb_eco"
+
 [files]
 synth = "build/flow/scan/binner_scan.v"
-odb = "build/flow/results/ihp-sg13g2/binner/revb_eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/binner/revb_eco/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/binner/$result/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/binner/$result/6_final.gds"
 
 [[mode]]
 name = "func"
