@@ -38,3 +38,8 @@ reason = "the scan stage swaps every flop for its scan twin and stitches the eig
 start = "build/flow/scan/binner_scan.v"
 keep = ["logic"]
 reason = "revision B gives up the north strip and keeps the frozen scan netlist, changed only by placement buffers and sizing"
+
+# The kit's extra rules are left out, as a release run leaves them out on a
+# block of over 10,000 cells (the base outline's record gives the run times)
+[decks]
+extra_rules = false
