@@ -140,3 +140,124 @@ worst of both corners, unless a row says otherwise.
      - -0.206
      - -0.015
      - slew on ``walk_entry`` nets and SRAM BIST inputs
+
+Route-10 is the first routed run to come out of routing near closure.
+Extracted the way sign-off extracts, it missed setup by 44 ps on 5 endpoints,
+against 908 ps on route-8, so the estimate now follows extraction to within
+about 100 ps at global route (grt-10 read -0.055 ns).
+
+The ECO made it worse
+---------------------
+
+The ECO (eco-10) repaired route-10 with the extracted parasitics: 70 slew, 16
+fanout and 17 capacitance violations found, 61 buffers in 101 nets, nine nets
+split at their detours, 3 cells resized for setup and 2 hold buffers. It then
+routed every net again with no router violation. Extracted again, setup read
+-2.184 ns (TNS -62.67 ns)::
+
+     8    0.568    3.565    2.552    8.256 ^ fanout41996/X (sg13g2_buf_1)
+     9    0.301    1.896    2.238   10.495 ^ fanout41995/X (sg13g2_buf_1)
+                   1.898    0.051   10.546 ^ u_gate_piece_sort.cell/GATE (sg13g2_slgcp_1)
+
+The path runs from ``u_edge_table/sweep_active`` to the enables of the unit
+clock gates. To mend that net's fanout, ``repair_design`` put two
+``sg13g2_buf_1`` cells on it, each driving eight or nine enables spread over
+the lower channel. In the ECO session a net that the repair makes has no
+parasitics at all until the next extraction (EST-0027), so the repair sized
+them against pin loads only; routed, each drives 0.3 to 0.57 pF. The same
+cause left the SRAM BIST inputs at up to 1.68 ns of slew. The next ECO has to
+size what it inserts against a wire estimate, or be kept from the weakest
+buffers, and route-10 stays the best routed database.
+
+Sign-off by class
+-----------------
+
+Sign-off judged route-10 with ``-D result=base``, and eco-10, the result that
+``make signoff`` signs, with the default configuration. Before is eco-8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - eco-8
+     - route-10
+     - eco-10
+   * - setup, ``func``, slow
+     - -0.085 ns, 5 endpoints
+     - -0.044 ns, TNS -0.206 ns, 5 endpoints
+     - -2.184 ns, TNS -62.67 ns, 96 endpoints
+   * - setup, ``shift``, slow
+     - 4.460 ns
+     - 4.171 ns
+     - met
+   * - hold, slow / fast
+     - -0.032 / 0.036 ns
+     - -0.015 / 0.040 ns
+     - met at both
+   * - slew, pins at slow
+     - 54
+     - 74
+     - 66
+   * - capacitance, pins at slow
+     - 9
+     - 8
+     - 6
+   * - fanout
+     - met
+     - 1 pin (a clock branch root, 16 loads)
+     - 1 pin (the same)
+   * - clock-pin slew, typical
+     - 240.3 ps on 5 pins
+     - 87 ps, met
+     - met
+   * - register spread, slow / fast
+     - 0.703 / 0.443 ns
+     - 0.660 / 0.250 ns
+     - 0.642 / 0.227 ns
+   * - port registers, worst, slow
+     - 0.303 ns
+     - 0.465 ns
+     - 0.450 ns
+   * - DRC main rules, LVS, antennas, IR drop
+     - pass
+     - pass (IR drop 0.088%)
+     - see the sign-off record
+
+The capacitance misses have moved: the DOUT pins now drive one register
+each, 20 um away, and the worst pins are those registers' outputs, which
+drive the merge and read mux across the channel (``seg_store_1.dout[12]``,
+358 fF against 300 fF). The clock-pin slew now passes, because the registers
+on inner tree nets have their own buffers. The clock branch root with 16
+loads is one of the channel roots that ``flow/pre_cts.tcl`` adds, whose net
+the tree builder left unbuffered. The worst setup path of route-10 runs from
+the memory-test read select to ``mbist_rdata``. The register spread at slow
+comes from the routed clock wires, which are slower than the placement
+estimate that the balance used (0.282 ns at cts-10).
+
+Revision B
+----------
+
+Revision B (411 rows, 54.96%) placed, built its tree, routed globally with no
+overflow and routed in detail with no router violation. Its ECO was not run
+in this pass, and sign-off judged route-10 revb with ``-D result=revb``:
+setup -0.562 ns on 7 endpoints (the memory-test read select into
+``mbist_rdata``), hold -0.018 ns at fast on 3 endpoints (ingress data into
+``seg_store_1``), slew on 155 pins (SRAM BIST inputs up to 2.301 ns),
+capacitance on 12 and fanout on the lane 3 clock root. Its frozen-logic
+check, clocks, LVS, routing, antennas and IR drop passed. Its deck run was
+stopped, since the configuration then still ran the extra rules. ``make
+compare`` on the abstracts of eco-10 and route-10 revb passed: every west,
+east and south pin in place, the three north pins in order on the new edge,
+and only the north edge moved, by 192.78 um.
+
+Not checked
+-----------
+
+- The first sign-off run of eco-10 was killed when memory ran out, with
+  three sign-off runs at once; its DRC and LVS were not reached. The run was
+  repeated alone.
+- The clock balance of the record Clock tree balance across the channels and
+  the unit gates, second part (cts-11c), came later and is judged at CTS
+  only. It is not in these runs.
+- The extra DRC rules and density were not run on either outline.
+- Revision B's ECO and hand-off views were not made.

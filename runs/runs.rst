@@ -245,6 +245,105 @@ core grid with Metal5 straps.
      - not routed
      - not routed
      - 
+   * - place-10
+     - a2a2e60
+     - detailed placement
+     - -0.192
+     - -5.08
+     - -0.226
+     - not routed
+     - not routed
+     - 87,809 cells, 2,358,330 um2
+   * - cts-10a
+     - a2a2e60, the tree scripts before the balance (trial)
+     - clock tree and repair
+     - 0.092
+     - 0.000
+     - 0.032
+     - not routed
+     - not routed
+     - 
+   * - grt-10a
+     - a2a2e60, on cts-10a (trial)
+     - global route and repair
+     - 0.004 (estimate)
+     - 0.000
+     - 0.014
+     - 0
+     - not routed
+     - 
+   * - cts-10
+     - a2a2e60, balanced tree
+     - clock tree and repair
+     - 0.077
+     - 0.000
+     - 0.027
+     - not routed
+     - not routed
+     - 100 delay cells
+   * - grt-10
+     - a2a2e60
+     - global route and repair
+     - -0.055 (estimate)
+     - -0.055
+     - 0.054
+     - 0
+     - not routed
+     - 94,159 cells, 2,509,220 um2
+   * - route-10
+     - a2a2e60
+     - detailed route, GDS
+     - -0.044 (sign-off)
+     - -0.206
+     - -0.015 (slow), 0.040 (fast)
+     - 0
+     - 0 router markers; decks: no marker in the main rules
+     - 2,509,650 um2
+   * - eco-10
+     - a2a2e60, on route-10
+     - ECO, GDS
+     - -2.184 (sign-off)
+     - -62.67
+     - 0.028
+     - 0
+     - 0 router markers
+     - 
+   * - place-10 revb
+     - a2a2e60
+     - detailed placement
+     - -0.120
+     - -2.30
+     - -0.245
+     - not routed
+     - not routed
+     - 87,701 cells
+   * - cts-10 revb
+     - a2a2e60, balanced tree
+     - clock tree and repair
+     - 0.110
+     - 0.000
+     - 0.024
+     - not routed
+     - not routed
+     - 105 delay cells
+   * - grt-10 revb
+     - a2a2e60
+     - global route and repair
+     - -0.051 (estimate)
+     - -0.056
+     - 0.046
+     - 0
+     - not routed
+     - 93,742 cells
+   * - route-10 revb
+     - a2a2e60
+     - detailed route, GDS
+     - -0.562 (sign-off)
+     - -1.275
+     - -0.009 (slow), -0.018 (fast)
+     - 0
+     - 0 router markers; decks stopped
+     - 
 
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
@@ -254,4 +353,5 @@ and the comparison with revb-7), Global-route estimate against extraction
 (route-8's databases timed again, with the wire parasitics that later runs
 use), Register placement at the SRAM and port pins (place-r0 to grt-r1 and
 place-d1), and Clock tree balance across the channels and the unit gates
-(cts-9a to cts-9d), and ECO on extracted parasitics (eco-9).
+(cts-9a to cts-9d), ECO on extracted parasitics (eco-9), and Exact column order and the second
+closure pass (place-10 to eco-10 and route-10 revb).

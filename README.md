@@ -9,102 +9,98 @@ segment per beat on a 64-bit AXI4-Stream and sends two pieces per beat on a
 
 ![Routed base outline: eight SRAMs in three rows, logic in the channels](runs/base_routed.png)
 
-The picture is the routed layout of run eco-8 (RTL of commit 55fb63a, flow
-of commit d8adf4a), drawn by `scripts/draw_routed.tcl` (`make routed-picture`).
+The picture is the routed layout of run route-10 on the base outline (RTL of
+commit a2a2e60), drawn by `scripts/draw_routed.tcl` (`make routed-picture`).
 
 You can read the design in `doc/`: the Binner specification, the Binner
 interface at the ports, the Design review, the Verification document and the
-Binner integration notes. The
-runs that produced the figures below have their records in `runs/`.
+Binner integration notes. The runs that produced the figures below have their
+records in `runs/`.
 
 ## Status
 
-The RTL is frozen at commit 55fb63a, with the outline that 49% gives: a die
-of 2,651.55 x 1,767.70 um (4,687,145 um2) and a core of 2,631.36 x
-1,746.36 um. The specification's RTL freeze section gives both revisions.
+The design is not signed off, and release 1.0 has not been made.
 
-The design is not signed off. `make signoff` rebuilt the level in a clean
-clone to GDS and ended in `SIGNOFF FAIL`, with 24 checks passed. Setup misses
-by 85 ps on 5 endpoints in `func` and hold by 32 ps on one SRAM input at the
-slow corner. Slew and capacitance miss on 54 and 9 pins, and 5 clock pins
-exceed the clock-pin slew at the typical corner. Routing, DRC, LVS, antennas,
-IR drop and every function and logic check pass. The fail was also due to
-three rows of `signoff/pending` that nothing failed under any more (the DRC
-run and hold at the fast corner). They are removed, each remaining miss
-stands in `signoff/pending` with its figure and cause, and a run of slack,
-electrical and clocks on the same result with that list reads `OPEN` for
-each. The run record Row
-gaps and the routed ECO gives the cause of the earlier misses and the fix.
+Every row now leaves in exact column order. The RTL changed after freeze, at
+commit a2a2e60, for that reason: window passes in the piece sort and a replay
+of the row's last merge pass replace the free order of crowded rows, and
+`status_order_overflow` is gone. The outline stays frozen at a die of
+2,651.55 x 1,767.70 um, where the new scan netlist starts at 48.89%.
+Revision B keeps the width and takes the 411 rows nearest 55% (54.96%).
+
+The second closure pass (run record Exact column order and the second closure
+pass) routed both outlines with the wire parasitics fitted to extraction, the
+SRAM and port registers placed at their pins, and the clock tree balanced
+after it. Route-10 on the base outline came out of detailed routing at
+-0.044 ns of setup on 5 endpoints, extracted as sign-off does, against
+-0.908 ns for route-8. The routed ECO then made it worse (eco-10, -2.184 ns):
+its repair sized new buffers on the unit clock-gate enable net without wire
+parasitics. So route-10 is the best routed database of the base outline.
+Revision B was routed once (route-10 revb) and judged by sign-off without its
+ECO.
+
+Open, each with its figure in `signoff/pending`:
+
+- Setup: -2.184 ns after the ECO, -0.044 ns before it (memory-test read
+  select into `mbist_rdata`). Revision B: -0.562 ns on the same kind of path.
+- Slew, capacitance and fanout: SRAM BIST inputs fed across the macro rows,
+  DOUT registers that drive loads across the channel, and the root buffer of
+  one upper-channel clock branch with 16 loads.
+- Register skew: the routed tree spreads 0.642 ns at the slow corner
+  (0.227 ns at fast, which passes), against 0.282 ns for the same tree on
+  placement estimates.
+- Revision B's ECO, its full sign-off (its deck run was stopped) and the
+  hand-off views of the signed-off databases.
+- The ECO that reroutes only what it changed (`make eco-incremental`) does
+  not converge yet.
+- Five mutants survive; the verification document argues from the RTL why
+  no port can show them.
 
 Sign-off leaves out the kit's extra DRC rules (`[decks] extra_rules =
 false`), as a release run does for a block of over 10,000 cells. On route-7
 two of their flat parts ran for over 2 h and were stopped, and every part
 that finished found no marker. The main rules run in full.
 
-`make signoff` ran in a clean clone of commit 0a1ce67 from synthesis through
-the detailed route (route-8). Its ECO result then failed the routing check
-because the ECO wrote its database after extraction, which drops the
-router's patches. After that fix (commit d8adf4a), `make signoff` was run
-again in the same clone and rebuilt the ECO stage and everything after it.
-The figures below come from that run. Its results, route-8 and eco-8, match
-the runs in the working build, which gave the same counts at every step.
-
-Also open:
-
-- Register arrivals spread 0.703 ns at the slow corner against the 250 ps
-  target, and 7 port registers are up to 0.303 ns from the mean
-  (`make clock-report`, which fails on both).
-- One ECO round leaves the misses above, and a trial second round of the
-  same step did not clear them. The next step times the nets that the ECO
-  makes on their global routes before routing.
-- Size: 73,367 synthesized cells against the planned 31,000 (within the
-  ceiling of 1.5 x 62,000). The piece sort and the entry sort are most of the
-  excess. LANES = 3 would miss the row-time goal.
-- Rows after a row with many entering segments print long times (up to 5,301
-  cycles), about three times the row-time estimate of the interface.
-- Rows where more than eight entries meet in one column leave in free order;
-  small text reaches this often.
-- Five mutants survive; the verification document argues from the RTL why
-  no port can show them.
-
 The design is flat, with no hardened partition, so there is no hierarchy to
 time flat: sign-off's timing of the one flat layout is the whole check.
 
 ## Targets and results
 
-Figures from `make signoff` on the base outline, run eco-8 (flow of commit
-d8adf4a, RTL of commit 55fb63a), unless the run column says otherwise.
+Base outline figures are from sign-off on route-10, the routed database
+before the ECO (`signoff run signoff/binner.toml -D result=base`), and on
+eco-10, the result of `make signoff`'s ECO. Revision B figures are from
+sign-off on its route-10 (`-D result=revb`). RTL of commit a2a2e60; the run
+record Exact column order and the second closure pass gives the flow's
+commit.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup, `func`, slow, extracted | WNS >= 0 | -0.085 ns, TNS -0.125 ns, 5 of 27,675 endpoints | sign-off on eco-8 |
-| setup, `shift`, slow, extracted | WNS >= 0 | 4.460 ns, TNS 0 | sign-off on eco-8 |
-| hold, `func` and `shift`, slow | >= 0 | -0.032 ns, 1 endpoint | sign-off on eco-8 |
-| hold, `func` and `shift`, fast | >= 0 | 0.036 ns | sign-off on eco-8 |
-| global route overflow | none | 0 | grt-8 |
-| router violations | none | 0 | route-8, eco-8, sign-off `routing` |
-| DRC and LVS decks | no marker, every pin on its net | main rules: no marker; extra rules not run; LVS passed | sign-off on eco-8 |
-| antennas | none | 0 | sign-off `antenna` |
-| IR drop | at most 3% (36 mV) per rail | passed | sign-off `ir` |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | passed | floorplan check, sign-off `routing` |
-| SRAM clock lead, slow | 0.7 to 1.0 ns | 0.814 to 0.911 ns | clock report, eco-8 |
-| register skew | 250 ps | arrivals spread 0.703 ns (slow), 0.443 ns (fast) | clock report, eco-8 |
-| port registers | ungated, within 250 ps of the mean | ungated; worst 0.303 ns, 7 over (slow), 0.210 ns (fast) | clock report, eco-8 |
-| insertion delay | reported | 2.753 ns (slow), 1.288 ns (fast), mean | clock report, eco-8 |
-| hold cells | reported | 202 after the tree, 13 at global route, 110 in the ECO (both corners together) | cts-8, grt-8, eco-8 |
-| slew, capacitance, fanout | Liberty's and the SDC's | slew on 54 pins and capacitance on 9 pins at slow; fanout met | sign-off `electrical` |
-| clock-pin slew, typical | at most 150 ps | 240.3 ps on 5 pins | sign-off `clocks` |
-| coverage | 90% lines and branches | passed | sign-off `coverage` |
-| mutants | 26 of 30 and 14 of 20 | passed; the five survivors are argued in the verification document | sign-off `mutants` |
-| `bench_row_cycles` | <= 270 | 265 | sign-off `bench` |
-| starting utilization | 49% | 48.91% | place-8 |
-| size | about 31,000 cells, at most 1.5 x 62,000 | 73,367 synthesized cells | sign-off `size` |
-| power | reported | 140.2 mW | sign-off `power` |
-| revision B trial | 55%, upper channel routes globally | 54.84%, 0 overflow, 168 + 84 hold cells | revb-8 |
-| revision comparison | west, east and south pins unchanged, north pins in order on the new edge, revision B nearest 55% | pins as required; fails at 54.84% (412 rows), where 411 rows give 54.98% | `make compare`, eco-8 against revb-7 |
-| hand-off views | GDS, abstract, timing models at both corners, netlists, SPEF, SDC, pin order | written and read back for the base outline; revision B has its abstract only | `make views`, eco-8 |
-| scan shift, every chain | no mismatch | passed on the routed netlist | `make scan-shift-final`, eco-8 |
-| four-state reset | no unknown control output | passed | `make reset-x` |
+| target | specification | base, route-10 | base, eco-10 | revision B, route-10 |
+|---|---|---|---|---|
+| setup, `func`, slow, extracted | WNS >= 0 | -0.044 ns, TNS -0.206 ns, 5 endpoints | -2.184 ns, TNS -62.67 ns, 96 endpoints | -0.562 ns, TNS -1.275 ns, 7 endpoints |
+| setup, `shift`, slow | WNS >= 0 | 4.171 ns | passed | passed |
+| hold, slow | >= 0 | -0.015 ns, 2 endpoints | passed | -0.009 ns |
+| hold, fast | >= 0 | 0.040 ns | passed | -0.018 ns, 3 endpoints |
+| slew, capacitance, fanout | Liberty's and the SDC's | slew 74 pins, capacitance 8, fanout 1 (slow) | slew 66, capacitance 6, fanout 1 | slew 155, capacitance 12, fanout 1 |
+| clock-pin slew, typical | at most 150 ps | 87 ps, passed | passed | passed |
+| global route overflow | none | 0 (grt-10) | | 0 (grt-10 revb) |
+| router violations | none | 0 | 0 | 0 |
+| DRC main rules, LVS | no marker, every pin on its net | passed, passed | not finished (see below) | LVS passed; decks stopped |
+| antennas, IR drop (3%) | pass | passed; 0.088% | passed | passed; passed |
+| register spread | 250 ps | 0.660 ns slow, 0.250 ns fast | 0.642 ns slow, 0.227 ns fast | 0.587 ns slow, 0.226 ns fast |
+| port registers | within 250 ps of the mean | worst -0.465 ns slow | worst -0.450 ns slow, 0.137 ns fast | worst -0.373 ns slow |
+| SRAM clock lead, slow | 0.7 to 1.0 ns | 0.919 to 0.998 ns | 0.890 to 0.974 ns | 0.819 to 0.887 ns |
+| insertion delay, mean | reported | 3.032 ns slow, 1.398 ns fast | 3.032 ns slow, 1.397 ns fast | 3.169 ns slow, 1.439 ns fast |
+| starting utilization | 49%, revision B nearest 55% | 48.89% | | 54.96% (411 rows) |
+| die area | at most 4,687,200 um2 | 4,687,145 um2 | | 4,175,979 um2 |
+| revision comparison | pins as required, outlines as required | passed (`make compare`, eco-10 against route-10 revb) | | |
+| power | reported | 135.2 mW | | |
+| wire | reported | 5,434,471 um | | |
+| coverage | 90% lines and branches | 99.9% and 99.86% | | |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | | |
+| `bench_row_cycles` | <= 270 | 267 | | |
+| row bound, every row of every run | within the stated bound | passed | | |
+| size | about 31,000 cells, at most 1.5 x 62,000 | 73,882 synthesized cells | | |
+| scan shift, every chain | no mismatch | | passed on the routed netlist | |
+| four-state reset | no unknown control output | passed (`make reset-x`) | | |
 
 ## Tools
 
