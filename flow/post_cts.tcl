@@ -33,9 +33,13 @@ estimate_parasitics -placement
 # latest register is delayed by a short chain ahead of its root.
 set ::binner_window $::env(BINNER_CLOCK_WINDOW)
 set ::binner_balance_count 0
+
+# Break long clock wires
 puts "Repeaters on long clock wires: [binner_repeat_long_wires]"
 detailed_placement
 estimate_parasitics -placement
+
+# Isolate registers on inner nets, then set the window tops
 puts "Registers moved off inner tree nets: [binner_isolate_registers]"
 estimate_parasitics -placement
 lassign [binner_tree_spread] slow_spread fast_spread slow_latest fast_latest

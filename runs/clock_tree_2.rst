@@ -194,3 +194,200 @@ and the lanes behind the builder's delay buffers arrive last at the slow one.
 No chain of cells can move them apart at one corner only. The SRAM clock pins
 still see up to 446 ps of slew at the typical corner, on branch nets that
 each join SRAMs of two rows. Revision B was not rebuilt.
+
+Balance on the placements of the current RTL
+--------------------------------------------
+
+On the placements of the current RTL (base and revision B, both from the
+same scan netlist and flow) the balance above stopped short of the target.
+Run cts-10 ended at 0.282 ns slow and 0.326 ns fast with 100 delay cells, and
+cts-10 revb at 0.247 and 0.312 ns with 105. The fast corner got worse in the
+last round that added cells (base: 0.811/0.611, 0.352/0.290, then
+0.282/0.326 ns), and the round after it added none. The runs below
+(cts-11a to cts-11d) repeated the tree step on the same ``3_place.odb`` of
+each revision in flow variants of their own, with 4 threads each. The
+figures come from each run's log and from ``scripts/clock_report.tcl`` on
+``4_cts.odb`` with placement parasitics, one corner a session.
+
+Cause
+~~~~~
+
+The arrivals of the cts-10 tree, taken from the database right after the
+builder (``CTS_SNAPSHOTS``) at both corners, show why no chain of cells could
+close it. A delay cell adds 0.40 to 0.44 times at the fast corner what it
+adds at the slow one, so ``fast - 0.42 x slow`` stays the same for a register
+whatever chain it gets. That figure spread over 0.353 ns across the
+registers, while windows of ``Ws`` and ``Wf`` can only hold a spread of
+``Wf + 0.42 Ws`` (0.199 ns for 0.12 and 0.14). It was lowest on clip lane 3
+(0.159 ns, behind five of the builder's delay buffers) and highest on the
+free registers of both channels (up to 0.512 ns at ``active_1``'s DOUT
+registers). The free registers' paths have fewer cells but long unbuffered
+wires, whose delay is the same at both corners. The builder leaves the nets
+from its last branch points to sparse leaf clusters without repeaters::
+
+  net                                          wire delay slow/fast  length
+  clknet_1_0_1_clk                             0.220 / 0.210 ns      2,213 um
+  clknet_5_15_0_clk_channel_clk_ingress_upper  0.210 / 0.213 ns        782 um
+  clknet_4_0_0_clk_channel_clk_lower           0.189 / 0.180 ns      1,247 um
+  clknet_4_2_0_clk_channel_clk_lower           0.172 / 0.172 ns        736 um
+
+Three of the 66 clock nets with more than 30 ps of wire delay carried
+0.15 ns or more. The first of them feeds 6,523 registers.
+
+Fix
+~~~
+
+``flow/clock_arrivals.tcl`` gets a repeater pass, which ``flow/post_cts.tcl``
+runs before the balance. Every register tree net whose farthest load lies
+more than ``BINNER_CLOCK_WIRE`` (500 um) from its driver gets an
+``sg13g2_buf_16`` halfway to that load and the far loads beside it, until
+no net is longer. On the base tree it placed 23 buffers and brought the
+spread of ``fast - 0.42 x slow`` from 0.353 to 0.251 ns. A limit of 250 um
+gave 0.223 ns but 114 buffers, in chains that raised the slow spread from
+0.81 to 1.75 ns, and 700 um gave 7 buffers and 0.303 ns (trials on the
+snapshot, not run through the flow).
+
+The balance now raises the fast window top to the latest fast arrival that
+any register reaches once it is delayed to the bottom of the slow window,
+so that the chains that the slow corner needs do not overshoot at the fast
+one. Up to five rounds run, chains aim at the middle of the allowed range
+instead of 60% into it, and the windows are 0.16 ns slow and 0.18 ns fast,
+whose capacity (0.256 ns) covers what the repeaters leave. After each round
+the delay table is scaled by the median of measured over expected shift of
+the subtrees that got a chain, at each corner apart.
+
+Attempts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result (balance's own figures, slow and fast)
+   * - cts-11a
+     - repeaters at 500 um; both window tops raised until every register
+       could reach the middle of both windows
+     - the raise did not converge and lifted the tops by 1.29 and 0.51 ns:
+       0.255 and 0.201 ns with 240 delay cells, but an SRAM lead of 3.27 ns
+       that three trim cells cannot bring to 0.88; stopped
+   * - cts-11b
+     - as cts-11a, repeaters at 350 um (50)
+     - 0.247 and 0.190 ns with 311 delay cells; stopped at the SRAM trim
+   * - cts-11c
+     - repeaters at 500 um; only the fast top raised, for registers
+       delayed to the bottom of the slow window; table scaled each round
+     - base 0.236 and 0.243 ns (106 cells), revb 0.213 and 0.255 ns
+       (124 cells); chosen
+   * - cts-11d
+     - as cts-11c, with the table only ever raised
+     - base 0.236 and 0.252 ns, revb 0.245 and 0.245 ns; round 2's short
+       chains gave 1.42 and 1.54 times the table's delay (base), so it
+       overshot at the fast corner; stopped after the balance
+
+In cts-11c the first round's long chains gave 0.90 and 0.85 times the
+table on the base tree (0.79 and 0.73 on revision B), and the short chains
+of the second round 1.24 and 1.39 times the scaled table. The table is
+therefore wrong in both directions on this tree, by cell: the delay cells
+add less than on place-8 and the small buffers more.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Spread, insertion delay, port registers and SRAM lead are from the clock
+report (cts-10 base was not read with it, so its spread is the balance's
+own). Clock-pin slew was read at the typical corner on the 13,045 register
+clock pins. Setup and hold are the flow's last lines after its repair at
+both corners, under the flow's constraints. The ``func`` rows are from
+``flow/report_place.tcl`` with ``BINNER_STAGE=4_cts``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-10
+     - cts-11c
+     - cts-10 revb
+     - cts-11c revb
+   * - register spread, slow (ns)
+     - 0.282 (balance)
+     - 0.236
+     - 0.256
+     - 0.229
+   * - register spread, fast (ns)
+     - 0.326 (balance)
+     - 0.233
+     - 0.313
+     - 0.243
+   * - insertion delay, mean, slow and fast (ns)
+     - not read
+     - 3.298 and 1.621
+     - 3.426 and 1.700
+     - 3.369 and 1.653
+   * - port registers, worst from the mean, slow and fast (ns)
+     - not read
+     - -0.087 and 0.152
+     - -0.097 and 0.150
+     - 0.069 and 0.164
+   * - SRAM lead, slow (ns)
+     - 0.926 (mean)
+     - 0.836 to 0.987
+     - 0.880 (mean)
+     - 0.762 to 0.851
+   * - register clock pins over 150 ps, typical
+     - not read
+     - 0, worst 59 ps
+     - 0, worst 142 ps
+     - 0, worst 68 ps
+   * - repeaters and delay cells of the balance
+     - 0 and 100
+     - 23 and 106
+     - 0 and 105
+     - 23 and 124
+   * - hold cells after the tree
+     - 225
+     - 150
+     - 90
+     - 153
+   * - setup WNS after repair (ns)
+     - 0.077
+     - 0.058
+     - 0.110
+     - 0.070
+   * - hold WNS after repair (ns)
+     - 0.027
+     - 0.027
+     - 0.024
+     - 0.018
+   * - setup WNS, ``func``, slow (ns)
+     - not read
+     - 0.074
+     - not read
+     - 0.070
+   * - hold WNS, ``func``, fast (ns)
+     - not read
+     - 0.027
+     - not read
+     - 0.032
+
+The clock report fails on the cts-10 revb tree (0.256 and 0.313 ns) and
+passes on both cts-11c trees.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The target is met at the tree, but the margin is only 14 to 21 ps at the
+slow corner and 7 to 17 ps at the fast one, and route-8 read a wider
+spread than its tree. The balance does not yet converge by itself: in every
+run the last round that added cells made the fast spread wider (base
+0.228 to 0.243 ns), and the round after it found no chain that fits. The
+cause found so far is the delay table, which is off by cell in opposite
+directions. A table measured on the tree itself, cell by cell, is the next
+step. The spread of ``fast - 0.42 x slow`` left after the repeaters
+(0.251 ns on base) is close to what the windows can hold, and clip lane 3
+behind the builder's delay buffers now sets its low end. The flow step's
+setup repair still reports ``RSZ-0062`` on the ``scan_en`` paths into the
+clock gates, as before. In cts-11c the step's last move of its log file
+failed, because a stopped earlier run in the same variant had removed it,
+so ``4_cts.odb`` was copied from ``4_1_cts.odb`` by hand. Routing,
+extraction and sign-off were not run on cts-11c.

@@ -236,6 +236,24 @@ core grid with Metal5 straps.
      - not routed
      - not routed
      - 
+   * - cts-11c
+     - a2a2e60, on the placement of cts-10
+     - clock tree and repair
+     - 0.074
+     - 0.000
+     - 0.027
+     - not routed
+     - not routed
+     - 
+   * - cts-11c revb
+     - a2a2e60, on the placement of cts-10 revb
+     - clock tree and repair
+     - 0.070
+     - 0.000
+     - 0.032
+     - not routed
+     - not routed
+     - 
 
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
@@ -245,4 +263,5 @@ and the comparison with revb-7), Global-route estimate against extraction
 (route-8's databases timed again, with the wire parasitics that later runs
 use), Register placement at the SRAM and port pins (place-r0 to grt-r1 and
 place-d1), and Clock tree balance across the channels and the unit gates
-(cts-9a to cts-9d).
+(cts-9a to cts-9d, and cts-11a to cts-11d on the placements of the current
+RTL).
