@@ -204,7 +204,7 @@ Run cts-10 ended at 0.282 ns slow and 0.326 ns fast with 100 delay cells, and
 cts-10 revb at 0.247 and 0.312 ns with 105. The fast corner got worse in the
 last round that added cells (base: 0.811/0.611, 0.352/0.290, then
 0.282/0.326 ns), and the round after it added none. The runs below
-(cts-11a to cts-11d) repeated the tree step on the same ``3_place.odb`` of
+(cts-11a to cts-11e) repeated the tree step on the same ``3_place.odb`` of
 each revision in flow variants of their own, with 4 threads each. The
 figures come from each run's log and from ``scripts/clock_report.tcl`` on
 ``4_cts.odb`` with placement parasitics, one corner a session.
@@ -284,6 +284,12 @@ Attempts
      - base 0.236 and 0.252 ns, revb 0.245 and 0.245 ns; round 2's short
        chains gave 1.42 and 1.54 times the table's delay (base), so it
        overshot at the fast corner; stopped after the balance
+   * - cts-11e
+     - as cts-11c, chains aimed at 30% of the range after the first round
+     - base 0.236 and 0.239 ns (104 cells), revb 0.245 and 0.245 ns
+       (121 cells); the fast spread still widened in round 2 (base 0.228
+       to 0.239 ns with 6 cells), so the table alone does not explain it;
+       stopped after the balance
 
 In cts-11c the first round's long chains gave 0.90 and 0.85 times the
 table on the base tree (0.79 and 0.73 on revision B), and the short chains
@@ -381,9 +387,12 @@ slow corner and 7 to 17 ps at the fast one, and route-8 read a wider
 spread than its tree. The balance does not yet converge by itself: in every
 run the last round that added cells made the fast spread wider (base
 0.228 to 0.243 ns), and the round after it found no chain that fits. The
-cause found so far is the delay table, which is off by cell in opposite
-directions. A table measured on the tree itself, cell by cell, is the next
-step. The spread of ``fast - 0.42 x slow`` left after the repeaters
+delay table is off by cell in opposite directions, but aiming lower
+(cts-11e) did not stop the widening, so a chain also moves registers that
+it does not feed, for example by changing the load on its parent net.
+Whether the latest fast register moved later or the earliest earlier was
+not read. A table measured on the tree itself, cell by cell, and a check of
+each chain's effect on its siblings are the next steps. The spread of ``fast - 0.42 x slow`` left after the repeaters
 (0.251 ns on base) is close to what the windows can hold, and clip lane 3
 behind the builder's delay buffers now sets its low end. The flow step's
 setup repair still reports ``RSZ-0062`` on the ``scan_en`` paths into the

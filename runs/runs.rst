@@ -263,5 +263,5 @@ and the comparison with revb-7), Global-route estimate against extraction
 (route-8's databases timed again, with the wire parasitics that later runs
 use), Register placement at the SRAM and port pins (place-r0 to grt-r1 and
 place-d1), and Clock tree balance across the channels and the unit gates
-(cts-9a to cts-9d, and cts-11a to cts-11d on the placements of the current
+(cts-9a to cts-9d, and cts-11a to cts-11e on the placements of the current
 RTL).
