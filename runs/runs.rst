@@ -370,7 +370,7 @@ revision B trial and the first sign-off run), Row gaps and the routed ECO
 and the comparison with revb-7), Global-route estimate against extraction
 (route-8's databases timed again, with the wire parasitics that later runs
 use), Register placement at the SRAM and port pins (place-r0 to grt-r1 and
-place-d1), and Clock tree balance across the channels and the unit gates
+place-d1), Clock tree balance across the channels and the unit gates
 (cts-9a to cts-9d, and cts-11a to cts-11e on the placements of the current
 RTL), ECO on extracted parasitics (eco-9), and Exact column order and the second
 closure pass (place-10 to eco-10 and route-10 revb).
