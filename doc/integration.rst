@@ -11,8 +11,7 @@ the ports is defined in the Binner interface document, and the floorplan and
 clocking are derived in the Binner specification.
 
 The design is not signed off yet. The figures in these notes are those of the
-current runs, each with the run that made it, and the signed-off runs will
-replace them.
+current runs, each with the run that made it.
 
 Revisions
 ---------
@@ -59,9 +58,9 @@ Inside the block, the two northern SRAM rows move down and the logic channels
 lose height. The southern SRAM row and the pins on the other three edges keep
 their places.
 
-Revision B has so far been placed and routed globally as a trial (revb-8).
-It has not been routed in detail or signed off. It will be signed off against
-the same limits as the base revision.
+Revision B has been routed once (route-10 revb) and judged by sign-off
+without its ECO. It is not signed off. It is signed off against the same
+limits as the base revision.
 
 Pins
 ----
@@ -141,8 +140,9 @@ output loaded with 20 fF.
 the flattener samples it in the cycle in which it launches a beat. In
 functional mode, hold ``scan_en``, ``scan_mode`` and ``mbist_en`` low.
 
-The positions above were read from the databases of runs eco-8 and revb-8,
-whose west, east and south pins agree exactly.
+The positions above were read from the abstracts of runs eco-10 and
+route-10 revb, whose west, east and south pins agree exactly (``make
+compare``).
 
 Supplies and power grid
 -----------------------
@@ -521,12 +521,13 @@ To write views from another database, for example a trial run, set
 Figures
 -------
 
-The design is not signed off. The last sign-off run, on run eco-8 of the base
-revision, ended in ``SIGNOFF FAIL``, and each miss that remains stands with
-its figure and cause in the pending list of sign-off. Base figures come from
-run eco-8 (RTL of commit 55fb63a, flow of commit d8adf4a) or the check named
-with them. Revision B figures come from the trial run revb-8, which stopped at
-global route, and those marked as estimates rest on placement parasitics.
+The design is not signed off. Each miss stands with its figure and cause in
+the pending list of sign-off. The RTL is that of commit a2a2e60. Base figures
+come from route-10, the routed database before the ECO, which is the best
+routed database of the base outline: the ECO's result, eco-10, misses setup
+by 2.184 ns. Revision B figures come from route-10 revb, judged by sign-off
+without an ECO. The run record Exact column order and the second closure pass
+gives both.
 
 .. list-table::
    :header-rows: 1
@@ -540,104 +541,104 @@ global route, and those marked as estimates rest on placement parasitics.
      - run
    * - stage reached
      - ``SIGNOFF PASS``
-     - GDS after a routed ECO
-     - eco-8
-     - global route
-     - revb-8
+     - GDS; the ECO's result (eco-10) is worse
+     - route-10
+     - GDS, no ECO
+     - route-10 revb
    * - starting utilization
      - 49%, revision B nearest 55%
-     - 48.91%
-     - place-8
-     - 54.84%
-     - revb-8
+     - 48.89%
+     - place-10
+     - 54.96% (411 rows)
+     - place-10 revb
    * - setup, ``func``, slow
      - WNS >= 0
-     - -0.085 ns, TNS -0.125 ns, 5 endpoints
-     - sign-off on eco-8
-     - 0.272 ns (estimate)
-     - revb-8
+     - -0.044 ns, TNS -0.206 ns, 5 endpoints
+     - sign-off on route-10
+     - -0.562 ns, TNS -1.275 ns, 7 endpoints
+     - sign-off on route-10 revb
    * - setup, ``shift``, slow
      - WNS >= 0
-     - 4.460 ns
-     - sign-off on eco-8
-     - not run
-     -
-   * - hold, ``func`` and ``shift``, slow
+     - 4.171 ns
+     - sign-off on route-10
+     - met
+     - sign-off on route-10 revb
+   * - hold, slow
      - >= 0
-     - -0.032 ns, 1 endpoint
-     - sign-off on eco-8
-     - not run
-     -
+     - -0.015 ns, 2 endpoints
+     - sign-off on route-10
+     - -0.009 ns, 2 endpoints
+     - sign-off on route-10 revb
    * - hold, fast
      - >= 0
-     - 0.036 ns
-     - sign-off on eco-8
-     - 0.030 ns (estimate)
-     - revb-8
+     - 0.040 ns
+     - sign-off on route-10
+     - -0.018 ns, 3 endpoints
+     - sign-off on route-10 revb
    * - global route overflow
      - none
      - 0
-     - grt-8
+     - grt-10
      - 0
-     - revb-8
+     - grt-10 revb
    * - router violations, DRC (main rules), LVS
      - none, no marker, passed
      - 0, no marker (extra rules not run), passed
-     - sign-off on eco-8
-     - not routed
-     -
-   * - slew and capacitance, slow
-     - the Liberty limits
-     - 54 pins over in slew, 9 in capacitance
-     - sign-off on eco-8
-     - not run
-     -
+     - sign-off on route-10
+     - 0, not finished, passed
+     - sign-off on route-10 revb
+   * - slew, capacitance and fanout, slow
+     - the Liberty and SDC limits
+     - 74, 8 and 1 pins over
+     - sign-off on route-10
+     - 155, 12 and 1 pins over
+     - sign-off on route-10 revb
    * - clock-pin slew, typical
      - 150 ps
-     - 240.3 ps on 5 pins
-     - sign-off on eco-8
-     - not run
-     -
+     - 87 ps
+     - sign-off on route-10
+     - met
+     - sign-off on route-10 revb
    * - insertion delay, mean of the registers
      - reported
-     - 2.753 ns (slow), 1.288 ns (fast)
-     - clock report on eco-8
-     - not measured
-     -
+     - 3.032 ns (slow), 1.398 ns (fast)
+     - clock report on route-10
+     - 3.169 ns (slow), 1.439 ns (fast)
+     - clock report on route-10 revb
    * - register arrival spread
      - 250 ps
-     - 0.703 ns (slow), 0.443 ns (fast)
-     - clock report on eco-8
-     - not measured
-     -
+     - 0.660 ns (slow), 0.250 ns (fast)
+     - clock report on route-10
+     - 0.587 ns (slow), 0.226 ns (fast)
+     - clock report on route-10 revb
    * - port registers, worst from the mean
      - 250 ps
-     - 0.303 ns, 7 over (slow), 0.210 ns (fast)
-     - clock report on eco-8
-     - not measured
-     -
+     - 0.465 ns (slow)
+     - clock report on route-10
+     - 0.373 ns (slow), 0.101 ns (fast)
+     - clock report on route-10 revb
    * - SRAM clock lead, slow
      - 0.7 to 1.0 ns
-     - 0.814 to 0.911 ns
-     - clock report on eco-8
-     - 0.920 ns after the tree (estimate)
-     - revb-8
+     - 0.919 to 0.998 ns
+     - clock report on route-10
+     - 0.819 to 0.887 ns
+     - clock report on route-10 revb
    * - static IR drop, typical
      - 36 mV (3%) per rail
-     - ``VDD`` 0.898 mV (0.075%), ``VSS`` 0.783 mV (0.065%)
-     - sign-off on eco-8
-     - not run
-     -
+     - 1.06 mV (0.088%), worst rail
+     - sign-off on route-10
+     - passed
+     - sign-off on route-10 revb
    * - power, typical, workload run
      - reported
-     - 140.2 mW, without glitch power
-     - sign-off on eco-8
-     - not run
+     - 135.2 mW
+     - sign-off on route-10
+     - not read
      -
    * - scan shift through every chain
      - no mismatch
      - passed on the routed netlist
-     - ``make scan-shift-final`` on eco-8
+     - ``make scan-shift-final`` on eco-10
      - not run
      -
    * - four-state reset
@@ -648,19 +649,19 @@ global route, and those marked as estimates rest on placement parasitics.
      -
    * - ``bench_row_cycles``
      - <= 270
-     - 265
+     - 267
      - sign-off bench
      - the same RTL
      -
    * - size
      - at most 1.5 x 62,000 cells
-     - 73,367 synthesized cells
+     - 73,882 synthesized cells
      - sign-off size
      - the same scan netlist
      -
    * - design area
      - reported
-     - 2,530,781 um2
-     - eco-8
-     - 2,542,868 um2
-     - revb-8
+     - 2,509,650 um2
+     - route-10
+     -
+     -
