@@ -368,8 +368,12 @@ the five mutants on.
      - 10 of the 12 runs, with 1,488 row changes at the second word of a
        beat in ``random2``; no pair across rows in any run
    * - ``u_piece_sort.advance_by_three`` with ``!release_overflow`` stuck at 1
-     - The mutant moves the release window by three columns in a cycle of a
-       free-order row that releases nothing and has no head in the window.
+       (an earlier draw, on the RTL before the window passes)
+     - This survivor belongs to the RTL before the window passes, which had
+       free-order rows; ``release_overflow`` is gone and the current draw does
+       not hold the mutant. The mutant moved the release window by three
+       columns in a cycle of a free-order row that released nothing and had no
+       head in the window.
        In free order the window decides nothing. Pieces are picked from every
        buffer of the row in deal order and are ready as soon as a lane has
        cut them, so the window only feeds itself. It is set back to columns
