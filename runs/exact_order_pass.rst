@@ -221,7 +221,11 @@ Sign-off judged route-10 with ``-D result=base``, and eco-10, the result that
    * - DRC main rules, LVS, antennas, IR drop
      - pass
      - pass (IR drop 0.088%)
-     - see the sign-off record
+     - pass
+   * - verdict
+     - ``SIGNOFF FAIL``, 24 passed
+     - ``SIGNOFF FAIL``, 26 passed (a stale pending row, no record)
+     - ``SIGNOFF OPEN``, 27 passed, slack and electrical open
 
 The capacitance misses have moved: the DOUT pins now drive one register
 each, 20 um away, and the worst pins are those registers' outputs, which
@@ -254,8 +258,8 @@ Not checked
 -----------
 
 - The first sign-off run of eco-10 was killed when memory ran out, with
-  three sign-off runs at once; its DRC and LVS were not reached. The run was
-  repeated alone.
+  three sign-off runs at once, before its DRC and LVS. The run was repeated
+  with the pending list brought up to date, and recorded: ``SIGNOFF OPEN``.
 - The clock balance of the record Clock tree balance across the channels and
   the unit gates, second part (cts-11c), came later and is judged at CTS
   only. It is not in these runs.

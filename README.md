@@ -35,7 +35,10 @@ after it. Route-10 on the base outline came out of detailed routing at
 -0.044 ns of setup on 5 endpoints, extracted as sign-off does, against
 -0.908 ns for route-8. The routed ECO then made it worse (eco-10, -2.184 ns):
 its repair sized new buffers on the unit clock-gate enable net without wire
-parasitics. So route-10 is the best routed database of the base outline.
+parasitics. Sign-off on eco-10 (`make signoff-run`, recorded) reads
+`SIGNOFF OPEN` with 27 checks passed and slack and electrical open, every
+miss on the pending list. Route-10 is the best routed database of the base
+outline.
 Revision B was routed once (route-10 revb) and judged by sign-off without its
 ECO.
 
@@ -83,7 +86,7 @@ commit.
 | clock-pin slew, typical | at most 150 ps | 87 ps, passed | passed | passed |
 | global route overflow | none | 0 (grt-10) | | 0 (grt-10 revb) |
 | router violations | none | 0 | 0 | 0 |
-| DRC main rules, LVS | no marker, every pin on its net | passed, passed | not finished (see below) | LVS passed; decks stopped |
+| DRC main rules, LVS | no marker, every pin on its net | passed, passed | passed, passed | LVS passed; decks stopped |
 | antennas, IR drop (3%) | pass | passed; 0.088% | passed | passed; passed |
 | register spread | 250 ps | 0.660 ns slow, 0.250 ns fast | 0.642 ns slow, 0.227 ns fast | 0.587 ns slow, 0.226 ns fast |
 | port registers | within 250 ps of the mean | worst -0.465 ns slow | worst -0.450 ns slow, 0.137 ns fast | worst -0.373 ns slow |
