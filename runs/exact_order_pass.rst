@@ -224,7 +224,7 @@ Sign-off judged route-10 with ``-D result=base``, and eco-10, the result that
      - pass
    * - verdict
      - ``SIGNOFF FAIL``, 24 passed
-     - ``SIGNOFF FAIL``, 26 passed (a stale pending row, no record)
+     - ``SIGNOFF FAIL``, 26 passed (the fanout miss not yet listed, a stale pending row, not recorded)
      - ``SIGNOFF OPEN``, 27 passed, slack and electrical open
 
 The capacitance misses have moved: the DOUT pins now drive one register
