@@ -160,13 +160,13 @@ Exact column order
 ------------------
 
 After the first full pass the plan was changed so that every row leaves in
-column order for any number of entries with a piece in one column. One
-reviewer who had no part in the change read the requirements and the amended
-plan (findings W1 to W4). The detailed design, column-window passes with a
-replay of the row's last merge pass, was then read by a second reviewer who
-got only the requirements and the changed sections of the specification and
-the interface, and worked cases through a cycle model of the stated rules
-(findings N1 to N10). Each N finding was then traced through the RTL and
+column order for any number of entries with a piece in one column. The
+amended plan was reviewed against the requirements by a reading with no part
+in the change (findings W1 to W4). The detailed design, column-window passes
+with a replay of the row's last merge pass, was then reviewed from the
+requirements and the changed sections of the specification and the interface
+alone, with cases worked through a cycle model of the stated rules (findings
+N1 to N10). Each N finding was then traced through the RTL and
 given a path of the ``review`` case, which runs after ``crowded`` in one bench
 run. Only N3 showed in the RTL; the others were faults of the text, which now
 states what the RTL does.
