@@ -5,8 +5,10 @@ This pass changed the RTL after freeze, so that every row leaves in column
 order, and ran both outlines again with the fixes of the records Global-route
 estimate against extraction, Register placement at the SRAM and port pins and
 Clock tree balance across the channels and the unit gates. The RTL is that of
-commit a2a2e60, on the frozen outline. Base runs used 8 threads and revision B
-runs 4, side by side.
+commit a2a2e60, on the frozen outline. The placements (place-10 of both
+outlines) used the flow of commit 08756a7, the tree and the routes (cts-10 to
+route-10 of both) that of commit b82f51b, and the ECO (eco-10) that of commit
+c20e392. Base runs used 8 threads and revision B runs 4, side by side.
 
 RTL change
 ----------
