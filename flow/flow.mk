@@ -5,9 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 BINNER_BUILD ?= $(BINNER_ROOT)/build/flow
 REVISION ?= base
 
-# Threads are pinned per revision, so that each run repeats exactly
+# Threads are pinned per revision, so that each run repeats exactly. Both
+# outlines run side by side in make signoff; at 4 threads revision B was the
+# long pole (its global route alone took 1 h 40 min in a clean run)
 FLOW_CORES_base = 8
-FLOW_CORES_revb = 4
+FLOW_CORES_revb = 8
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BINNER_ROOT)/flow/config.mk \
   WORK_HOME=$(BINNER_BUILD) BINNER_BUILD=$(BINNER_BUILD)
