@@ -15,15 +15,17 @@ source $::env(BINNER_ROOT)/flow/eco_sizing.tcl
 # Extract, and scale the capacitance for each corner as sign-off does (max
 # RC at the slow corner, min RC at the fast one, 12% either side)
 define_process_corner -ext_model_index 0 X
+proc read_corner {corner scale} {
+  set scaled $::env(RESULTS_DIR)/eco_$corner.spef
+  exec sed -e "0,/^\\*C_UNIT/s/^\\*C_UNIT .*/*C_UNIT $scale PF/" \
+    $::env(RESULTS_DIR)/eco_extracted.spef > $scaled
+  read_spef -corner $corner $scaled
+}
 proc extract_corners {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco_extracted.spef
-  write_spef $spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(RESULTS_DIR)/eco_$corner.spef
-    exec sed -e "0,/^\\*C_UNIT/s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > $scaled
-    read_spef -corner $corner $scaled
-  }
+  write_spef $::env(RESULTS_DIR)/eco_extracted.spef
+  read_corner slow 1.12
+  read_corner fast 0.88
 }
 extract_corners
 
@@ -36,6 +38,14 @@ proc report_state {label} {
 }
 report_state "Routed database"
 
+# The repairs below leave margins for the full reroute at the end, which
+# moves each net's wire: in eco2-11 a memory-test read path lost 0.09 ns, and
+# pins that had passed before the reroute read 2 to 4% over their slew and
+# capacitance limits after it. Setup is repaired to 0.10 ns, and a pin
+# within 8% of its slew or capacitance limit counts as over it.
+set setup_margin 0.10
+set ::eco_limit_margin 0.92
+
 # Record every cell, to find what the repair adds and resizes
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -47,7 +57,7 @@ foreach inst [$block getInsts] {
 # the next step, which sizes their drivers against it (eco-10 lost 2.1 ns on
 # two repair buffers that were sized against no wire at all).
 set nets_before [eco_net_names]
-set second_round [expr {[info exists ::env(BINNER_ECO_ROUND)] && $::env(BINNER_ECO_ROUND) == 2}]
+set second_round [expr {[info exists ::env(BINNER_ECO_ROUND)] && $::env(BINNER_ECO_ROUND) >= 2}]
 remove_fillers
 global_route -start_incremental
 
@@ -74,10 +84,13 @@ if {$second_round} {
 # Setup by resizing and pin swaps only, so that no net changes its wire;
 # where that is not enough, with buffers too, whose nets are then estimated
 # and their drivers sized, and by resizing again against those estimates
-set setup_sizing {-setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose}
+set setup_sizing [list -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose]
 repair_timing {*}$setup_sizing
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# Buffering is allowed where resizing leaves a path inside the margin (in
+# eco2-11 it stopped at +0.018 ns against a margin of 0.05 ns, and that path
+# missed after the reroute)
+if {[sta::worst_slack_cmd max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   eco_estimate_new_nets $nets_before
   puts "ECO: [eco_size_for_limits 4] drivers resized for slew and capacitance after setup buffering"
   repair_timing {*}$setup_sizing

@@ -23,6 +23,7 @@ proc eco_balance_clock {window nets_before} {
     }
   }
   set first $::binner_balance_count
+  eco_speed_late_subtrees 0.99
   lassign [binner_tree_spread] slow_spread fast_spread slow_latest fast_latest
   lassign [binner_balance_targets] ::binner_slow_target ::binner_fast_target
   puts [format "ECO clock: spread %.3f ns slow, %.3f ns fast; window tops %.3f ns slow, %.3f ns fast (latest %.3f and %.3f)" \
@@ -155,6 +156,90 @@ proc eco_balance_registers {} {
     }
   }
   return $delayed
+}
+
+# Late subtrees first. A delay cell can only be added, so one late leaf sets
+# the window top for all: in revision B's eco2-11, 35 registers behind five
+# leaves of the lower channel arrived 0.10 to 0.17 ns after the other 99.7%
+# (3.17 to 3.30 ns at the slow corner), each behind a delay cell of the tree
+# stage's balance, and the next round would have delayed 833 registers alone
+# to meet them. Each delay cell of the tree whose registers reach above the
+# given quantile of the arrivals at either corner is tried with every faster
+# cell of the table in place, and the one that brings its registers furthest
+# into the windows below that quantile is kept.
+proc eco_speed_late_subtrees {quantile} {
+  binner_tree_spread
+  set slow {}
+  set fast {}
+  foreach {late early} $::binner_arrival_pairs {
+    lappend slow $late
+    lappend fast $early
+  }
+  set index [expr {int($quantile * ([llength $slow] - 1))}]
+  set ::binner_slow_target [lindex [lsort -real $slow] $index]
+  set ::binner_fast_target [lindex [lsort -real $fast] $index]
+  puts [format "ECO clock: %.3f quantile of the register arrivals %.3f ns slow, %.3f ns fast" \
+    $quantile $::binner_slow_target $::binner_fast_target]
+  set cells {}
+  foreach {cell delay_slow delay_fast} $::binner_balance_cells {
+    lappend cells $cell
+  }
+  set swapped 0
+  foreach inst [binner_tree_cells] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf_balance_* [$inst getName]] || [lsearch -exact $cells $master] < 0} continue
+    set span [binner_tree_span $inst]
+    if {[llength $span] == 0} continue
+    lassign $span - slow_max - fast_max
+    if {$slow_max <= $::binner_slow_target && $fast_max <= $::binner_fast_target} continue
+    set best_cell $master
+    set best_score [eco_window_score $span]
+    foreach cell [lrange $cells 0 [expr {[lsearch -exact $cells $master] - 1}]] {
+      eco_swap_master $inst $cell
+      set score [eco_window_score [binner_tree_span $inst]]
+      if {$score > $best_score + 0.002} {
+        set best_score $score
+        set best_cell $cell
+      }
+    }
+    eco_swap_master $inst $best_cell
+    # A cell that an earlier round put ahead of one register alone is tried
+    # without it too, where its input net can take the register
+    lassign [binner_tree_loads [[binner_clock_output $inst] getNet]] registers below
+    set input_loads [llength [binner_tree_fanout [[binner_clock_input $inst] getNet]]]
+    if {[llength $registers] == 1 && [llength $below] == 0 && $input_loads <= 8} {
+      set register [lindex $registers 0]
+      set name [$inst getName]
+      eco_remove_clock_cell $inst
+      set score [eco_window_score [eco_register_span $register]]
+      if {$score > $best_score + 0.002} {
+        puts [format "ECO clock: late register behind %s (%.3f ns slow, %.3f ns fast) now without it" \
+          $name $slow_max $fast_max]
+        incr swapped
+        continue
+      }
+      set inst [binner_insert_clock_cell $best_cell $register ${name}_r]
+    }
+    if {$best_cell ne $master} {
+      puts [format "ECO clock: late subtree of %s (%.3f ns slow, %.3f ns fast) now %s for %s" \
+        [$inst getName] $slow_max $fast_max $best_cell $master]
+      incr swapped
+    }
+  }
+  lassign [binner_tree_spread] slow_spread fast_spread
+  puts [format "ECO clock: %d late subtrees sped up; spread %.3f ns slow, %.3f ns fast" $swapped $slow_spread $fast_spread]
+  return $swapped
+}
+
+# The loads of a clock net that count against the fanout limit
+proc binner_tree_fanout {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend loads $iterm
+  }
+  return $loads
 }
 
 # The earliest registers at the slow corner, with both corners' arrivals

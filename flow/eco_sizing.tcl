@@ -44,25 +44,39 @@ proc eco_next_size {families master} {
   return [lindex $sizes [expr {$index + 1}]]
 }
 
-# Pins that break a slew or capacitance limit at any corner
+# Pins over a slew or capacitance limit at any corner, or within the margin
+# below it: a pin counts when its figure exceeds ::eco_limit_margin times its
+# limit (1 when unset). The report lists the worst pins first, met or not.
+set ::eco_limit_margin 1.0
 proc eco_limit_pins {report} {
-  report_check_types -max_slew -max_capacitance -violators > $report
+  report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 > $report
   set pins {}
+  set name ""
   set stream [open $report]
   foreach line [split [read $stream] \n] {
     if {[regexp {^\s*$} $line] || [regexp {^(max |Pin |-)} $line]} continue
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    } elseif {[regexp {^(\S+)\s*$} $line]} {
+    if {[regexp {^(\S+)?\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+      if {$pin ne ""} {
+        set name $pin
+      }
+      if {$name eq ""} {
+        close $stream
+        utl::error FLW 942 "ECO: figures without a pin in the limit report: $line"
+      }
+      if {$value > $::eco_limit_margin * $limit} {
+        lappend pins $name
+      }
+      set name ""
+    } elseif {$name eq "" && [regexp {^(\S+)\s*$} $line -> pin]} {
       # A long pin name on a line of its own; its figures follow on the next
-      lappend pins $line
-    } elseif {![regexp {^\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line]} {
+      set name $pin
+    } else {
       close $stream
       utl::error FLW 940 "ECO: unread line in the limit report: $line"
     }
   }
   close $stream
-  return [lsort -unique [lmap name $pins {string trim $name}]]
+  return [lsort -unique $pins]
 }
 
 # A pin by the name that the timer's reports print. Brackets in an instance

@@ -142,6 +142,17 @@ eco2: | $(ECO_RESULTS)/6_final.gds
 $(ECO2_RESULTS)/6_final.gds:
 	$(MAKE) eco2 REVISION=$(REVISION)
 
+# Third round on the second one's routed database, the same as the second
+ECO3_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco3
+ORFS_ECO3 = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_eco3 BINNER_REVISION=$(REVISION)
+eco3: | $(ECO2_RESULTS)/6_final.gds
+	$(ORFS_ECO3) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  BINNER_ECO_SOURCE=$(ECO2_RESULTS) BINNER_ECO_ROUND=3 BINNER_ECO_CLOCK_WINDOW="$(BINNER_ECO_CLOCK_WINDOW)"
+	$(ORFS_ECO3) do-6_report do-gds
+
+$(ECO3_RESULTS)/6_final.gds:
+	$(MAKE) eco3 REVISION=$(REVISION)
+
 # The result that sign-off judges and that the own checks and views read
 FINAL_RESULTS = $(ECO2_RESULTS)
 
@@ -169,7 +180,7 @@ clock-report: | $(FINAL_RESULTS)/6_final.gds
 	done; \
 	exit $$failed
 
-.PHONY: cts grt route final eco eco2 eco-incremental clock-report
+.PHONY: cts grt route final eco eco2 eco3 eco-incremental clock-report
 
 # Picture of the routed layout, committed under runs/
 routed-picture: | $(FINAL_RESULTS)/6_final.gds
