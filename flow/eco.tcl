@@ -42,9 +42,11 @@ report_state "Routed database"
 # moves each net's wire: in eco2-11 a memory-test read path lost 0.09 ns, and
 # pins that had passed before the reroute read 2 to 4% over their slew and
 # capacitance limits after it. Setup is repaired to 0.10 ns, and a pin
-# within 8% of its slew or capacitance limit counts as over it.
+# within 8% of its slew or capacitance limit counts as over it (within 20%
+# where its driver has no larger size, flow/eco_sizing.tcl).
 set setup_margin 0.10
 set ::eco_limit_margin 0.92
+set ::eco_weak_margin 0.80
 
 # Record every cell, to find what the repair adds and resizes
 set cells_before [dict create]

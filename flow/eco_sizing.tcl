@@ -281,6 +281,13 @@ proc eco_estimate_new_nets {nets_before} {
   return $estimated
 }
 
+# Drivers with no larger size count a pin over its limit from this share of
+# it: their nets are the long ones (the edge table's walk_entry and walk_count
+# outputs of sg13g2_a22oi_1 cells run about 1,000 um round the SRAMs), whose
+# slew the reroute moves most. In eco3-11 revb one such pin below 92% of its
+# limit before the reroute read 2.53 ns against 2.507 ns after it.
+set ::eco_weak_margin 1.0
+
 # Drivers over a limit that have no larger size: a strong buffer beside the
 # driver takes all its loads, so that the driver sees a short net and the
 # buffer the long wire. The driver's net keeps its extracted wire until the
@@ -292,7 +299,11 @@ proc eco_buffer_weak_drivers {nets_before} {
   set master [[ord::get_db] findMaster sg13g2_buf_8]
   set report [file join $::env(REPORTS_DIR) eco_limit_buffering.rpt]
   set drivers [dict create]
-  foreach name [eco_limit_pins $report] {
+  set margin $::eco_limit_margin
+  set ::eco_limit_margin $::eco_weak_margin
+  set pins [eco_limit_pins $report]
+  set ::eco_limit_margin $margin
+  foreach name $pins {
     set inst [eco_driver $name]
     if {$inst eq "" || [eco_next_size $families [[$inst getMaster] getName]] ne ""} continue
     dict set drivers [$inst getName] $inst

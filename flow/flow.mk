@@ -126,29 +126,29 @@ eco: | $(REVISION_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds:
 	$(MAKE) eco REVISION=$(REVISION)
 
-# Second ECO round on the first one's routed database: it times the nets that
-# the first round made on their routes, and balances the register clock on
-# the extracted tree within the arrival windows (ns, slow and fast corner)
-# below, those of the tree stage, which leave 90 and 70 ps of the 250 ps
-# target to the new routes
-ECO2_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco2
-ORFS_ECO2 = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_eco2 BINNER_REVISION=$(REVISION)
+# Later ECO rounds, each on the routed database of the round before: they
+# time the nets that the round before made on their routes, speed up late
+# clock subtrees and balance the register clock on the extracted tree within
+# the arrival windows (ns, slow and fast corner) below, those of the tree
+# stage, which leave 90 and 70 ps of the 250 ps target to the new routes
 BINNER_ECO_CLOCK_WINDOW = 0.16 0.18
+ECO2_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco2
+ECO3_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco3
+ORFS_ECO_ROUND = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_eco$(1) BINNER_REVISION=$(REVISION)
+define eco_round
+	$(call ORFS_ECO_ROUND,$(1)) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  BINNER_ECO_SOURCE=$(2) BINNER_ECO_ROUND=$(1) BINNER_ECO_CLOCK_WINDOW="$(BINNER_ECO_CLOCK_WINDOW)"
+	$(call ORFS_ECO_ROUND,$(1)) do-6_report do-gds
+endef
+
 eco2: | $(ECO_RESULTS)/6_final.gds
-	$(ORFS_ECO2) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  BINNER_ECO_SOURCE=$(ECO_RESULTS) BINNER_ECO_ROUND=2 BINNER_ECO_CLOCK_WINDOW="$(BINNER_ECO_CLOCK_WINDOW)"
-	$(ORFS_ECO2) do-6_report do-gds
+	$(call eco_round,2,$(ECO_RESULTS))
 
 $(ECO2_RESULTS)/6_final.gds:
 	$(MAKE) eco2 REVISION=$(REVISION)
 
-# Third round on the second one's routed database, the same as the second
-ECO3_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco3
-ORFS_ECO3 = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_eco3 BINNER_REVISION=$(REVISION)
 eco3: | $(ECO2_RESULTS)/6_final.gds
-	$(ORFS_ECO3) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  BINNER_ECO_SOURCE=$(ECO2_RESULTS) BINNER_ECO_ROUND=3 BINNER_ECO_CLOCK_WINDOW="$(BINNER_ECO_CLOCK_WINDOW)"
-	$(ORFS_ECO3) do-6_report do-gds
+	$(call eco_round,3,$(ECO2_RESULTS))
 
 $(ECO3_RESULTS)/6_final.gds:
 	$(MAKE) eco3 REVISION=$(REVISION)
