@@ -98,13 +98,18 @@ if {[sta::worst_slack_cmd max] < $setup_margin} {
   repair_timing {*}$setup_sizing
 }
 
+# Slow stages on paths within 0.4 ns of the setup limit: resized, or
+# buffered below where they have no larger size
+lassign [eco_strengthen_paths 0.4 0.5] strengthened weak_on_paths
+puts "ECO: $strengthened drivers resized on paths under 0.4 ns, [llength $weak_on_paths] with no larger size"
+
 # Hold, whose buffers sit beside their loads
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_estimate_new_nets $nets_before
 puts "ECO: [eco_size_for_limits 2] drivers resized after hold repair"
 
 # Drivers that no size mends get a strong buffer beside them
-puts "ECO: [eco_buffer_weak_drivers $nets_before] weak drivers buffered"
+puts "ECO: [eco_buffer_weak_drivers $nets_before $weak_on_paths] weak drivers buffered"
 report_state "Repaired, before routing"
 
 # Legalize only the new and resized cells. A resized register that the flow

@@ -288,15 +288,13 @@ proc eco_estimate_new_nets {nets_before} {
 # limit before the reroute read 2.53 ns against 2.507 ns after it.
 set ::eco_weak_margin 1.0
 
-# Drivers over a limit that have no larger size: a strong buffer beside the
-# driver takes all its loads, so that the driver sees a short net and the
+# Drivers over a limit that have no larger size, and those given as more: a
+# strong buffer beside the driver takes all its loads, so that the driver sees a short net and the
 # buffer the long wire. The driver's net keeps its extracted wire until the
 # next extraction, so it reads slower than it is until then; this step comes
 # after the timing repairs for that reason.
-proc eco_buffer_weak_drivers {nets_before} {
+proc eco_buffer_weak_drivers {nets_before {more {}}} {
   set families [eco_families]
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
   set report [file join $::env(REPORTS_DIR) eco_limit_buffering.rpt]
   set drivers [dict create]
   set margin $::eco_limit_margin
@@ -308,8 +306,19 @@ proc eco_buffer_weak_drivers {nets_before} {
     if {$inst eq "" || [eco_next_size $families [[$inst getMaster] getName]] ne ""} continue
     dict set drivers [$inst getName] $inst
   }
+  foreach inst $more {
+    dict set drivers [$inst getName] $inst
+  }
+  return [eco_buffer_drivers [dict values $drivers] $nets_before]
+}
+
+# A strong buffer beside each driver takes all its loads
+proc eco_buffer_drivers {instances nets_before} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
   set count 0
-  dict for {name inst} $drivers {
+  foreach inst $instances {
+    set name [$inst getName]
     set output ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -339,4 +348,49 @@ proc eco_buffer_weak_drivers {nets_before} {
   }
   eco_estimate_new_nets $nets_before
   return $count
+}
+
+# Weak stages on paths near the setup limit. A path that crosses the die
+# through small cells with slow edges moves most when the reroute moves its
+# wires: in eco3-11 the memory-test read path into mbist_rdata[10] went from
+# +0.112 ns before the reroute to -0.147 ns after it, through an
+# sg13g2_nand3_1 with a 1.30 ns edge on 93 fF, an sg13g2_buf_1 on 215 fF and
+# an sg13g2_a21oi_2 on 170 fF. repair_timing had mended only the slack at
+# hand. On each path whose slack is under the limit, every driver whose
+# output edge at the slow corner is slower than the given slew is resized one
+# step, up to three passes; the drivers with no larger size are returned, so
+# that a buffer can be put beside them.
+proc eco_strengthen_paths {slack_limit slew_limit} {
+  set families [eco_families]
+  set weak [dict create]
+  set changes 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set drivers [dict create]
+    set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $slack_limit]
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin slew_max] <= $slew_limit} continue
+        set inst [eco_driver [get_full_name $pin]]
+        if {$inst ne ""} {
+          dict set drivers [$inst getName] $inst
+        }
+      }
+    }
+    set resized 0
+    dict for {name inst} $drivers {
+      set bigger [eco_next_size $families [[$inst getMaster] getName]]
+      if {$bigger eq ""} {
+        dict set weak $name $inst
+      } elseif {[eco_swap_master $inst $bigger]} {
+        incr resized
+      }
+    }
+    puts "ECO strengthening pass $pass: [llength $ends] paths under $slack_limit ns, [dict size $drivers] slow drivers, $resized resized"
+    incr changes $resized
+    if {$resized == 0} break
+  }
+  return [list $changes [dict values $weak]]
 }

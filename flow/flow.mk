@@ -153,6 +153,10 @@ eco3: | $(ECO2_RESULTS)/6_final.gds
 $(ECO3_RESULTS)/6_final.gds:
 	$(MAKE) eco3 REVISION=$(REVISION)
 
+ECO4_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco4
+eco4: | $(ECO3_RESULTS)/6_final.gds
+	$(call eco_round,4,$(ECO3_RESULTS))
+
 # The result that sign-off judges and that the own checks and views read
 FINAL_RESULTS = $(ECO2_RESULTS)
 
@@ -180,7 +184,7 @@ clock-report: | $(FINAL_RESULTS)/6_final.gds
 	done; \
 	exit $$failed
 
-.PHONY: cts grt route final eco eco2 eco3 eco-incremental clock-report
+.PHONY: cts grt route final eco eco2 eco3 eco4 eco-incremental clock-report
 
 # Picture of the routed layout, committed under runs/
 routed-picture: | $(FINAL_RESULTS)/6_final.gds
