@@ -185,8 +185,11 @@ proc eco_split_clock_fanout {limit} {
     set master [$inst getMaster]
     if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
 
-    # Sort the loads along the axis on which they spread most, and hand the
-    # far half to the copy
+    # Sort the loads along the axis on which they spread most and deal them
+    # out in runs of at most the limit: the first run stays, each other goes
+    # to a copy of the buffer. One copy for half the loads was not enough for
+    # a buffer with 32 loads in the fresh run, and its next round stopped on
+    # the copy's name, which was taken.
     set xs {}
     set ys {}
     set points {}
@@ -200,33 +203,40 @@ proc eco_split_clock_fanout {limit} {
     set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$x_spread >= $y_spread ? 1 : 2}]
     set points [lsort -integer -index $axis $points]
-    set half [expr {[llength $points] / 2}]
+    set groups [expr {([llength $points] + $limit - 1) / $limit}]
+    set size [expr {([llength $points] + $groups - 1) / $groups}]
     lassign [$inst getLocation] x y
-    set name [$inst getName]_split
-    set copy [odb::dbInst_create $block $master $name]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block ${name}_net]
-    $copy_net setSigType CLOCK
-    foreach mterm [$master getMTerms] {
-      set type [$mterm getSigType]
-      set from [$inst findITerm [$mterm getName]]
-      set to [$copy findITerm [$mterm getName]]
-      if {$type eq "POWER" || $type eq "GROUND"} {
-        continue
+    for {set group 1} {$group < $groups} {incr group} {
+      set name [$inst getName]_split
+      while {[$block findInst $name] ne "NULL"} {
+        append name _
       }
-      if {[$mterm getIoType] eq "INPUT"} {
-        $to connect [$from getNet]
-      } else {
-        $to connect $copy_net
+      set copy [odb::dbInst_create $block $master $name]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block ${name}_net]
+      $copy_net setSigType CLOCK
+      foreach mterm [$master getMTerms] {
+        set type [$mterm getSigType]
+        set from [$inst findITerm [$mterm getName]]
+        set to [$copy findITerm [$mterm getName]]
+        if {$type eq "POWER" || $type eq "GROUND"} {
+          continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+          $to connect [$from getNet]
+        } else {
+          $to connect $copy_net
+        }
       }
+      set moved [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      foreach point $moved {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      puts "ECO: clock net [$net getName] of [llength $loads] loads split, [llength $moved] to $name"
     }
-    foreach point [lrange $points $half end] {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    puts "ECO: clock net [$net getName] of [llength $loads] loads split, [expr {[llength $points] - $half}] to $name"
     incr split
   }
   return $split
