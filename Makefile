@@ -78,7 +78,7 @@ signoff:
 # One outline through its ECO and its own checks
 revision-signoff:
 	failed=""; \
-	$(MAKE) eco2 REVISION=$(REVISION) || failed="$$failed eco2"; \
+	$(MAKE) eco4 REVISION=$(REVISION) || failed="$$failed eco4"; \
 	for check in check-floorplan clock-report scan-shift-final abstract; do \
 	  $(MAKE) $$check REVISION=$(REVISION) || failed="$$failed $$check"; \
 	done; \

@@ -157,8 +157,14 @@ ECO4_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco4
 eco4: | $(ECO3_RESULTS)/6_final.gds
 	$(call eco_round,4,$(ECO3_RESULTS))
 
-# The result that sign-off judges and that the own checks and views read
-FINAL_RESULTS = $(ECO2_RESULTS)
+$(ECO4_RESULTS)/6_final.gds:
+	$(MAKE) eco4 REVISION=$(REVISION)
+
+# The result that sign-off judges and that the own checks and views read: the
+# fourth round, since each full reroute leaves a few new misses for the next
+# round to mend (run record ECO margins for the reroute, late clock subtrees,
+# and a fresh run)
+FINAL_RESULTS = $(ECO4_RESULTS)
 
 # Trial ECO that keeps the wiring of unchanged nets and reroutes only what it
 # changed, in a flow variant of its own. It does not converge yet (run record

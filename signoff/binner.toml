@@ -1,10 +1,10 @@
 include = "signoff/binner.limits.toml"
 design = "design.json"
 
-# The second ECO round's result; -D result=base_eco judges the first round, and
-# -D result=base the routed database before either
+# The fourth ECO round's result; -D result=base_eco, base_eco2 or base_eco3
+# judges an earlier round, and -D result=base the routed database before any
 [vars]
-result = "base_eco2"
+result = "base_eco4"
 
 [files]
 synth = "build/flow/scan/binner_scan.v"

@@ -1,10 +1,10 @@
 include = "signoff/binner_revb.limits.toml"
 design = "design.json"
 
-# The second ECO round's result; -D result=revb_eco judges the first round, and
-# -D result=revb the routed database before either
+# The fourth ECO round's result; -D result=revb_eco, revb_eco2 or revb_eco3
+# judges an earlier round, and -D result=revb the routed database before any
 [vars]
-result = "revb_eco2"
+result = "revb_eco4"
 
 [files]
 synth = "build/flow/scan/binner_scan.v"
