@@ -58,8 +58,9 @@ Inside the block, the two northern SRAM rows move down and the logic channels
 lose height. The southern SRAM row and the pins on the other three edges keep
 their places.
 
-Revision B has been routed (route-10 revb) and taken through both ECO rounds
-(eco2-11 revb), and sign-off judged that result. It is not signed off. It is
+Revision B has been routed (route-10 revb) and taken through four ECO rounds
+(eco4-11 revb), and sign-off judged that result. It is not signed off: one
+pin is over its capacitance limit. It is
 judged against the same limits as the base revision.
 
 Pins
@@ -140,8 +141,8 @@ output loaded with 20 fF.
 the flattener samples it in the cycle in which it launches a beat. In
 functional mode, hold ``scan_en``, ``scan_mode`` and ``mbist_en`` low.
 
-The positions above were read from the abstracts of runs eco2-11 and
-eco2-11 revb, whose west, east and south pins agree exactly (``make
+The positions above were read from the abstracts of runs eco4-11 and
+eco4-11 revb, whose west, east and south pins agree exactly (``make
 compare``).
 
 Supplies and power grid
@@ -521,12 +522,13 @@ To write views from another database, for example a trial run, set
 Figures
 -------
 
-The design is not signed off. Each miss stands with its figure and cause in
-the pending list of sign-off. The RTL is that of commit a2a2e60. Figures come
-from the second ECO round of each outline, eco2-11 and eco2-11 revb, judged by
-sign-off, and from the clock report on them; the run record ECO by resizing,
-and the clock balance on the routed tree gives both, with route-10 before the
-ECO for comparison.
+The base outline is signed off on eco4-11 (``SIGNOFF PASS``); revision B is
+not, and its one miss stands with its figure and cause in the pending list of
+sign-off. Neither database comes from one ``make signoff`` in an empty build
+folder. The RTL is that of commit a2a2e60. Figures come from the fourth ECO
+round of each outline, eco4-11 and eco4-11 revb, judged by sign-off, and from
+the clock report on them; the run record ECO margins for the reroute, late
+clock subtrees, and a fresh run gives both.
 
 .. list-table::
    :header-rows: 1
@@ -540,10 +542,10 @@ ECO for comparison.
      - run
    * - stage reached
      - ``SIGNOFF PASS``
-     - GDS after two ECO rounds
-     - eco2-11
-     - GDS after two ECO rounds
-     - eco2-11 revb
+     - GDS after four ECO rounds
+     - eco4-11
+     - GDS after four ECO rounds
+     - eco4-11 revb
    * - starting utilization
      - 49%, revision B nearest 55%
      - 48.89%
@@ -552,28 +554,28 @@ ECO for comparison.
      - place-10 revb
    * - setup, ``func``, slow
      - WNS >= 0
-     - -0.065 ns, 1 endpoint
-     - sign-off on eco2-11
-     - 0.018 ns
-     - sign-off on eco2-11 revb
+     - 0.109 ns
+     - sign-off on eco4-11
+     - 0.200 ns
+     - sign-off on eco4-11 revb
    * - setup, ``shift``, slow
      - WNS >= 0
-     - 4.373 ns
-     - sign-off on eco2-11
-     - 4.465 ns
-     - sign-off on eco2-11 revb
+     - 4.343 ns
+     - sign-off on eco4-11
+     - 4.476 ns
+     - sign-off on eco4-11 revb
    * - hold, slow
      - >= 0
-     - 0.080 ns
-     - sign-off on eco2-11
-     - 0.073 ns
-     - sign-off on eco2-11 revb
+     - 0.082 ns
+     - sign-off on eco4-11
+     - 0.062 ns
+     - sign-off on eco4-11 revb
    * - hold, fast
      - >= 0
-     - 0.040 ns
-     - sign-off on eco2-11
-     - 0.037 ns
-     - sign-off on eco2-11 revb
+     - 0.044 ns
+     - sign-off on eco4-11
+     - 0.031 ns
+     - sign-off on eco4-11 revb
    * - global route overflow
      - none
      - 0
@@ -583,63 +585,63 @@ ECO for comparison.
    * - router violations, DRC (main rules), LVS
      - none, no marker, passed
      - 0, no marker (extra rules not run), passed
-     - sign-off on eco2-11
+     - sign-off on eco4-11
      - 0, no marker (extra rules not run), passed
-     - sign-off on eco2-11 revb
+     - sign-off on eco4-11 revb
    * - slew, capacitance and fanout, slow
      - the Liberty and SDC limits
-     - 4, 1 and 0 pins over
-     - sign-off on eco2-11
-     - 5, 2 and 0 pins over
-     - sign-off on eco2-11 revb
+     - 0, 0 and 0 pins over
+     - sign-off on eco4-11
+     - 0, 1 and 0 pins over
+     - sign-off on eco4-11 revb
    * - clock-pin slew, typical
      - 150 ps
      - met
-     - sign-off on eco2-11
+     - sign-off on eco4-11
      - met
-     - sign-off on eco2-11 revb
+     - sign-off on eco4-11 revb
    * - insertion delay, mean of the registers
      - reported
-     - 3.128 ns (slow), 1.437 ns (fast)
-     - clock report on eco2-11
-     - 3.236 ns (slow), 1.468 ns (fast)
-     - clock report on eco2-11 revb
+     - 3.145 ns (slow), 1.445 ns (fast)
+     - clock report on eco4-11
+     - 3.227 ns (slow), 1.462 ns (fast)
+     - clock report on eco4-11 revb
    * - register arrival spread
      - 250 ps
-     - 0.234 ns (slow), 0.164 ns (fast)
-     - clock report on eco2-11
-     - 0.306 ns (slow), 0.184 ns (fast)
-     - clock report on eco2-11 revb
+     - 0.185 ns (slow), 0.116 ns (fast)
+     - clock report on eco4-11
+     - 0.173 ns (slow), 0.124 ns (fast)
+     - clock report on eco4-11 revb
    * - port registers, worst from the mean
      - 250 ps
-     - 0.145 ns (slow), 0.120 ns (fast)
-     - clock report on eco2-11
-     - 0.227 ns (slow)
-     - clock report on eco2-11 revb
+     - 0.098 ns (slow), 0.026 ns (fast)
+     - clock report on eco4-11
+     - 0.059 ns (slow), 0.030 ns (fast)
+     - clock report on eco4-11 revb
    * - SRAM clock lead, slow
      - 0.7 to 1.0 ns
-     - 0.819 to 0.894 ns
-     - clock report on eco2-11
-     - 0.888 to 0.962 ns
-     - clock report on eco2-11 revb
+     - 0.822 to 0.905 ns
+     - clock report on eco4-11
+     - 0.850 to 0.923 ns
+     - clock report on eco4-11 revb
    * - static IR drop, typical
      - 36 mV (3%) per rail
-     - 0.085%, worst rail
-     - sign-off on eco2-11
-     - 0.093%, worst rail
-     - sign-off on eco2-11 revb
+     - 0.09%, worst rail
+     - sign-off on eco4-11
+     - 0.09%, worst rail
+     - sign-off on eco4-11 revb
    * - power, typical, workload run
      - reported
-     - 135.4 mW
-     - sign-off on eco2-11
-     - 134.7 mW
-     - sign-off on eco2-11 revb
+     - 135.8 mW
+     - sign-off on eco4-11
+     - 135.1 mW
+     - sign-off on eco4-11 revb
    * - scan shift through every chain
      - no mismatch
      - passed on the routed netlist
-     - ``make scan-shift-final`` on eco2-11
-     - not run
-     -
+     - ``make scan-shift-final`` on eco4-11
+     - passed on the routed netlist
+     - ``make scan-shift-final`` on eco4-11 revb
    * - four-state reset
      - no unknown control output
      - passed on the RTL

@@ -524,9 +524,12 @@ delay cells ahead of that root then sets the lead, measured as the mean
 register arrival less the mean SRAM clock-pin arrival, to 0.88 ns, so that the
 earliest and latest SRAM pins stay inside the 0.7 to 1.0 ns window.
 The tree stage balances the register branches against each other on
-placement estimates, and the routed tree is balanced again by the second
-round of the timing ECO on its extracted parasitics: every subtree, and then
-every register, that arrives early of a window below the latest register gets
+placement estimates, and the routed tree is balanced again by the second and
+each later round of the timing ECO on its extracted parasitics. Delay cells
+of the tree whose registers arrive after the 0.99 quantile of the arrivals
+are first swapped for faster cells, or taken out where an earlier round put
+them ahead of one register alone; then every subtree, and then every
+register, that arrives early of a window below the latest register gets
 delay cells ahead of it, and the lead is set again.
 
 Each unit has its own clock gate (``clock_gate`` around sg13g2_slgcp_1, test

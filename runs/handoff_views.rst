@@ -198,3 +198,73 @@ north edge moved (a strip of 192.78 um), starting utilization 48.89% and
 54.96% (411 rows, the nearest to 55%), every west, east and south pin (68,
 147 and 74) in the same place, size and layer, and the three north pins in
 their order and layers on the new edge.
+
+Views of the fourth ECO round
+-----------------------------
+
+``make views REVISION=base`` and ``REVISION=revb`` wrote every view again from
+eco4-11 (signed off) and eco4-11 revb (one capacitance miss), and
+``make views-check`` passed on both; ``make compare`` on the two abstracts
+passed (west, east and south 68, 147 and 74 pins identical, the three north
+pins in order and on the new edge, 48.89% and 54.96%). Each timing session
+read one corner alone, and the fast model's first clock-to-output arc reads
+0.889 ns against 1.967 ns in the slow one (base; revision B 0.904 and
+2.024 ns), so no slow delay reaches the fast view. The timing sessions' own
+worst slacks (``func``): base 0.109 ns setup and 0.126 ns hold at slow,
+0.050 ns hold at fast; revision B 0.200 ns setup and 0.096 ns hold at slow,
+0.040 ns hold at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - base (bytes)
+     - revision B (bytes)
+   * - ``binner.gds``
+     - 151,407,964
+     - 142,496,212
+   * - ``binner.lef``
+     - 83,862
+     - 84,421
+   * - ``binner_slow.lib``
+     - 247,826
+     - 247,827
+   * - ``binner_fast.lib``
+     - 247,828
+     - 247,828
+   * - ``binner.v``
+     - 16,252,195
+     - 16,250,228
+   * - ``binner_power.v``
+     - 19,008,149
+     - 18,996,432
+   * - ``binner_slow.spef``
+     - 116,321,086
+     - 114,294,457
+   * - ``binner_fast.spef``
+     - 116,321,086
+     - 114,294,457
+   * - ``binner_func_slow.sdc``
+     - 66,569
+     - 66,562
+   * - ``binner_func_fast.sdc``
+     - 66,561
+     - 66,563
+   * - ``binner_shift_slow.sdc``
+     - 66,689
+     - 66,682
+   * - ``binner_shift_fast.sdc``
+     - 66,682
+     - 66,684
+   * - ``pins_west.csv``
+     - 4,034
+     - 4,034
+   * - ``pins_east.csv``
+     - 9,351
+     - 9,351
+   * - ``pins_south.csv``
+     - 4,267
+     - 4,267
+   * - ``pins_north.csv``
+     - 240
+     - 240

@@ -411,3 +411,75 @@ place-d1), Clock tree balance across the channels and the unit gates
 RTL), ECO on extracted parasitics (eco-9), Exact column order and the second
 closure pass (place-10 to eco-10 and route-10 revb), and ECO by resizing, and
 the clock balance on the routed tree (eco-11 and eco2-11 of both outlines).
+   * - eco3-11
+     - a2a2e60, on eco2-11
+     - ECO third round, GDS
+     - -0.147 (sign-off)
+     - -0.147
+     - 0.044
+     - 0
+     - 0 router markers; decks: no marker in the main rules
+     - 11 cells added, 27 resized
+   * - eco3-11 revb
+     - a2a2e60, on eco2-11 revb
+     - ECO third round, GDS
+     - 0.062 (ECO step; sign-off's slack check passed)
+     - 0.000
+     - 0.035 (ECO step; passed)
+     - 0
+     - 0 router markers; the decks did not finish (sign-off stopped, out of memory)
+     - 113 cells added, 41 resized
+   * - eco4-11
+     - a2a2e60, on eco3-11
+     - ECO fourth round, GDS
+     - 0.109 (sign-off, SIGNOFF PASS)
+     - 0.000
+     - 0.082 (slow), 0.044 (fast)
+     - 0
+     - 0 router markers; decks: no marker in the main rules
+     - 82 cells added, 30 resized
+   * - eco4-11 revb
+     - a2a2e60, on eco3-11 revb
+     - ECO fourth round, GDS
+     - 0.200 (sign-off, SIGNOFF OPEN: one capacitance pin pending)
+     - 0.000
+     - 0.062 (slow), 0.031 (fast)
+     - 0
+     - 0 router markers; decks: no marker in the main rules
+     - 66 cells added, 66 resized
+   * - route-12
+     - a2a2e60, fresh run (full-12)
+     - detailed route, GDS
+     - -1.102 (ECO step, extracted)
+     - -27.16
+     - 0.009
+     - 0
+     - 0 router markers
+     - 
+   * - route-12 revb
+     - a2a2e60, fresh run (full-12)
+     - detailed route, GDS
+     - -0.293 (ECO step, extracted)
+     - -0.896
+     - -0.070
+     - 0
+     - 0 router markers
+     - 
+   * - eco-12
+     - a2a2e60, on route-12
+     - ECO first round, GDS; the second round stopped
+     - -0.681 (ECO step)
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 66 cells added, 135 resized
+   * - eco-12 revb, eco2-12 revb
+     - a2a2e60, on route-12 revb
+     - ECO first and second rounds, GDS
+     - -0.001, then -0.043 (ECO step)
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 

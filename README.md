@@ -9,7 +9,7 @@ segment per beat on a 64-bit AXI4-Stream and sends two pieces per beat on a
 
 ![Routed base outline: eight SRAMs in three rows, logic in the channels](runs/base_routed.png)
 
-The picture is the routed layout of run eco2-11 on the base outline (RTL of
+The picture is the routed layout of run eco4-11 on the base outline (RTL of
 commit a2a2e60), drawn by `scripts/draw_routed.tcl` (`make routed-picture`).
 
 You can read the design in `doc/`: the Binner specification, the Binner
@@ -19,7 +19,10 @@ records in `runs/`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made.
+The base outline's database eco4-11 gives `SIGNOFF PASS` (recorded in
+`runs/signoff.csv`), and its own checks pass. Revision B misses on one pin's
+capacitance. Neither comes from one `make signoff` in an empty build folder,
+so release 1.0 has not been made.
 
 Every row now leaves in exact column order. The RTL changed after freeze, at
 commit a2a2e60, for that reason: window passes in the piece sort and a replay
@@ -32,36 +35,40 @@ The second closure pass (run record Exact column order and the second closure
 pass) routed both outlines with the wire parasitics fitted to extraction, the
 SRAM and port registers placed at their pins, and the clock tree balanced
 after it: route-10 came out of detailed routing at -0.044 ns of setup. The
-ECO was then rebuilt (run record ECO by resizing, and the clock balance on
-the routed tree): it mends slew, capacitance and setup by resizing first, so
-that nets keep their extracted wire, gives the nets that it makes an
-estimated wire load, and a second round balances the register clock on the
-extracted tree. Sign-off on the second round's results (eco2-11, recorded):
+ECO repairs the routed database by resizing first, so that nets keep their
+extracted wire (run record ECO by resizing, and the clock balance on the
+routed tree). It now leaves margins for the full reroute that ends each
+round, resizes or buffers the slow stages of near-critical paths, and speeds
+up late clock subtrees before it balances the register clock (run record ECO
+margins for the reroute, late clock subtrees, and a fresh run). Sign-off
+judges the fourth round, eco4-11, which ran on the route-10 line:
 
-- Base: setup -0.065 ns on one endpoint (the memory-test read select into
-  `mbist_rdata[10]`), slew over on 4 pins and capacitance on 1, each within
-  2 to 4% of its limit; hold, fanout, clocks, DRC main rules, LVS, antennas
-  and IR drop pass. The clock report passes (register spread 0.234 ns at
-  slow, 0.164 ns at fast).
-- Revision B: setup +0.018 ns and hold pass; slew over on 5 pins (two clip
-  lane 3 drivers that the ECO did not find, at up to 3.075 ns against
-  2.507 ns) and capacitance on 2. Its register spread is 0.306 ns at slow,
-  over the 250 ps target.
+- Base, eco4-11: `SIGNOFF PASS`. Setup +0.109 ns (`func`, slow), hold
+  +0.044 ns; no slew, capacitance or fanout miss; clocks, DRC main rules,
+  LVS, antennas and IR drop (0.09%) pass. The clock report passes (register
+  spread 0.185 ns slow, 0.116 ns fast; port registers within 0.098 ns of the
+  mean; SRAM lead 0.822 to 0.905 ns), and the scan shift of the routed
+  netlist passes.
 
-Both recorded runs end in `SIGNOFF FAIL`, because the pending list still held
-rows for misses that the ECO removed; those rows are now gone, and every miss
-left is on the pending list, where it stands with its figure and cause.
+- Revision B, eco4-11 revb: `SIGNOFF OPEN`, with one pending item: one pin
+  over its capacitance limit (`active_1.dout[14]` register Q, 312.4 fF against
+  300 fF, which read 218 fF before the reroute); everything else passes,
+  setup included. Its clock report now passes (0.173 ns slow, 0.124 ns
+  fast).
 
 Open:
 
-- The misses above; the ECO's pin lookup that missed revision B's lane 3
-  drivers is fixed and not yet run, and a further ECO round was not tried.
-- `make signoff` from an empty build folder has not been run on this flow,
-  so release 1.0 has not been made. The tree stage is back to that of
-  route-10; whether a fresh run repeats route-10 is not shown.
-- The hand-off views were written from eco2-11 of both outlines and read
-  back by `make views-check`, and `make compare` passed on their abstracts
-  (run record First hand-off views); they are views of databases that are
+- Revision B's one capacitance pin above.
+- The figures above come from four ECO rounds on route-10, run at four
+  different flow commits (eco-11 at 8baf506, eco2-11 at 7af2e37, eco3-11 at
+  5b945cd, eco4-11 at 7969090, the third and fourth at 4 threads). One
+  `make signoff` from an empty build folder (run full-12) did not repeat
+  route-10: its placement read -0.581 ns against place-10's -0.192 ns, its
+  routed database -1.102 ns, and its first ECO round left -0.681 ns on clip
+  lane 1. Release 1.0 has therefore not been made: the front end still has
+  to repeat a placement that the ECO rounds can close.
+- The hand-off views were written from eco4-11 of both outlines and read
+  back by `make views-check`; revision B's are views of a database that is
   not signed off.
 - The ECO that reroutes only what it changed (`make eco-incremental`) does
   not converge yet.
@@ -78,39 +85,41 @@ time flat: sign-off's timing of the one flat layout is the whole check.
 
 ## Targets and results
 
-Figures from sign-off on the second ECO round of each outline (eco2-11 and
-eco2-11 revb, `signoff run ... --record`) and from the own checks on them;
+Figures from sign-off on the fourth ECO round of each outline (eco4-11 and
+eco4-11 revb, `signoff run ... --record`) and from the own checks on them;
 the route-10 column is the routed database before any ECO
-(`-D result=base`). RTL of commit a2a2e60; the run record ECO by resizing,
-and the clock balance on the routed tree gives the flow's commits.
+(`-D result=base`). RTL of commit a2a2e60; the run records ECO by resizing,
+and the clock balance on the routed tree, and ECO margins for the reroute,
+late clock subtrees, and a fresh run give the flow's commits.
 
-| target | specification | base, route-10 | base, eco2-11 | revision B, eco2-11 revb |
+| target | specification | base, route-10 | base, eco4-11 | revision B, eco4-11 revb |
 |---|---|---|---|---|
-| setup, `func`, slow, extracted | WNS >= 0 | -0.044 ns, TNS -0.206 ns, 5 endpoints | -0.065 ns, 1 endpoint | +0.018 ns |
-| setup, `shift`, slow | WNS >= 0 | 4.171 ns | 4.373 ns | 4.465 ns |
-| hold, slow | >= 0 | -0.015 ns, 2 endpoints | 0.080 ns | 0.073 ns |
-| hold, fast | >= 0 | 0.040 ns | 0.040 ns | 0.037 ns |
-| slew, capacitance, fanout | Liberty's and the SDC's | slew 74 pins, capacitance 8, fanout 1 (slow) | slew 4 (worst 2.561 ns against 2.507), capacitance 1 (311 fF against 300), fanout passed | slew 5 (worst 3.075 ns against 2.507), capacitance 2 (worst 326 fF), fanout passed |
+| verdict | `SIGNOFF PASS` | | `SIGNOFF PASS` | `SIGNOFF OPEN` (the capacitance row below is pending) |
+| setup, `func`, slow, extracted | WNS >= 0 | -0.044 ns, TNS -0.206 ns, 5 endpoints | +0.109 ns | +0.200 ns |
+| setup, `shift`, slow | WNS >= 0 | 4.171 ns | 4.343 ns | 4.476 ns |
+| hold, slow | >= 0 | -0.015 ns, 2 endpoints | 0.082 ns | 0.062 ns |
+| hold, fast | >= 0 | 0.040 ns | 0.044 ns | 0.031 ns |
+| slew, capacitance, fanout | Liberty's and the SDC's | slew 74 pins, capacitance 8, fanout 1 (slow) | passed | slew and fanout passed; capacitance 1 pin (312.4 fF against 300) |
 | clock-pin slew, typical | at most 150 ps | 87 ps, passed | passed | passed |
 | global route overflow | none | 0 (grt-10) | | 0 (grt-10 revb) |
 | router violations | none | 0 | 0 | 0 |
 | DRC main rules, LVS | no marker, every pin on its net | passed, passed | passed, passed | passed, passed |
-| antennas, IR drop (3%) | pass | passed; 0.088% | passed; 0.085% | passed; 0.093% |
-| register spread | 250 ps | 0.660 ns slow, 0.250 ns fast | 0.234 ns slow, 0.164 ns fast | 0.306 ns slow, 0.184 ns fast |
-| port registers | within 250 ps of the mean | worst -0.465 ns slow | worst 0.145 ns slow, 0.120 ns fast | worst 0.227 ns slow |
-| SRAM clock lead, slow | 0.7 to 1.0 ns | 0.919 to 0.998 ns | 0.819 to 0.894 ns | 0.888 to 0.962 ns |
-| insertion delay, mean | reported | 3.032 ns slow, 1.398 ns fast | 3.128 ns slow, 1.437 ns fast | 3.236 ns slow, 1.468 ns fast |
+| antennas, IR drop (3%) | pass | passed; 0.088% | passed; 0.09% | passed; 0.09% |
+| register spread | 250 ps | 0.660 ns slow, 0.250 ns fast | 0.185 ns slow, 0.116 ns fast | 0.173 ns slow, 0.124 ns fast |
+| port registers | within 250 ps of the mean | worst -0.465 ns slow | worst -0.098 ns slow, 0.026 ns fast | worst 0.059 ns slow, 0.030 ns fast |
+| SRAM clock lead, slow | 0.7 to 1.0 ns | 0.919 to 0.998 ns | 0.822 to 0.905 ns | 0.850 to 0.923 ns |
+| insertion delay, mean | reported | 3.032 ns slow, 1.398 ns fast | 3.145 ns slow, 1.445 ns fast | 3.227 ns slow, 1.462 ns fast |
 | starting utilization | 49%, revision B nearest 55% | 48.89% | 48.89% | 54.96% (411 rows) |
 | die area | at most 4,687,200 um2 | 4,687,145 um2 | 4,687,145 um2 | 4,175,979 um2 |
-| revision comparison | pins as required, outlines as required | | passed (`make compare`, eco2-11 against eco2-11 revb) | |
-| power | reported | 135.2 mW | 135.4 mW | 134.7 mW |
-| wire | reported | 5,434,471 um | 5,452,891 um | 5,563,373 um |
+| revision comparison | pins as required, outlines as required | | passed (`make compare`, eco4-11 against eco4-11 revb) | |
+| power | reported | 135.2 mW | 135.8 mW | 135.1 mW |
+| wire | reported | 5,434,471 um | 5,456,300 um | 5,567,200 um |
 | coverage | 90% lines and branches | 99.9% and 99.86% | | |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | | |
 | `bench_row_cycles` | <= 270 | 267 | | |
 | row bound, every row of every run | within the stated bound | passed | | |
 | size | about 31,000 cells, at most 1.5 x 62,000 | 73,882 synthesized cells | | |
-| scan shift, every chain | no mismatch | | passed on the routed netlist | |
+| scan shift, every chain | no mismatch | | passed on the routed netlist | passed on the routed netlist |
 | four-state reset | no unknown control output | passed (`make reset-x`) | | |
 
 ## Tools
@@ -137,13 +146,13 @@ revision comparison.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, the committed cases against the model, the view checks on their test inputs, `signoff` lock, design and bench, mutants and coverage, the four-state reset check, the flow through global placement with its floorplan and scan checks, the scan shift simulation of the scan netlist, and `signoff --early` on the placed database |
-| `make signoff` | from a clean build folder: both outlines to GDS with both ECO rounds (revision B beside the base), for each the floorplan check, the clock report, the scan shift simulation of the routed netlist and its abstract, then the four-state reset check, the comparison of the two abstracts, and the whole `signoff` run on each configuration with its figures recorded |
+| `make signoff` | from a clean build folder: both outlines to GDS with four ECO rounds (revision B beside the base), for each the floorplan check, the clock report, the scan shift simulation of the routed netlist and its abstract, then the four-state reset check, the comparison of the two abstracts, and the whole `signoff` run on each configuration with its figures recorded |
 | `make release` | `make signoff` from an empty build folder with sign-off's release bars (`--release`) |
 | `make model-test` | the reference model's tests |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff` lock, design and bench on the RTL |
 | `make mutants` | `signoff` mutants and coverage |
-| `make synth scan floorplan place cts grt route final eco eco2` | flow stages; `REVISION=revb` for the second outline. `eco` repairs the routed database with extracted parasitics and routes it again, as the flow variant `base_eco` (or `revb_eco`); `eco2` is the second round on that result, with the register clock balanced on the extracted tree (`base_eco2`, `revb_eco2`), which sign-off judges |
+| `make synth scan floorplan place cts grt route final eco eco2 eco3 eco4` | flow stages; `REVISION=revb` for the second outline. `eco` repairs the routed database with extracted parasitics and routes it again, as the flow variant `base_eco` (or `revb_eco`); `eco2`, `eco3` and `eco4` are later rounds, each on the round before, with late clock subtrees sped up and the register clock balanced on the extracted tree (`base_eco2` to `base_eco4`); sign-off judges `base_eco4` and `revb_eco4` |
 | `make eco-incremental` | a trial ECO that reroutes only the nets that it changed; it does not converge yet and is not part of `make signoff` |
 | `make clock-report` | skew, insertion delay, port registers and SRAM lead from the routed database, at the slow and fast corners |
 | `make scan-shift`, `make scan-shift-final` | flushes every scan chain of the scan netlist or of the routed netlist |
