@@ -55,29 +55,34 @@ early: $(PLACED_ODB)
 
 # Sign-off level: both outlines to GDS with their ECOs, revision B placed
 # beside the base once the base's global placement exists (its floorplan
-# check compares pins with the base), the own checks of each, the comparison
-# of their abstracts, then the sign-off command on each with its figures
-# recorded. Every check runs, and the target fails if any failed.
+# check compares pins with the base), the own checks of each and the sign-off
+# command on each with its figures recorded, each outline's sign-off as soon
+# as its own flow ends, then the four-state reset check and the comparison of
+# their abstracts. Every check runs, and the target fails if any failed.
 BASE_PLACE = $(BINNER_BUILD)/results/ihp-sg13g2/binner/base/3_place.odb
 REVB_LOG = $(BINNER_BUILD)/revb_signoff.log
 SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) $(BASE_PLACE) REVISION=base
-	failed=""; \
-	{ $(MAKE) revision-signoff REVISION=revb > $(REVB_LOG) 2>&1; echo $$? > $(REVB_LOG).status; } & \
+	rm -f $(REVB_LOG).status; failed=""; \
+	{ revb_failed=""; \
+	  $(MAKE) revision-signoff REVISION=revb || revb_failed="$$revb_failed revb"; \
+	  $(MAKE) signoff-run-revb || revb_failed="$$revb_failed signoff-run-revb"; \
+	  echo "$$revb_failed" > $(REVB_LOG).status; } > $(REVB_LOG) 2>&1 & \
 	$(MAKE) revision-signoff REVISION=base || failed="$$failed base"; \
+	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
 	wait; \
 	tail -n 30 $(REVB_LOG); \
-	test "$$(cat $(REVB_LOG).status)" = 0 || failed="$$failed revb"; \
+	test -f $(REVB_LOG).status || failed="$$failed revb-status"; \
+	failed="$$failed $$(cat $(REVB_LOG).status 2>/dev/null)"; \
 	$(MAKE) reset-x || failed="$$failed reset-x"; \
 	$(MAKE) compare || failed="$$failed compare"; \
-	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
-	$(MAKE) signoff-run-revb || failed="$$failed signoff-run-revb"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	failed="$$(echo $$failed)"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed: $$failed"; exit 1; fi
 
 # One outline through its ECO and its own checks
 revision-signoff:
-	failed=""; \
+	rm -f $(REVB_LOG).status; failed=""; \
 	$(MAKE) eco4 REVISION=$(REVISION) || failed="$$failed eco4"; \
 	for check in check-floorplan clock-report scan-shift-final abstract; do \
 	  $(MAKE) $$check REVISION=$(REVISION) || failed="$$failed $$check"; \
