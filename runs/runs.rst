@@ -398,19 +398,6 @@ core grid with Metal5 straps.
      - 0
      - 0 router markers; decks: no marker in the main rules
      - 133 cells added, 9 resized
-
-The records: First placements (place-1 to place-3), Clock tree and the SRAM
-branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
-revision B trial and the first sign-off run), Row gaps and the routed ECO
-(place-8 to eco-8 and revb-8), First hand-off views (the views of eco-8
-and the comparison with revb-7), Global-route estimate against extraction
-(route-8's databases timed again, with the wire parasitics that later runs
-use), Register placement at the SRAM and port pins (place-r0 to grt-r1 and
-place-d1), Clock tree balance across the channels and the unit gates
-(cts-9a to cts-9d, and cts-11a to cts-11e on the placements of the current
-RTL), ECO on extracted parasitics (eco-9), Exact column order and the second
-closure pass (place-10 to eco-10 and route-10 revb), and ECO by resizing, and
-the clock balance on the routed tree (eco-11 and eco2-11 of both outlines).
    * - eco3-11
      - a2a2e60, on eco2-11
      - ECO third round, GDS
@@ -483,3 +470,100 @@ the clock balance on the routed tree (eco-11 and eco2-11 of both outlines).
      - 0
      - 0 router markers
      - 
+   * - place-13
+     - a2a2e60, fresh run (full-13)
+     - detailed placement
+     - -0.141
+     - -0.762
+     - -0.238
+     - not routed
+     - not routed
+     - 
+   * - cts-13
+     - a2a2e60, full-13
+     - clock tree and repair
+     - 0.072
+     - 0.000
+     - 0.027
+     - not routed
+     - not routed
+     - 126 delay cells
+   * - grt-13
+     - a2a2e60, full-13
+     - global route and repair
+     - -0.971 (estimate)
+     - -18.4
+     - 
+     - 0
+     - not routed
+     - 
+   * - route-13
+     - a2a2e60, full-13
+     - detailed route, GDS
+     - -1.823 (ECO step, extracted)
+     - -38.9
+     - -0.054
+     - 0
+     - 0 router markers
+     - 
+   * - eco-13
+     - a2a2e60, on route-13
+     - ECO first round, stopped in its detailed route
+     - -1.489 (ECO step, before the reroute)
+     - -31.9
+     - 
+     - 
+     - 
+     - 151 cells added, 112 resized
+   * - place-13 revb
+     - a2a2e60, full-13
+     - detailed placement
+     - -0.171
+     - -1.533
+     - -0.273
+     - not routed
+     - not routed
+     - 
+   * - cts-13 revb
+     - a2a2e60, full-13
+     - clock tree and repair
+     - -0.008
+     - -0.008
+     - 0.009
+     - not routed
+     - not routed
+     - 275 delay cells
+   * - grt-13 revb
+     - a2a2e60, full-13
+     - global route and repair
+     - -0.095 (estimate)
+     - 
+     - 
+     - 0
+     - not routed
+     - 
+   * - route-13 revb
+     - a2a2e60, full-13
+     - detailed route, GDS
+     - -0.657 (ECO step, extracted)
+     - -6.03
+     - 0.011
+     - 0
+     - 0 router markers
+     - 
+
+The records: First placements (place-1 to place-3), Clock tree and the SRAM
+branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
+revision B trial and the first sign-off run), Row gaps and the routed ECO
+(place-8 to eco-8 and revb-8), First hand-off views (the views of eco-8
+and the comparison with revb-7), Global-route estimate against extraction
+(route-8's databases timed again, with the wire parasitics that later runs
+use), Register placement at the SRAM and port pins (place-r0 to grt-r1 and
+place-d1), Clock tree balance across the channels and the unit gates
+(cts-9a to cts-9d, and cts-11a to cts-11e on the placements of the current
+RTL), ECO on extracted parasitics (eco-9), Exact column order and the second
+closure pass (place-10 to eco-10 and route-10 revb), and ECO by resizing, and
+the clock balance on the routed tree (eco-11 and eco2-11 of both outlines),
+ECO margins for the reroute, late clock subtrees, and a fresh run (eco3-11,
+eco4-11 and full-12), and A release run from an empty build folder, and clip
+lane 3 across the middle row (full-13).

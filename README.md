@@ -61,12 +61,16 @@ Open:
 - Revision B's one capacitance pin above.
 - The figures above come from four ECO rounds on route-10, run at four
   different flow commits (eco-11 at 8baf506, eco2-11 at 7af2e37, eco3-11 at
-  5b945cd, eco4-11 at 7969090, the third and fourth at 4 threads). One
-  `make signoff` from an empty build folder (run full-12) did not repeat
-  route-10: its placement read -0.581 ns against place-10's -0.192 ns, its
-  routed database -1.102 ns, and its first ECO round left -0.681 ns on clip
-  lane 1. Release 1.0 has therefore not been made: the front end still has
-  to repeat a placement that the ECO rounds can close.
+  5b945cd, eco4-11 at 7969090, the third and fourth at 4 threads). Two runs
+  from an empty build folder did not repeat route-10. In full-12 the base
+  placed at -0.581 ns. In full-13 (`make release` at commit c6cdccd, run
+  record A release run from an empty build folder, and clip lane 3 across the
+  middle row) the base placed at -0.141 ns, but clip lane 3 lay on both sides
+  of the middle SRAM row, and its paths, which cross that row three times,
+  read -0.971 ns at global route; revision B read -0.095 ns there. full-13
+  was stopped in its ECO rounds: each round routes the whole design again,
+  so four rounds and sign-off take longer than one working session. Release
+  1.0 has therefore not been made.
 - The hand-off views were written from eco4-11 of both outlines and read
   back by `make views-check`; revision B's are views of a database that is
   not signed off.
@@ -146,7 +150,7 @@ revision comparison.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, the committed cases against the model, the view checks on their test inputs, `signoff` lock, design and bench, mutants and coverage, the four-state reset check, the flow through global placement with its floorplan and scan checks, the scan shift simulation of the scan netlist, and `signoff --early` on the placed database |
-| `make signoff` | from a clean build folder: both outlines to GDS with four ECO rounds (revision B beside the base), for each the floorplan check, the clock report, the scan shift simulation of the routed netlist and its abstract, then the four-state reset check, the comparison of the two abstracts, and the whole `signoff` run on each configuration with its figures recorded |
+| `make signoff` | from a clean build folder: both outlines to GDS with four ECO rounds (revision B beside the base), for each the floorplan check, the clock report, the scan shift simulation of the routed netlist, its abstract and then the whole `signoff` run on its configuration with its figures recorded (the two outlines side by side), then the four-state reset check and the comparison of the two abstracts. From an empty build folder it takes longer than one working session (run record A release run from an empty build folder, and clip lane 3 across the middle row); run again in the same checkout and build folder, it takes up the stages that exist and runs the fourth ECO round and what follows it again (a new checkout has newer file dates, and the placement and scan netlist rules, which go by dates, then run again) |
 | `make release` | `make signoff` from an empty build folder with sign-off's release bars (`--release`) |
 | `make model-test` | the reference model's tests |
 | `make cases` | regenerates `tests/cases/` from the reference model |
