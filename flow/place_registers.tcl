@@ -300,3 +300,23 @@ set over [report_distances $registers "Register distances as placed (um, pin to 
 if {$over > 0} {
   utl::error FLW 942 "$over registers lie beyond their reach"
 }
+
+# No cell between row_table_1 and row_table_0 during global placement: a
+# clip lane placed there straddles row M, whose macros block Metal1 to
+# Metal4, and its paths cross the row through the gap west of row_table_1
+# (full-13: clip lane 3, -0.971 ns at global route; with this blockage, run
+# exp-block, -0.249 ns on another path; run record A release run from an
+# empty build folder, and clip lane 3 across the middle row). The box is the
+# space between the two macros, rounded down to whole microns, and
+# flow/connect_supplies.tcl removes it after global placement.
+set lane_block [ord::get_db_block]
+set lower_box [[$lane_block findInst row_table_1.sram] getBBox]
+set upper_box [[$lane_block findInst row_table_0.sram] getBBox]
+set lane_dbu [$lane_block getDbUnitsPerMicron]
+set lane_box {}
+foreach value [list [expr {max([$lower_box xMin], [$upper_box xMin])}] [$lower_box yMax] \
+                   [expr {min([$lower_box xMax], [$upper_box xMax])}] [$upper_box yMin]] {
+  lappend lane_box [expr {int(floor(double($value) / $lane_dbu)) * $lane_dbu}]
+}
+set ::binner_gp_blockage [odb::dbBlockage_create $lane_block {*}$lane_box NULL]
+puts "Global placement blockage between row_table_1 and row_table_0: [lmap v $lane_box {expr {$v / $lane_dbu}}] um"
