@@ -635,7 +635,11 @@ its east end, and gaps of 40 um filled up in global routing, which sent
 several hundred nets round the east end of the row (run route-7). The gaps
 keep soft blockages, so that they stay free for these wires. The entering
 stream crosses row M through the gap between ``seg_store_1`` and ``link_1``,
-with a register at each end.
+with a register at each end. During global placement the space between
+``row_table_1`` and ``row_table_0`` is blocked, so that no clip lane lies
+on both sides of row M there (run record A release run from an empty build
+folder, and clip lane 3 across the middle row); the blockage is removed
+after global placement, and later buffers may use that space.
 
 Pins: west pins in the corridor's lower half, east pins between y = 230 and
 560 um, ``clk`` and ``rst_n`` in the gap of row S, scan and memory-test pins

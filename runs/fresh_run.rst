@@ -128,8 +128,8 @@ The three long stages take about 5 ns of the path's 8.2 ns. The lane's
 registers that sit below the row are those whose next state the strip
 emitter's back-pressure enables, which comes from the lower channel.
 
-Three trials on full-13's database, judged at placement or global route,
-did not help:
+Three trials on full-13's floorplan, judged at placement or global route;
+the first two did not help:
 
 - A placement region for the four lanes in the upper channel's east part
   (x 1,461 to 2,630 um, y 1,066 to 1,556 um), given to the global placer as
@@ -150,11 +150,23 @@ did not help:
   mostly to the open column east of row M, and lane 2 split instead (280
   cells below row M and 1,464 above it within its span). Setup at detailed
   placement read -0.587 ns, on the piece sort's ``column1`` to
-  ``jump_heads``, which the lanes now crowd; TRIAL_GRT
+  ``jump_heads``, which the lanes now crowd. After the tree (+0.102 ns,
+  spread 0.232 ns slow and 0.247 ns fast) the global route had no overflow
+  and read -0.249 ns, TNS -0.26 ns, on one path (``u_entry_sort``
+  ``descriptor_read[0]`` to ``active_1``'s ``A_MEN``), with the next at
+  -0.011 ns on lane 1 (the flow's global-route estimate, read by a scratch
+  script), against full-13's -0.971 ns and TNS -18.4 ns.
 
-None of the trials is in the flow. The architecture puts the clip lanes in the
-lower channel; in full-13 the placer put them in the upper one, so that the
-lane outputs and the back-pressure cross row M.
+The third is now in the flow (commit e767b19): ``flow/place_registers.tcl``
+blocks the space between ``row_table_1`` and ``row_table_0``, rounded down to
+whole microns, before global placement, and ``flow/connect_supplies.tcl``
+removes the blockage after it. On the base this is exp-block's box; on
+revision B it is x 1,451 to 2,154 um, y 956 to 1,427 um. Revision B has not
+been placed with it, and neither outline has been routed with it. The
+architecture puts the clip lanes in the lower channel; in full-13 the placer
+put them in the upper one, so that the lane outputs and the back-pressure
+cross row M; with the blockage lane 3 lies below row M and lanes 0 and 1
+east of it, but lane 2 still spans it.
 
 Time
 ----
@@ -211,3 +223,6 @@ What this does not show
   reroute; with gains of that size, four rounds would not close it, and the
   rounds after it were not run. Revision B's round did not reach its report.
 - Why the base's placement differs from place-10's.
+- The blockage is one trial on one outline, judged at global route; with
+  it the base's placement read -0.587 ns on the piece sort, lane 2 still
+  spans row M, and no route, ECO or sign-off has run with it.

@@ -552,6 +552,17 @@ core grid with Metal5 straps.
      - 0 router markers
      - 
 
+   * - exp-block
+     - a2a2e60, on full-13's floorplan
+     - global route and repair, with the blockage between row_table_1 and
+       row_table_0 during global placement
+     - -0.249 (estimate; -0.587 at detailed placement, +0.102 after the tree)
+     - -0.26
+     - 
+     - 0
+     - not routed
+     - 
+
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
 revision B trial and the first sign-off run), Row gaps and the routed ECO
@@ -566,4 +577,4 @@ closure pass (place-10 to eco-10 and route-10 revb), and ECO by resizing, and
 the clock balance on the routed tree (eco-11 and eco2-11 of both outlines),
 ECO margins for the reroute, late clock subtrees, and a fresh run (eco3-11,
 eco4-11 and full-12), and A release run from an empty build folder, and clip
-lane 3 across the middle row (full-13).
+lane 3 across the middle row (full-13 and exp-block).

@@ -70,7 +70,11 @@ Open:
   read -0.971 ns at global route; revision B read -0.095 ns there. full-13
   was stopped in its ECO rounds: each round routes the whole design again,
   so four rounds and sign-off take longer than one working session. Release
-  1.0 has therefore not been made.
+  1.0 has therefore not been made. Global placement now runs with the space
+  between `row_table_1` and `row_table_0` blocked (commit e767b19); in a
+  trial on full-13's floorplan (exp-block) the base then read -0.249 ns at
+  global route, but it has not been routed, and revision B has not been
+  placed with it.
 - The hand-off views were written from eco4-11 of both outlines and read
   back by `make views-check`; revision B's are views of a database that is
   not signed off.
