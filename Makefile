@@ -11,7 +11,7 @@ include flow/views.mk
 
 PLACED_ODB = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)/3_3_place_gp.odb
 
-.PHONY: ci test model-test cases cases-check bench mutants early help signoff revision-signoff signoff-run signoff-run-revb release
+.PHONY: ci ci-scan-checks test model-test cases cases-check bench mutants early help signoff revision-signoff signoff-run signoff-run-revb release
 
 help:
 	@echo "make ci          what CI runs: model tests, cases, bench and mutants, flow to global placement, early sign-off"
@@ -26,7 +26,18 @@ help:
 
 test: ci
 
-ci: model-test cases-check views-selftest bench mutants reset-x reset-x-selftest flow-ci scan-shift scan-shift-selftest early
+# The checks of CI, the longer ones side by side: the mutants (8 threads)
+# beside synthesis and the scan netlist (one to two), then the global
+# placement (8) beside the scan shift checks of the scan netlist (two). In
+# turn they took 36 min of CI at commit e767b19, 15 of them global placement.
+ci: model-test cases-check views-selftest bench reset-x reset-x-selftest
+	$(MAKE) -j2 mutants scan
+	$(MAKE) -j2 flow-ci ci-scan-checks
+	$(MAKE) early
+
+ci-scan-checks:
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-selftest
 
 # Reference model
 model-test:

@@ -38,6 +38,42 @@ proc report_state {label} {
 }
 report_state "Routed database"
 
+# A later round whose source already meets every limit keeps it as it is:
+# each round routes every signal net again (about 1.5 to 2 h in full-13), and
+# each reroute leaves new small misses of its own. The limits are sign-off's
+# timing and electrical ones on the flow's constraints (setup and hold slack,
+# slew, capacitance and fanout) and the clock report's register spread and
+# SRAM clock lead, each 20 ps inside the report's bound.
+set second_round [expr {[info exists ::env(BINNER_ECO_ROUND)] && $::env(BINNER_ECO_ROUND) >= 2}]
+proc eco_source_meets_limits {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  lassign [binner_tree_spread] slow_spread fast_spread
+  set registers [binner_mean [binner_register_arrivals]]
+  set leads {}
+  foreach arrival [binner_macro_arrivals] {
+    lappend leads [expr {$registers - $arrival}]
+  }
+  set lead_low [tcl::mathfunc::min {*}$leads]
+  set lead_high [tcl::mathfunc::max {*}$leads]
+  puts [format "ECO source: setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout violations, register spread %.3f ns slow, %.3f ns fast, SRAM clock lead %.3f to %.3f ns" \
+    $setup $hold $electrical $slow_spread $fast_spread $lead_low $lead_high]
+  return [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 && $slow_spread <= 0.23 && $fast_spread <= 0.23 \
+    && $lead_low >= 0.72 && $lead_high <= 0.98}]
+}
+if {$second_round} {
+  source $::env(BINNER_ROOT)/flow/eco_clock.tcl
+  if {[eco_source_meets_limits]} {
+    puts "ECO: the source meets every limit; this round keeps its database"
+    file copy -force $source_dir/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+    exit
+  }
+}
+
 # The repairs below leave margins for the full reroute at the end, which
 # moves each net's wire: in eco2-11 a memory-test read path lost 0.09 ns, and
 # pins that had passed before the reroute read 2 to 4% over their slew and
@@ -59,7 +95,6 @@ foreach inst [$block getInsts] {
 # the next step, which sizes their drivers against it (eco-10 lost 2.1 ns on
 # two repair buffers that were sized against no wire at all).
 set nets_before [eco_net_names]
-set second_round [expr {[info exists ::env(BINNER_ECO_ROUND)] && $::env(BINNER_ECO_ROUND) >= 2}]
 remove_fillers
 global_route -start_incremental
 
@@ -78,7 +113,6 @@ puts "ECO: [eco_size_for_limits 4] drivers resized for slew and capacitance afte
 
 # Second round: balance the register clock on the first round's routed tree
 if {$second_round} {
-  source $::env(BINNER_ROOT)/flow/eco_clock.tcl
   eco_balance_clock $::env(BINNER_ECO_CLOCK_WINDOW) $nets_before
   report_state "Clock balanced"
 }
@@ -91,7 +125,7 @@ repair_timing {*}$setup_sizing
 # Buffering is allowed where resizing leaves a path inside the margin (in
 # eco2-11 it stopped at +0.018 ns against a margin of 0.05 ns, and that path
 # missed after the reroute)
-if {[sta::worst_slack_cmd max] < $setup_margin} {
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   eco_estimate_new_nets $nets_before
   puts "ECO: [eco_size_for_limits 4] drivers resized for slew and capacitance after setup buffering"

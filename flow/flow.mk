@@ -163,7 +163,8 @@ $(ECO4_RESULTS)/6_final.gds:
 # The result that sign-off judges and that the own checks and views read: the
 # fourth round, since each full reroute leaves a few new misses for the next
 # round to mend (run record ECO margins for the reroute, late clock subtrees,
-# and a fresh run)
+# and a fresh run). A round from the second on whose source already meets
+# every limit keeps that database and only writes its reports and GDS.
 FINAL_RESULTS = $(ECO4_RESULTS)
 
 # Trial ECO that keeps the wiring of unchanged nets and reroutes only what it
