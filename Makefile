@@ -93,8 +93,8 @@ signoff:
 
 # One outline through its ECO and its own checks
 revision-signoff:
-	rm -f $(REVB_LOG).status; failed=""; \
-	$(MAKE) eco4 REVISION=$(REVISION) || failed="$$failed eco4"; \
+	failed=""; \
+	$(MAKE) $(FINAL_RESULTS)/6_final.gds REVISION=$(REVISION) || failed="$$failed eco4"; \
 	for check in check-floorplan clock-report scan-shift-final abstract; do \
 	  $(MAKE) $$check REVISION=$(REVISION) || failed="$$failed $$check"; \
 	done; \

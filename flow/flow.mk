@@ -24,10 +24,41 @@ BASE_PLACED = $(BINNER_BUILD)/results/ihp-sg13g2/binner/base/3_3_place_gp.odb
 
 .PHONY: synth scan floorplan place flow-ci check-floorplan FORCE
 
-# Synthesis
+# Content stamps. Each stage's result depends on the result of the stage
+# before it and on a stamp of the committed files that the stage reads; a
+# stamp file is written again only when the content of its files changes, so
+# that a new checkout with the same files takes up a build folder as it is,
+# and a changed file redoes its stage and every stage after it. The files of
+# each stage are listed below, relative to the checkout. The flow's own
+# installation and the kit are not stamped.
+STAMPS = $(BINNER_BUILD)/stamps
+stamp = $(STAMPS)/$(1).sha256
+STAGE_COMMON = flow/config.mk flow/set_rc.tcl $(patsubst $(BINNER_ROOT)/%,%,$(wildcard $(BINNER_ROOT)/constraints/*.sdc))
+STAMP_FILES_synth = $(STAGE_COMMON) flow/synth_units.tcl flow/count_cells.tcl \
+  $(patsubst $(BINNER_ROOT)/%,%,$(wildcard $(BINNER_ROOT)/rtl/*.sv))
+STAMP_FILES_scan = flow/scan_insert.tcl flow/count_cells.tcl
+STAMP_FILES_outline = flow/outline.py
+STAMP_FILES_$(REVISION)/place_gp = $(STAGE_COMMON) \
+  $(addprefix flow/,floorplan.tcl tracks.tcl pdn.tcl place_registers.tcl connect_supplies.tcl check_place.tcl)
+STAMP_FILES_$(REVISION)/place = $(STAGE_COMMON) flow/connect_supplies.tcl flow/report_place.tcl
+STAMP_FILES_$(REVISION)/cts = $(STAGE_COMMON) flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrivals.tcl
+STAMP_FILES_$(REVISION)/grt = $(STAGE_COMMON) flow/pre_global_route.tcl flow/fastroute.tcl flow/macro_antennas.tcl
+STAMP_FILES_$(REVISION)/route = $(STAGE_COMMON)
+STAMP_FILES_$(REVISION)/final = $(STAGE_COMMON)
+STAMP_FILES_$(REVISION)/eco = $(STAGE_COMMON) \
+  $(addprefix flow/,eco.tcl eco_clock.tcl eco_detours.tcl eco_sizing.tcl clock_arrivals.tcl)
+
+$(STAMPS)/%.sha256: FORCE
+	@test -n "$(STAMP_FILES_$*)" || { echo "stamp $*: no files listed"; exit 1; }
+	@mkdir -p $(@D); cd $(BINNER_ROOT) && sha256sum $(STAMP_FILES_$*) > $@.$$$$ && \
+	  if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; echo "stamp $*: inputs changed"; fi
+
+# Synthesis, whose results are cleared first so that the flow's own date
+# rules do not keep them
 synth: $(SYNTH_RESULTS)/1_2_yosys.v
 
-$(SYNTH_RESULTS)/1_2_yosys.v: FORCE
+$(SYNTH_RESULTS)/1_2_yosys.v: $(call stamp,synth)
+	rm -rf $(SYNTH_RESULTS)
 	$(ORFS_SYNTH) synth
 	$(ORFS_SYNTH) run RUN_SCRIPT=$(BINNER_ROOT)/flow/count_cells.tcl RUN_LOG_NAME_STEM=count_cells \
 	  BINNER_NETLIST=$@ BINNER_CELL_REPORT=$(BINNER_BUILD)/synth_cells.txt
@@ -35,21 +66,19 @@ $(SYNTH_RESULTS)/1_2_yosys.v: FORCE
 # Scan netlist, placed by both revisions
 scan: $(SCAN_BUILD)/binner_scan.v
 
-$(SCAN_BUILD)/binner_scan.v: $(SYNTH_RESULTS)/1_2_yosys.v $(BINNER_ROOT)/flow/scan_insert.tcl
+$(SCAN_BUILD)/binner_scan.v: $(SYNTH_RESULTS)/1_2_yosys.v $(call stamp,scan)
 	$(ORFS_SYNTH) run RUN_SCRIPT=$(BINNER_ROOT)/flow/scan_insert.tcl RUN_LOG_NAME_STEM=scan_insert \
 	  BINNER_SCAN=$(SCAN_BUILD)
 	$(ORFS_SYNTH) run RUN_SCRIPT=$(BINNER_ROOT)/flow/count_cells.tcl RUN_LOG_NAME_STEM=count_scan_cells \
 	  BINNER_NETLIST=$@ BINNER_CELL_REPORT=$(SCAN_BUILD)/scan_cells.txt
 
 # Outline from the scan netlist's cell area
-$(REVISION_BUILD)/outline.mk: $(SCAN_BUILD)/binner_scan.v $(BINNER_ROOT)/flow/outline.py
+$(REVISION_BUILD)/outline.mk: $(SCAN_BUILD)/binner_scan.v $(call stamp,outline)
 	mkdir -p $(REVISION_BUILD)
 	python3 $(BINNER_ROOT)/flow/outline.py $(SCAN_BUILD)/binner_scan.area $(REVISION) $@
 
-# Settings and scripts that the floorplan and placement read
-PLACE_INPUTS = $(REVISION_BUILD)/outline.mk $(SCAN_BUILD)/binner_scan.v \
-  $(addprefix $(BINNER_ROOT)/flow/,config.mk floorplan.tcl tracks.tcl pdn.tcl place_registers.tcl connect_supplies.tcl check_place.tcl) \
-  $(wildcard $(BINNER_ROOT)/constraints/*.sdc)
+# What the floorplan and placement read
+PLACE_INPUTS = $(REVISION_BUILD)/outline.mk $(SCAN_BUILD)/binner_scan.v $(call stamp,$(REVISION)/place_gp)
 
 # Floorplan, macros, pins and power grid. The flow's own targets would copy
 # the scan netlist again on every call and redo each stage after it, so the
@@ -81,20 +110,21 @@ place: check-floorplan
 	$(ORFS_REVISION) run RUN_SCRIPT=$(BINNER_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 	  BINNER_REPORT=$(REVISION_BUILD)/place_timing.txt
 
-# Each stage below reruns when asked by name, and is built when missing
-$(REVISION_RESULTS)/3_place.odb:
+# Each stage below reruns when asked by name, and is built when it is
+# missing, when the stage before it is newer or when its stamp changed
+$(REVISION_RESULTS)/3_place.odb: $(REVISION_RESULTS)/3_3_place_gp.odb $(call stamp,$(REVISION)/place)
 	$(MAKE) place REVISION=$(REVISION)
 
-$(REVISION_RESULTS)/4_cts.odb:
+$(REVISION_RESULTS)/4_cts.odb: $(REVISION_RESULTS)/3_place.odb $(call stamp,$(REVISION)/cts)
 	$(MAKE) cts REVISION=$(REVISION)
 
-$(REVISION_RESULTS)/5_1_grt.odb:
+$(REVISION_RESULTS)/5_1_grt.odb: $(REVISION_RESULTS)/4_cts.odb $(call stamp,$(REVISION)/grt)
 	$(MAKE) grt REVISION=$(REVISION)
 
-$(REVISION_RESULTS)/5_route.odb:
+$(REVISION_RESULTS)/5_route.odb: $(REVISION_RESULTS)/5_1_grt.odb $(call stamp,$(REVISION)/route)
 	$(MAKE) route REVISION=$(REVISION)
 
-$(REVISION_RESULTS)/6_final.gds:
+$(REVISION_RESULTS)/6_final.gds: $(REVISION_RESULTS)/5_route.odb $(call stamp,$(REVISION)/final)
 	$(MAKE) final REVISION=$(REVISION)
 
 # Clock tree, with the SRAM branch and the repair that follows it
@@ -123,7 +153,7 @@ eco: | $(REVISION_RESULTS)/6_final.gds
 	  BINNER_ECO_SOURCE=$(REVISION_RESULTS)
 	$(ORFS_ECO) do-6_report do-gds
 
-$(ECO_RESULTS)/6_final.gds:
+$(ECO_RESULTS)/6_final.gds: $(REVISION_RESULTS)/6_final.gds $(call stamp,$(REVISION)/eco)
 	$(MAKE) eco REVISION=$(REVISION)
 
 # Later ECO rounds, each on the routed database of the round before: they
@@ -144,20 +174,20 @@ endef
 eco2: | $(ECO_RESULTS)/6_final.gds
 	$(call eco_round,2,$(ECO_RESULTS))
 
-$(ECO2_RESULTS)/6_final.gds:
+$(ECO2_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) eco2 REVISION=$(REVISION)
 
 eco3: | $(ECO2_RESULTS)/6_final.gds
 	$(call eco_round,3,$(ECO2_RESULTS))
 
-$(ECO3_RESULTS)/6_final.gds:
+$(ECO3_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds
 	$(MAKE) eco3 REVISION=$(REVISION)
 
 ECO4_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco4
 eco4: | $(ECO3_RESULTS)/6_final.gds
 	$(call eco_round,4,$(ECO3_RESULTS))
 
-$(ECO4_RESULTS)/6_final.gds:
+$(ECO4_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 	$(MAKE) eco4 REVISION=$(REVISION)
 
 # The result that sign-off judges and that the own checks and views read: the

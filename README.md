@@ -154,7 +154,7 @@ revision comparison.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, the committed cases against the model, the view checks on their test inputs, `signoff` lock, design and bench, mutants and coverage, the four-state reset check, the flow through global placement with its floorplan and scan checks, the scan shift simulation of the scan netlist, and `signoff --early` on the placed database |
-| `make signoff` | from a clean build folder: both outlines to GDS with four ECO rounds (revision B beside the base), for each the floorplan check, the clock report, the scan shift simulation of the routed netlist, its abstract and then the whole `signoff` run on its configuration with its figures recorded (the two outlines side by side), then the four-state reset check and the comparison of the two abstracts. From an empty build folder it takes longer than one working session (run record A release run from an empty build folder, and clip lane 3 across the middle row); run again in the same checkout and build folder, it takes up the stages that exist and runs the fourth ECO round and what follows it again (a new checkout has newer file dates, and the placement and scan netlist rules, which go by dates, then run again) |
+| `make signoff` | from a clean build folder: both outlines to GDS with four ECO rounds (revision B beside the base), for each the floorplan check, the clock report, the scan shift simulation of the routed netlist, its abstract and then the whole `signoff` run on its configuration with its figures recorded (the two outlines side by side), then the four-state reset check and the comparison of the two abstracts. From an empty build folder it takes longer than one working session (run record A release run from an empty build folder, and clip lane 3 across the middle row); run again on a build folder that it left, from the same or a new checkout, it takes up the stages whose inputs are unchanged and runs the rest. From the second ECO round on, a round whose source already meets every limit keeps that database |
 | `make release` | `make signoff` from an empty build folder with sign-off's release bars (`--release`) |
 | `make model-test` | the reference model's tests |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -172,4 +172,7 @@ revision comparison.
 
 `build/` holds everything that is built. It can be a link to a cache folder.
 A flow stage named on the command line is run again; a stage that a later
-one needs is built when it is missing.
+one needs is built when it is missing, when the stage before it is newer, or
+when the content of the committed files that it reads has changed (their
+stamps in `build/flow/stamps/`, `flow/flow.mk`). File dates alone redo
+nothing, so a new checkout takes up the build folder as it is.
