@@ -11,7 +11,7 @@ include flow/views.mk
 
 PLACED_ODB = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)/3_3_place_gp.odb
 
-.PHONY: ci ci-scan-checks test model-test cases cases-check bench mutants early help signoff revision-signoff signoff-run signoff-run-revb release
+.PHONY: ci ci-pair ci-scan-checks test model-test cases cases-check bench mutants early help signoff revision-signoff signoff-run signoff-run-revb release
 
 help:
 	@echo "make ci          what CI runs: model tests, cases, bench and mutants, flow to global placement, early sign-off"
@@ -30,10 +30,23 @@ test: ci
 # beside synthesis and the scan netlist (one to two), then the global
 # placement (8) beside the scan shift checks of the scan netlist (two). In
 # turn they took 36 min of CI at commit e767b19, 15 of them global placement.
+# Each pair runs as two make processes, since the flow's own make runs its
+# steps in parallel under a shared job server; the second of each pair
+# writes to a log of its own, shown when it ends.
+CI_LOGS = build/ci-logs
 ci: model-test cases-check views-selftest bench reset-x reset-x-selftest
-	$(MAKE) -j2 mutants scan
-	$(MAKE) -j2 flow-ci ci-scan-checks
+	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory ci-pair CI_FIRST=scan CI_SECOND=mutants
+	$(MAKE) --no-print-directory ci-pair CI_FIRST=flow-ci CI_SECOND=ci-scan-checks
 	$(MAKE) early
+
+ci-pair:
+	$(MAKE) $(CI_SECOND) > $(CI_LOGS)/$(CI_SECOND).log 2>&1 & second=$$!; \
+	$(MAKE) $(CI_FIRST); first_status=$$?; \
+	wait $$second; second_status=$$?; \
+	echo "== make $(CI_SECOND) (its log)"; cat $(CI_LOGS)/$(CI_SECOND).log; \
+	echo "ci: make $(CI_FIRST) exited $$first_status, make $(CI_SECOND) exited $$second_status"; \
+	test $$first_status -eq 0 && test $$second_status -eq 0
 
 ci-scan-checks:
 	$(MAKE) scan-shift
