@@ -12,22 +12,15 @@ set block [ord::get_db_block]
 source $::env(BINNER_ROOT)/flow/eco_detours.tcl
 source $::env(BINNER_ROOT)/flow/eco_sizing.tcl
 
-# Extract, and scale the capacitance for each corner as sign-off does (max
-# RC at the slow corner, min RC at the fast one, 12% either side)
-define_process_corner -ext_model_index 0 X
-proc read_corner {corner scale} {
-  set scaled $::env(RESULTS_DIR)/eco_$corner.spef
-  exec sed -e "0,/^\\*C_UNIT/s/^\\*C_UNIT .*/*C_UNIT $scale PF/" \
-    $::env(RESULTS_DIR)/eco_extracted.spef > $scaled
-  read_spef -corner $corner $scaled
-}
-proc extract_corners {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco_extracted.spef
-  read_corner slow 1.12
-  read_corner fast 0.88
-}
-extract_corners
+source $::env(BINNER_ROOT)/flow/eco_route.tcl
+
+# Parasitics of the routed source as sign-off extracts them (max RC at the
+# slow corner, min RC at the fast one, 12% either side), written by
+# flow/eco_extract.tcl in a session of its own: extraction rewrites the
+# routed wires in memory, and the router then reads back broken the wires
+# that this step keeps
+source $::env(BINNER_ROOT)/flow/extract_corners.tcl
+read_corners eco_source
 
 proc report_state {label} {
   puts "== $label"
@@ -96,6 +89,7 @@ foreach inst [$block getInsts] {
 # two repair buffers that were sized against no wire at all).
 set nets_before [eco_net_names]
 remove_fillers
+set states_before [eco_cell_states]
 global_route -start_incremental
 
 # Clock nets over the library's fanout limit get a second driver
@@ -178,24 +172,7 @@ foreach inst $firm {
 check_placement -verbose
 global_route -end_incremental
 
-# Route every signal net again from its global route. Given the old wires,
-# the router stopped on those that reach SRAM and port pins off its grid
-# (DRT-1010), and it assigned tracks to every net anyway.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# Route, then repair antennas as the flow does
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
+eco_route $states_before
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Fill the rows again and tie the new cells to the supplies
@@ -213,5 +190,6 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
 
-extract_corners
+extract_corners eco
+read_corners eco
 report_state "After the ECO"

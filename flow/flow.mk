@@ -46,7 +46,8 @@ STAMP_FILES_$(REVISION)/grt = $(STAGE_COMMON) flow/pre_global_route.tcl flow/fas
 STAMP_FILES_$(REVISION)/route = $(STAGE_COMMON)
 STAMP_FILES_$(REVISION)/final = $(STAGE_COMMON)
 STAMP_FILES_$(REVISION)/eco = $(STAGE_COMMON) \
-  $(addprefix flow/,eco.tcl eco_clock.tcl eco_detours.tcl eco_sizing.tcl clock_arrivals.tcl)
+  $(addprefix flow/,eco.tcl eco_extract.tcl extract_corners.tcl eco_route.tcl eco_clock.tcl eco_detours.tcl \
+    eco_sizing.tcl clock_arrivals.tcl)
 
 $(STAMPS)/%.sha256: FORCE
 	@test -n "$(STAMP_FILES_$*)" || { echo "stamp $*: no files listed"; exit 1; }
@@ -149,6 +150,8 @@ final: | $(REVISION_RESULTS)/5_route.odb
 ECO_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco
 ORFS_ECO = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_eco BINNER_REVISION=$(REVISION)
 eco: | $(REVISION_RESULTS)/6_final.gds
+	$(ORFS_ECO) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
+	  BINNER_ECO_SOURCE=$(REVISION_RESULTS)
 	$(ORFS_ECO) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  BINNER_ECO_SOURCE=$(REVISION_RESULTS)
 	$(ORFS_ECO) do-6_report do-gds
@@ -166,6 +169,8 @@ ECO2_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco2
 ECO3_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco3
 ORFS_ECO_ROUND = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_eco$(1) BINNER_REVISION=$(REVISION)
 define eco_round
+	$(call ORFS_ECO_ROUND,$(1)) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
+	  BINNER_ECO_SOURCE=$(2)
 	$(call ORFS_ECO_ROUND,$(1)) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  BINNER_ECO_SOURCE=$(2) BINNER_ECO_ROUND=$(1) BINNER_ECO_CLOCK_WINDOW="$(BINNER_ECO_CLOCK_WINDOW)"
 	$(call ORFS_ECO_ROUND,$(1)) do-6_report do-gds
@@ -197,17 +202,6 @@ $(ECO4_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 # every limit keeps that database and only writes its reports and GDS.
 FINAL_RESULTS = $(ECO4_RESULTS)
 
-# Trial ECO that keeps the wiring of unchanged nets and reroutes only what it
-# changed, in a flow variant of its own. It does not converge yet (run record
-# ECO on extracted parasitics), so make signoff uses the stage above.
-ORFS_ECO_INCREMENTAL = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_eco_incremental BINNER_REVISION=$(REVISION)
-eco-incremental: | $(REVISION_RESULTS)/6_final.gds
-	$(ORFS_ECO_INCREMENTAL) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
-	  BINNER_ECO_SOURCE=$(REVISION_RESULTS)
-	$(ORFS_ECO_INCREMENTAL) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco_incremental.tcl RUN_LOG_NAME_STEM=6_eco \
-	  BINNER_ECO_SOURCE=$(REVISION_RESULTS)
-	$(ORFS_ECO_INCREMENTAL) do-6_report do-gds
-
 # Skew, insertion delay and SRAM lead from the routed database, one corner a session
 CLOCK_REPORT = $(REVISION_BUILD)/clock_report
 clock-report: | $(FINAL_RESULTS)/6_final.gds
@@ -221,7 +215,7 @@ clock-report: | $(FINAL_RESULTS)/6_final.gds
 	done; \
 	exit $$failed
 
-.PHONY: cts grt route final eco eco2 eco3 eco4 eco-incremental clock-report
+.PHONY: cts grt route final eco eco2 eco3 eco4 clock-report
 
 # Picture of the routed layout, committed under runs/
 routed-picture: | $(FINAL_RESULTS)/6_final.gds

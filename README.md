@@ -161,7 +161,6 @@ revision comparison.
 | `make bench` | `signoff` lock, design and bench on the RTL |
 | `make mutants` | `signoff` mutants and coverage |
 | `make synth scan floorplan place cts grt route final eco eco2 eco3 eco4` | flow stages; `REVISION=revb` for the second outline. `eco` repairs the routed database with extracted parasitics and routes it again, as the flow variant `base_eco` (or `revb_eco`); `eco2`, `eco3` and `eco4` are later rounds, each on the round before, with late clock subtrees sped up and the register clock balanced on the extracted tree (`base_eco2` to `base_eco4`); sign-off judges `base_eco4` and `revb_eco4` |
-| `make eco-incremental` | a trial ECO that reroutes only the nets that it changed; it does not converge yet and is not part of `make signoff` |
 | `make clock-report` | skew, insertion delay, port registers and SRAM lead from the routed database, at the slow and fast corners |
 | `make scan-shift`, `make scan-shift-final` | flushes every scan chain of the scan netlist or of the routed netlist |
 | `make reset-x` | the four-state reset simulation of the RTL |
