@@ -562,6 +562,88 @@ core grid with Metal5 straps.
      - 0
      - not routed
      - 
+   * - place-14
+     - a2a2e60, fresh run (full-14), with the placement blockage
+     - detailed placement
+     - -0.899
+     - -6.358
+     - -0.280
+     - not routed
+     - not routed
+     - 
+   * - cts-14
+     - a2a2e60, full-14
+     - clock tree and repair
+     - 0.102
+     - 0.000
+     - 0.022
+     - not routed
+     - not routed
+     - 123 delay cells
+   * - grt-14
+     - a2a2e60, full-14
+     - global route and repair
+     - 0.033 (flow report)
+     - 0
+     - 
+     - 0
+     - not routed
+     - 
+   * - route-14
+     - a2a2e60, full-14
+     - detailed route, GDS
+     - -0.189 (ECO step, extracted)
+     - -1.881
+     - -0.104
+     - 0
+     - 0 router markers
+     - 
+   * - eco-14
+     - a2a2e60, on route-14, ECO step of commit 8a0adde
+     - ECO first round, partial route
+     - 0.037 (ECO step, before routing)
+     - 0.000
+     - 0.018
+     - 
+     - 62 router markers after the partial route; stopped in the full
+       reroute
+     - 147 cells added, 76 resized
+   * - place-14 revb
+     - a2a2e60, full-14
+     - detailed placement
+     - -0.337
+     - -8.136
+     - -0.278
+     - not routed
+     - not routed
+     - 
+   * - cts-14 revb
+     - a2a2e60, full-14
+     - clock tree and repair
+     - 0.081
+     - 
+     - 0.022
+     - not routed
+     - not routed
+     - 148 delay cells
+   * - grt-14 revb
+     - a2a2e60, full-14
+     - global route and repair
+     - -0.234 (flow report)
+     - -6.61
+     - 
+     - 0
+     - not routed
+     - 
+   * - route-14 revb
+     - a2a2e60, full-14
+     - detailed route, GDS
+     - -0.10 (flow report, extracted)
+     - -0.10
+     - 
+     - 0
+     - 0 router markers, 1 antenna violation left
+     - 
 
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
@@ -577,4 +659,6 @@ closure pass (place-10 to eco-10 and route-10 revb), and ECO by resizing, and
 the clock balance on the routed tree (eco-11 and eco2-11 of both outlines),
 ECO margins for the reroute, late clock subtrees, and a fresh run (eco3-11,
 eco4-11 and full-12), and A release run from an empty build folder, and clip
-lane 3 across the middle row (full-13 and exp-block).
+lane 3 across the middle row (full-13 and exp-block), and A release run with
+the placement blockage, and content stamps (full-14, eco-14 and the
+exp-reroute trials).

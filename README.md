@@ -61,25 +61,36 @@ Open:
 - Revision B's one capacitance pin above.
 - The figures above come from four ECO rounds on route-10, run at four
   different flow commits (eco-11 at 8baf506, eco2-11 at 7af2e37, eco3-11 at
-  5b945cd, eco4-11 at 7969090, the third and fourth at 4 threads). Two runs
-  from an empty build folder did not repeat route-10. In full-12 the base
-  placed at -0.581 ns. In full-13 (`make release` at commit c6cdccd, run
-  record A release run from an empty build folder, and clip lane 3 across the
-  middle row) the base placed at -0.141 ns, but clip lane 3 lay on both sides
-  of the middle SRAM row, and its paths, which cross that row three times,
-  read -0.971 ns at global route; revision B read -0.095 ns there. full-13
-  was stopped in its ECO rounds: each round routes the whole design again,
-  so four rounds and sign-off take longer than one working session. Release
-  1.0 has therefore not been made. Global placement now runs with the space
-  between `row_table_1` and `row_table_0` blocked (commit e767b19); in a
-  trial on full-13's floorplan (exp-block) the base then read -0.249 ns at
-  global route, but it has not been routed, and revision B has not been
-  placed with it.
+  5b945cd, eco4-11 at 7969090, the third and fourth at 4 threads). No run
+  from an empty build folder has reached a verdict: each takes longer than
+  one working session, so release 1.0 has not been made. In full-13 (run
+  record A release run from an empty build folder, and clip lane 3 across
+  the middle row) clip lane 3 straddled the middle SRAM row and the base
+  read -0.971 ns at global route. Global placement now runs with the space
+  between `row_table_1` and `row_table_0` blocked (commit e767b19). In
+  full-14 (`make release` at commit d8b0fc0, run record A release run with
+  the placement blockage, and content stamps) the base read +0.033 ns at
+  global route and -0.189 ns routed (ECO step, slow capacitance x 1.12),
+  against -1.823 ns in full-13; revision B read -0.234 ns at global route
+  on a piece sort path and -0.10 ns routed (flow report), with no ECO
+  round ended. Neither outline has an ECO result from full-14.
+- The ECO step now routes again only what it changed, every clock net and
+  the nets beside changed cells, and keeps every other wire (commit
+  8a0adde); where that leaves router markers it routes every net again, as
+  each round did before. Its first round on full-14's base (eco-14) repaired
+  the routed database to +0.037 ns of setup and +0.018 ns of hold before
+  routing, but its partial route of 8,606 nets stopped at 62 router markers
+  (Metal2 spacing and shorts between signal nets) after 1 h 28 min, no
+  faster than a full route, and the full reroute that followed was ended
+  with the working session.
+- A later `make signoff` takes up a build folder from a new checkout: each
+  stage is redone only when the stage before it or the content of the files
+  that it reads changed (commit d8b0fc0). From the second ECO round on, a
+  round whose source meets every limit keeps it without routing (commit
+  b545c73).
 - The hand-off views were written from eco4-11 of both outlines and read
   back by `make views-check`; revision B's are views of a database that is
   not signed off.
-- The ECO that reroutes only what it changed (`make eco-incremental`) does
-  not converge yet.
 - Five mutants survive; the verification document argues from the RTL why
   no port can show them.
 
@@ -160,7 +171,7 @@ revision comparison.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff` lock, design and bench on the RTL |
 | `make mutants` | `signoff` mutants and coverage |
-| `make synth scan floorplan place cts grt route final eco eco2 eco3 eco4` | flow stages; `REVISION=revb` for the second outline. `eco` repairs the routed database with extracted parasitics and routes it again, as the flow variant `base_eco` (or `revb_eco`); `eco2`, `eco3` and `eco4` are later rounds, each on the round before, with late clock subtrees sped up and the register clock balanced on the extracted tree (`base_eco2` to `base_eco4`); sign-off judges `base_eco4` and `revb_eco4` |
+| `make synth scan floorplan place cts grt route final eco eco2 eco3 eco4` | flow stages; `REVISION=revb` for the second outline. `eco` repairs the routed database with extracted parasitics and routes again what it changed, every clock net and the nets beside changed cells (every net where that leaves router markers), as the flow variant `base_eco` (or `revb_eco`); `eco2`, `eco3` and `eco4` are later rounds, each on the round before, with late clock subtrees sped up and the register clock balanced on the extracted tree (`base_eco2` to `base_eco4`); sign-off judges `base_eco4` and `revb_eco4` |
 | `make clock-report` | skew, insertion delay, port registers and SRAM lead from the routed database, at the slow and fast corners |
 | `make scan-shift`, `make scan-shift-final` | flushes every scan chain of the scan netlist or of the routed netlist |
 | `make reset-x` | the four-state reset simulation of the RTL |
