@@ -107,7 +107,7 @@ as sign-off does.
    * - routed, ECO step (slow capacitance x 1.12)
      - -0.189 ns, TNS -1.881 ns; hold -0.104 ns; slew on SRAM BIST inputs
        up to 1.59 ns (0.6 ns limit)
-     - not timed before the stop
+     - -0.502 ns, TNS -12.137 ns; hold -0.078 ns (the ECO step of 8a0adde)
      - -1.823 ns, TNS -38.9 ns; hold -0.054 ns
 
 The blockage did what exp-block showed: the base's global route ends with
@@ -116,7 +116,8 @@ routed base is 1.6 ns better at the ECO step. Its placement differs from
 exp-block's (-0.587 ns there, on the piece sort), at the same box and thread
 count; the worst path at placement is now the memory-test select, which the
 repair after the tree mends. Revision B's worst path at global route is a
-logic path inside the piece sort, not one that crosses a macro row.
+logic path inside the piece sort, not one that crosses a macro row; routed,
+it read -0.502 ns at the ECO step, against -0.657 ns in full-13.
 
 Routing only what changed, tried again
 --------------------------------------

@@ -638,9 +638,9 @@ core grid with Metal5 straps.
    * - route-14 revb
      - a2a2e60, full-14
      - detailed route, GDS
-     - -0.10 (flow report, extracted)
-     - -0.10
-     - 
+     - -0.10 (flow report, extracted); -0.502 (ECO step)
+     - -12.137 (ECO step)
+     - -0.078
      - 0
      - 0 router markers, 1 antenna violation left
      - 

@@ -72,7 +72,7 @@ Open:
   the placement blockage, and content stamps) the base read +0.033 ns at
   global route and -0.189 ns routed (ECO step, slow capacitance x 1.12),
   against -1.823 ns in full-13; revision B read -0.234 ns at global route
-  on a piece sort path and -0.10 ns routed (flow report), with no ECO
+  on a piece sort path and -0.502 ns routed (ECO step), with no ECO
   round ended. Neither outline has an ECO result from full-14.
 - The ECO step now routes again only what it changed, every clock net and
   the nets beside changed cells, and keeps every other wire (commit
