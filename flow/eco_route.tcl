@@ -15,8 +15,16 @@
 # - none else: a net whose wire reaches a pin off the track grid with an
 #   extended end came back diagonal (DRT-1010) only in sessions that had
 #   extracted, which this one does not.
-# Where the partial route leaves markers, every signal net is routed again
-# from a new global route, as each ECO round did before.
+# Where the partial route leaves markers, the nets of the markers and of the
+# cells around them are routed again, in up to three passes with a wider
+# margin each. In eco-14, 62 markers on 72 nets stayed through thirteen
+# iterations; the router cannot move a net that kept its wire without a
+# guide, so each pass gives the nets at the markers their guides back. Where
+# markers are still left, every signal net is routed again from the guides
+# that the step saved. (The fallback of eco-14 called a global route that
+# made no new guide after the incremental one, so it routed only the nets
+# that still had guides and left the others without wires; the step's check
+# for unrouted nets would have stopped it.)
 
 # Each cell's master, place and connections
 proc eco_cell_states {} {
@@ -66,8 +74,9 @@ proc eco_changes {states_before} {
   return [list $nets $cells]
 }
 
-# The nets of the standard cells that lie within margin (um) of a changed cell
-proc eco_neighbour_nets {cells margin} {
+# The signal nets of the standard cells that overlap any of boxes (database
+# units, {x0 y0 x1 y1} each) grown by margin (um)
+proc eco_nets_near {boxes margin} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set bin [expr {20 * $units}]
@@ -83,12 +92,12 @@ proc eco_neighbour_nets {cells margin} {
   }
   set reach [expr {round($margin * $units)}]
   set nets [dict create]
-  foreach inst $cells {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $reach}]
+    set x1 [expr {$x1 + $reach}]
+    set y0 [expr {$y0 - $reach}]
+    set y1 [expr {$y1 + $reach}]
     for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
       for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
         if {![dict exists $grid $bx,$by]} continue
@@ -108,40 +117,126 @@ proc eco_neighbour_nets {cells margin} {
   return $nets
 }
 
-# Markers in a router report; a missing report is an error
+# The nets of the standard cells that lie within margin (um) of a changed cell
+proc eco_neighbour_nets {cells margin} {
+  set boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [eco_nets_near $boxes $margin]
+}
+
+# Every guide of every signal net, by net name: {layer via_layer box
+# congested connected_to_term jumper} each
+proc eco_guides_save {} {
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set saved [$net getName] $guides
+  }
+  return $saved
+}
+
+proc eco_guides_restore {net saved} {
+  $net clearGuides
+  if {![dict exists $saved [$net getName]]} {
+    error "ECO: no saved guide for net [$net getName]"
+  }
+  foreach entry [dict get $saved [$net getName]] {
+    lassign $entry layer via_layer box congested term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
+    $guide setIsConnectedToTerm $term
+    $guide setIsJumper $jumper
+  }
+}
+
+# The markers, their nets and their boxes (database units) in a router report; a missing report,
+# or a marker whose sources or box cannot be read, is an error
 proc eco_route_markers {report} {
   if {![file exists $report]} {
     error "ECO: no router report $report"
   }
-  set count 0
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set boxes {}
   set stream [open $report]
+  set markers 0
   while {[gets $stream line] >= 0} {
     if {[string match "violation type:*" $line]} {
-      incr count
+      incr markers
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources] " "] {
+        if {$source eq ""} continue
+        if {![regexp {^(\w+):(.+)$} $source -> kind name]} {
+          error "ECO: unread marker source '$source' in $report"
+        }
+        if {$kind eq "net"} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+          }
+          if {$net eq "NULL"} {
+            error "ECO: marker net $name not in the design"
+          }
+          set name [$net getName]
+          if {![$net isSpecial]} {
+            dict set nets $name 1
+          }
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set units [$block getDbUnitsPerMicron]
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
     }
   }
   close $stream
-  return $count
+  if {[llength $boxes] != $markers} {
+    error "ECO: $markers markers but [llength $boxes] boxes in $report"
+  }
+  return [list $markers $nets $boxes]
 }
 
-proc eco_route_all {route_args} {
+# Route the nets in names again from their saved guides; every other signal
+# net keeps its wire and loses its guide. Returns the router's marker count.
+proc eco_route_nets {names saved route_args report} {
   set block [ord::get_db_block]
-  global_route
+  set routed 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[$net isSpecial]} continue
+    if {[dict exists $names [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      eco_guides_restore $net $saved
+      incr routed
+    } else {
+      $net clearGuides
     }
   }
-  detailed_route {*}$route_args
+  puts "ECO: $routed nets routed again"
+  file delete -force $report
+  detailed_route {*}$route_args -output_drc $report
+  return [detailed_route_num_drvs]
 }
 
-# Route what changed, fall back to routing every net where markers are left,
-# then repair antennas as the flow does
+# Route what changed; where markers are left, route the nets of the markers
+# and of the cells around them again, in up to three passes with a wider
+# margin each; where markers are still left, route every signal net again
+# from its guide. Then repair antennas as the flow does.
 proc eco_route {states_before} {
   set block [ord::get_db_block]
   lassign [eco_changes $states_before] changed cells
   set neighbours [eco_neighbour_nets $cells 2.0]
   set counts [dict create changed 0 clock 0 neighbour 0 kept 0]
+  set names [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -155,32 +250,51 @@ proc eco_route {states_before} {
       set kind kept
     }
     dict incr counts $kind
-    if {$kind eq "kept"} {
-      $net clearGuides
-    } elseif {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$kind ne "kept"} {
+      dict set names $name 1
     }
   }
   puts "ECO: [llength $cells] cells changed; nets routed again: [dict get $counts changed] changed,\
     [dict get $counts clock] clock, [dict get $counts neighbour] beside changed cells;\
     [dict get $counts kept] kept"
 
+  # The guides of the routed source, and those of the incremental global
+  # route for the changed nets
+  set saved [eco_guides_save]
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  set route_args [list -output_drc $report -verbose 1]
-  file delete -force $report
-  detailed_route {*}$route_args -droute_end_iter 20
-  set markers [eco_route_markers $report]
-  if {$markers > 0} {
-    puts "ECO: the partial route left $markers markers; every signal net is routed again"
-    file delete -force $report
-    eco_route_all $route_args
-  } else {
-    puts "ECO: the partial route left no marker"
+  # In eco-14 the partial route fell from 19,786 markers to 47 in seven
+  # iterations and stayed at 42 to 62 through the thirteen after them, which
+  # took most of its 81 minutes; a pass stops after its eighth iteration
+  set route_args [list -verbose 1 -droute_end_iter 8]
+  set markers [eco_route_nets $names $saved $route_args $report]
+  set pass 1
+  foreach margin {2.0 5.0 10.0} {
+    if {$markers == 0} break
+    lassign [eco_route_markers $report] counted marker_nets boxes
+    if {$counted != $markers} {
+      puts "ECO: the router counts $markers markers, its report $counted"
+    }
+    set names [dict merge $marker_nets [eco_nets_near $boxes $margin]]
+    incr pass
+    puts "ECO: pass $pass: $markers markers on [dict size $marker_nets] nets;\
+      [dict size $names] nets within $margin um of them routed again"
+    set markers [eco_route_nets $names $saved $route_args $report]
   }
+  if {$markers > 0} {
+    puts "ECO: $markers markers left after $pass partial passes; every signal net is routed again"
+    set names [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set names [$net getName] 1
+      }
+    }
+    set markers [eco_route_nets $names $saved [list -verbose 1] $report]
+  }
+  puts "ECO: the route left $markers markers"
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas
-    detailed_route {*}$route_args
+    detailed_route -verbose 1 -output_drc $report
     incr rounds
   }
 }
