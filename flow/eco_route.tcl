@@ -1,4 +1,14 @@
-# Binner ECO: route again only what the repair changed
+# Binner ECO: route the repaired database again
+#
+# By default every signal net loses its wire and is routed again from its
+# guide in one detailed route, as the ECO rounds up to eco4-11 did, whose
+# routes ended clean. The partial route below (BINNER_ECO_PARTIAL=1) is a
+# trial: in eco-16 (commit 9915b8a) it left 42 markers on the base and 64 on
+# revision B after every pass, and its fallback, which routed every net from
+# guides saved and written back, left the same 42 and 64. Markers that were
+# read (five of the base's) each lay at a pin of a new or resized cell under
+# a wire that passes over it; the guide-based passes below were written from
+# that reading and have not yet run in an ECO step.
 #
 # The router routes every net that has a guide and keeps the wire of a net
 # without one. So the nets that the repair changed lose their wires and keep
@@ -15,16 +25,19 @@
 # - none else: a net whose wire reaches a pin off the track grid with an
 #   extended end came back diagonal (DRT-1010) only in sessions that had
 #   extracted, which this one does not.
-# Where the partial route leaves markers, the nets of the markers and of the
-# cells around them are routed again, in up to three passes with a wider
-# margin each. In eco-14, 62 markers on 72 nets stayed through thirteen
-# iterations; the router cannot move a net that kept its wire without a
-# guide, so each pass gives the nets at the markers their guides back. Where
-# markers are still left, every signal net is routed again from the guides
-# that the step saved. (The fallback of eco-14 called a global route that
-# made no new guide after the incremental one, so it routed only the nets
-# that still had guides and left the others without wires; the step's check
-# for unrouted nets would have stopped it.)
+# Where the partial route leaves markers, the nets at the markers, those of
+# the cells around them and those whose guides pass by them are routed again,
+# in up to three passes with a wider margin each; the router cannot move a
+# net that kept its wire without a guide, so each pass gives these nets their
+# saved guides back. In eco-16 (commit 9915b8a) passes that took only the
+# marker nets and the nets of the cells within 2, 5 and 10 um (203 to 861
+# nets) each ended at the same 42 markers of the first pass, Metal2 shorts
+# and spacing at via landings; the nets that only pass by were kept there.
+# Where markers are still left, every signal net is routed again from the
+# saved guides. (The fallback of eco-14 called a global route that made no
+# new guide after the incremental one, so it routed only the nets that still
+# had guides and left the others without wires; the step's check for
+# unrouted nets would have stopped it.)
 
 # Each cell's master, place and connections
 proc eco_cell_states {} {
@@ -204,6 +217,52 @@ proc eco_route_markers {report} {
   return [list $markers $nets $boxes]
 }
 
+# The signal nets whose saved guides meet any of boxes (database units)
+# grown by margin (um): the nets whose wires may pass by a marker without a
+# pin near it
+proc eco_nets_in_guides {saved boxes margin} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set bin [expr {20 * $units}]
+  set reach [expr {round($margin * $units)}]
+  set grown {}
+  set grid [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend grid $bx,$by $box
+      }
+    }
+  }
+  set nets [dict create]
+  dict for {name guides} $saved {
+    foreach entry $guides {
+      lassign [lindex $entry 2] gx0 gy0 gx1 gy1
+      set found 0
+      for {set bx [expr {$gx0 / $bin}]} {$bx <= $gx1 / $bin && !$found} {incr bx} {
+        for {set by [expr {$gy0 / $bin}]} {$by <= $gy1 / $bin && !$found} {incr by} {
+          if {![dict exists $grid $bx,$by]} continue
+          foreach box [dict get $grid $bx,$by] {
+            lassign $box x0 y0 x1 y1
+            if {$gx1 >= $x0 && $gx0 <= $x1 && $gy1 >= $y0 && $gy0 <= $y1} {
+              set found 1
+              break
+            }
+          }
+        }
+      }
+      if {$found} {
+        dict set nets $name 1
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 # Route the nets in names again from their saved guides; every other signal
 # net keeps its wire and loses its guide. Returns the router's marker count.
 proc eco_route_nets {names saved route_args report} {
@@ -233,6 +292,21 @@ proc eco_route_nets {names saved route_args report} {
 # from its guide. Then repair antennas as the flow does.
 proc eco_route {states_before} {
   set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  if {![info exists ::env(BINNER_ECO_PARTIAL)] || !$::env(BINNER_ECO_PARTIAL)} {
+    # Every signal net from its guide in one call, as eco4-11 routed clean
+    puts "ECO: every signal net is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file delete -force $report
+    detailed_route -verbose 1 -output_drc $report
+    puts "ECO: the route left [detailed_route_num_drvs] markers"
+    eco_route_antennas $report
+    return
+  }
   lassign [eco_changes $states_before] changed cells
   set neighbours [eco_neighbour_nets $cells 2.0]
   set counts [dict create changed 0 clock 0 neighbour 0 kept 0]
@@ -261,7 +335,6 @@ proc eco_route {states_before} {
   # The guides of the routed source, and those of the incremental global
   # route for the changed nets
   set saved [eco_guides_save]
-  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
   # In eco-14 the partial route fell from 19,786 markers to 47 in seven
   # iterations and stayed at 42 to 62 through the thirteen after them, which
   # took most of its 81 minutes; a pass stops after its eighth iteration
@@ -274,10 +347,11 @@ proc eco_route {states_before} {
     if {$counted != $markers} {
       puts "ECO: the router counts $markers markers, its report $counted"
     }
-    set names [dict merge $marker_nets [eco_nets_near $boxes $margin]]
+    set names [dict merge $marker_nets [eco_nets_near $boxes $margin] \
+      [eco_nets_in_guides $saved $boxes $margin]]
     incr pass
     puts "ECO: pass $pass: $markers markers on [dict size $marker_nets] nets;\
-      [dict size $names] nets within $margin um of them routed again"
+      [dict size $names] nets with a pin or a guide within $margin um of them routed again"
     set markers [eco_route_nets $names $saved $route_args $report]
   }
   if {$markers > 0} {
@@ -291,6 +365,10 @@ proc eco_route {states_before} {
     set markers [eco_route_nets $names $saved [list -verbose 1] $report]
   }
   puts "ECO: the route left $markers markers"
+  eco_route_antennas $report
+}
+
+proc eco_route_antennas {report} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas
