@@ -282,3 +282,79 @@ What this does not show
 - Why kept clock wires meet the supply rails in the router's view, while the
   same wires passed the full route and sign-off's DRC in earlier runs, was
   not found.
+
+eco-16: partial passes and the first ECO round on full-14
+---------------------------------------------------------
+
+``make signoff`` at commit 9915b8a ran in a clean clone whose build folder
+was full-14's (run eco-16, both outlines at 8 threads side by side). The
+content stamps redid the ECO stage and the ones after it and nothing before.
+The step of 9915b8a routed the changed nets, the clock nets and the nets
+beside changed cells (8,606 of 92,430 nets on the base) and stopped a pass
+after its eighth iteration; where markers were left, it routed again the
+nets at the markers and those of the cells within 2, 5 and 10 um, each from
+the guides saved before the first pass, and then every signal net from the
+saved guides.
+
+Figures from the step's own report (``6_eco.log``), extracted parasitics
+with the slow corner's capacitance raised by 12%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline, round
+     - source setup / TNS / hold (ns)
+     - repaired before routing (ns)
+     - router markers by pass
+     - after the route (ns)
+   * - base, 1
+     - -0.189 / -1.881 / -0.104
+     - +0.037 / 0 / +0.018 (147 cells added, 76 resized)
+     - 42; 42 (203 nets); 42 (384); 42 (861); 42 (every net)
+     - setup +0.038, TNS 0, hold +0.037
+   * - revb, 1
+     - -0.502 / -12.137 / -0.078
+     - -0.408 / -1.218 / +0.035 (125 added, 162 resized)
+     - 72 then 62 to 64 in each pass; 64 (every net)
+     - setup -0.119, TNS -0.351, hold -0.008
+   * - base, 2
+     - +0.038 / 0 / +0.035; 5 slew, capacitance or fanout pins; register
+       spread 0.751 / 0.324 ns; SRAM lead 0.927 to 0.981 ns
+     - +0.003 / 0 / +0.036 (1,125 cells changed)
+     - 77 after three passes; stopped by the session's end
+     - none
+   * - revb, 2
+     - -0.119 / -0.351 / -0.008; 11 pins; spread 0.872 / 0.378 ns; lead
+       0.994 to 1.054 ns
+     - +0.055 / 0 / +0.031 (336 cells changed)
+     - 36 after two passes; stopped by the session's end
+     - none
+
+Revision B's figure before routing reads the long edge-table nets whose
+drivers were just buffered with their old extracted wires, as the step's
+comments say; after the route it read -0.119 ns.
+
+What was read: five of the base's 42 markers in the first round, placed
+again from the step's own script in a session of its own (the repair is
+the same at the same commit) and written before routing. Each lies at a pin
+of a new or resized cell (a detour buffer, a placement buffer, a resized
+``nor2``, ``inv`` and scan flop) under a Metal2 wire of another net that
+passes over the cell and has no pin near it. The passes routed the cells'
+own nets and those of cells nearby, not the nets that only pass by. The
+last fallback routed every net from the guides that the step had saved and
+written back, and ended at the same 42 markers; the ECO rounds up to
+eco4-11 routed every net from the guides as the incremental global route
+left them, in one detailed route, and ended clean.
+
+What follows from it (commit a7567af): the ECO step routes every signal net
+again in one detailed route by default, as up to eco4-11; the partial route
+stays as a trial behind ``BINNER_ECO_PARTIAL=1``, whose passes now also take
+the nets whose saved guides pass within the margin of a marker. That
+change has not run in an ECO step; a trial of it from the first round's
+placed database had only begun when the session ended.
+
+Not shown: no ECO round of eco-16 reached a result that its limits accept,
+so no sign-off ran on it; the base's first round has setup and hold met but
+five electrical pins and a register spread of 0.751 ns open. Why the saved
+guides, written back, route differently from the guides that the
+incremental global route left was not found.

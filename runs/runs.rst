@@ -608,6 +608,26 @@ core grid with Metal5 straps.
      - 62 router markers after the partial route; stopped in the full
        reroute
      - 147 cells added, 76 resized
+   * - eco-16
+     - a2a2e60, on route-14, ECO step of commit 9915b8a
+     - ECO first round, partial passes, full route from saved guides
+     - 0.038 (ECO step, extracted)
+     - 0.000
+     - 0.037
+     - 
+     - 42 router markers after every pass and the full route
+     - 5 slew, capacitance or fanout pins and register spread 0.751 ns
+       slow (round 2's reading); round 2 stopped
+   * - eco-16 revb
+     - a2a2e60, on route-14 revb, ECO step of commit 9915b8a
+     - ECO first round, as eco-16
+     - -0.119 (ECO step, extracted)
+     - -0.351
+     - -0.008
+     - 
+     - 64 router markers after the full route
+     - 11 slew, capacitance or fanout pins (round 2's reading); round 2
+       stopped
    * - place-14 revb
      - a2a2e60, full-14
      - detailed placement
@@ -660,5 +680,5 @@ the clock balance on the routed tree (eco-11 and eco2-11 of both outlines),
 ECO margins for the reroute, late clock subtrees, and a fresh run (eco3-11,
 eco4-11 and full-12), and A release run from an empty build folder, and clip
 lane 3 across the middle row (full-13 and exp-block), and A release run with
-the placement blockage, and content stamps (full-14, eco-14 and the
-exp-reroute trials).
+the placement blockage, and content stamps (full-14, eco-14, the
+exp-reroute trials and eco-16).

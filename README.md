@@ -73,16 +73,22 @@ Open:
   global route and -0.189 ns routed (ECO step, slow capacitance x 1.12),
   against -1.823 ns in full-13; revision B read -0.234 ns at global route
   on a piece sort path and -0.502 ns routed (ECO step), with no ECO
-  round ended. Neither outline has an ECO result from full-14.
-- The ECO step now routes again only what it changed, every clock net and
-  the nets beside changed cells, and keeps every other wire (commit
-  8a0adde); where that leaves router markers it routes every net again, as
-  each round did before. Its first round on full-14's base (eco-14) repaired
-  the routed database to +0.037 ns of setup and +0.018 ns of hold before
-  routing, but its partial route of 8,606 nets stopped at 62 router markers
-  (Metal2 spacing and shorts between signal nets) after 1 h 28 min, no
-  faster than a full route, and the full reroute that followed was ended
-  with the working session.
+  round ended. eco-16 (`make signoff` at commit 9915b8a on full-14's build
+  folder) ended the first ECO round of both outlines: base setup +0.038 ns,
+  TNS 0, hold +0.037 ns, with five slew, capacitance or fanout pins and a
+  register spread of 0.751 ns left for the next round; revision B -0.119
+  ns, TNS -0.351 ns, hold -0.008 ns. Both routes ended with router markers
+  (42 and 64), and the second rounds were stopped with the working session,
+  so no sign-off ran on them.
+- The ECO step routed again only what it changed from commit 8a0adde, with
+  passes over the markers from 9915b8a; in eco-14 and eco-16 that left 42
+  to 64 markers (the five that were read each lie at a pin of a new or
+  resized cell under a wire that passes over it), and so did a route of
+  every net from the guides that the step had saved. From commit a7567af the step routes every signal net again in one
+  detailed route, as the rounds up to eco4-11 did with clean routes; the
+  partial route is a trial behind `BINNER_ECO_PARTIAL=1` (run record A
+  release run with the placement blockage, and content stamps, section
+  eco-16).
 - A later `make signoff` takes up a build folder from a new checkout: each
   stage is redone only when the stage before it or the content of the files
   that it reads changed (commit d8b0fc0). From the second ECO round on, a
