@@ -1,15 +1,5 @@
 # Binner ECO: route the repaired database again
 #
-# By default every signal net loses its wire and is routed again from its
-# guide in one detailed route, as the ECO rounds up to eco4-11 did, whose
-# routes ended clean. The partial route below (BINNER_ECO_PARTIAL=1) is a
-# trial: in eco-16 (commit 9915b8a) it left 42 markers on the base and 64 on
-# revision B after every pass, and its fallback, which routed every net from
-# guides saved and written back, left the same 42 and 64. Markers that were
-# read (five of the base's) each lay at a pin of a new or resized cell under
-# a wire that passes over it; the guide-based passes below were written from
-# that reading and have not yet run in an ECO step.
-#
 # The router routes every net that has a guide and keeps the wire of a net
 # without one. So the nets that the repair changed lose their wires and keep
 # their guides, and every other net keeps its wire and loses its guide. Three
@@ -25,19 +15,22 @@
 # - none else: a net whose wire reaches a pin off the track grid with an
 #   extended end came back diagonal (DRT-1010) only in sessions that had
 #   extracted, which this one does not.
-# Where the partial route leaves markers, the nets at the markers, those of
-# the cells around them and those whose guides pass by them are routed again,
-# in up to three passes with a wider margin each; the router cannot move a
-# net that kept its wire without a guide, so each pass gives these nets their
-# saved guides back. In eco-16 (commit 9915b8a) passes that took only the
-# marker nets and the nets of the cells within 2, 5 and 10 um (203 to 861
-# nets) each ended at the same 42 markers of the first pass, Metal2 shorts
-# and spacing at via landings; the nets that only pass by were kept there.
-# Where markers are still left, every signal net is routed again from the
-# saved guides. (The fallback of eco-14 called a global route that made no
-# new guide after the incremental one, so it routed only the nets that still
-# had guides and left the others without wires; the step's check for
-# unrouted nets would have stopped it.)
+# Where the route leaves markers, the nets at the markers, those of the cells
+# around them and those whose guides pass by them are routed again, with a
+# wider margin each pass, for as long as a pass lowers the count; the router
+# cannot move a net that kept its wire without a guide, so each pass gives
+# these nets their saved guides back. Markers that no pass removes stay in
+# the router's report, and sign-off's DRC and LVS judge the layout.
+#
+# Why not more: in eco-16 (commit 9915b8a) the first pass left 42 markers on
+# the base, Metal2 shorts and spacing at via landings, and passes over 203,
+# 384 and 861 nets and a route of every signal net from the saved guides
+# each ended at the same 42, at the same boxes, after about an hour and a
+# half of routing in all (revision B: 62, then 64). In the GDS written after them (run drc17),
+# four of those boxes read had no shape of the marker's second net within
+# 0.6 um. Routing every signal net again in one call stays as a choice
+# (BINNER_ECO_FULL=1), as the rounds up to eco4-11 did with clean routes: at
+# a marker that the router cannot remove it runs all its iterations.
 
 # Each cell's master, place and connections
 proc eco_cell_states {} {
@@ -293,8 +286,7 @@ proc eco_route_nets {names saved route_args report} {
 proc eco_route {states_before} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  if {![info exists ::env(BINNER_ECO_PARTIAL)] || !$::env(BINNER_ECO_PARTIAL)} {
-    # Every signal net from its guide in one call, as eco4-11 routed clean
+  if {[info exists ::env(BINNER_ECO_FULL)] && $::env(BINNER_ECO_FULL)} {
     puts "ECO: every signal net is routed again"
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -352,19 +344,14 @@ proc eco_route {states_before} {
     incr pass
     puts "ECO: pass $pass: $markers markers on [dict size $marker_nets] nets;\
       [dict size $names] nets with a pin or a guide within $margin um of them routed again"
+    set before $markers
     set markers [eco_route_nets $names $saved $route_args $report]
-  }
-  if {$markers > 0} {
-    puts "ECO: $markers markers left after $pass partial passes; every signal net is routed again"
-    set names [dict create]
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        dict set names [$net getName] 1
-      }
+    if {$markers >= $before} {
+      puts "ECO: pass $pass left $markers markers of $before; no further pass"
+      break
     }
-    set markers [eco_route_nets $names $saved [list -verbose 1] $report]
   }
-  puts "ECO: the route left $markers markers"
+  puts "ECO: the route left $markers markers after $pass passes (report $report)"
   eco_route_antennas $report
 }
 

@@ -84,11 +84,13 @@ Open:
   passes over the markers from 9915b8a; in eco-14 and eco-16 that left 42
   to 64 markers (the five that were read each lie at a pin of a new or
   resized cell under a wire that passes over it), and so did a route of
-  every net from the guides that the step had saved. From commit a7567af the step routes every signal net again in one
-  detailed route, as the rounds up to eco4-11 did with clean routes; the
-  partial route is a trial behind `BINNER_ECO_PARTIAL=1` (run record A
-  release run with the placement blockage, and content stamps, section
-  eco-16).
+  every net from the guides that the step had saved. Since those markers did not move when every net was routed again, the
+  step routes only what it changed, runs a further pass only while a pass
+  lowers the count, and leaves what remains to sign-off's DRC and LVS; in
+  the GDS of eco-16 four of the marker boxes read held no shape of the
+  marker's second net. Routing every signal net again in one call stays a
+  choice (`BINNER_ECO_FULL=1`) (run record A release run with the
+  placement blockage, and content stamps, section eco-16).
 - A later `make signoff` takes up a build folder from a new checkout: each
   stage is redone only when the stage before it or the content of the files
   that it reads changed (commit d8b0fc0). From the second ECO round on, a
