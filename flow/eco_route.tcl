@@ -352,14 +352,42 @@ proc eco_route {states_before} {
     }
   }
   puts "ECO: the route left $markers markers after $pass passes (report $report)"
-  eco_route_antennas $report
+  eco_route_antennas $report $saved
 }
 
-proc eco_route_antennas {report} {
+# Repair antennas as the flow does, and route what the repair changed. In
+# eco-17b the partial route left every net but those of its last pass
+# without a guide; the repair gave 26 nets diodes, the route after it ended
+# with 12,400 um less wire than the one before, and the step stopped on
+# unrouted nets (which nets was not read). With saved, every signal net gets
+# its saved guide back first, as after eco-16's route of every net, whose
+# antenna rounds ended routed; a net made after the guides were saved keeps
+# its own.
+proc eco_route_antennas {report {saved {}}} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
+    if {[dict size $saved] > 0} {
+      set restored 0
+      foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [dict exists $saved [$net getName]]} {
+          eco_guides_restore $net $saved
+          incr restored
+        }
+      }
+      puts "ECO: saved guides written back to $restored nets for the antenna repair"
+    }
     repair_antennas
     detailed_route -verbose 1 -output_drc $report
     incr rounds
   }
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} {
+      if {$unrouted < 20} {
+        puts "ECO: net [$net getName] has no wire"
+      }
+      incr unrouted
+    }
+  }
+  puts "ECO: $unrouted nets of two or more pins without a wire after $rounds antenna rounds"
 }

@@ -358,3 +358,42 @@ so no sign-off ran on it; the base's first round has setup and hold met but
 five electrical pins and a register spread of 0.751 ns open. Why the saved
 guides, written back, route differently from the guides that the
 incremental global route left was not found.
+
+The router's markers against sign-off's DRC and LVS (drc17)
+-----------------------------------------------------------
+
+``signoff run signoff/binner.toml -D result=... --only drc,lvs -j 2`` judged
+copies of eco-16's first-round base GDS and database, whose route the router
+had left with 42 markers (run drc17; the same 42 boxes after the first pass
+and after the route of every net). Both checks passed: DRC 3 of 3 items in
+4,757 s (main rules; the kit's extra rules and density were not run, as in
+every sign-off of this block), LVS 12 of 12 items in 3,628 s. Four of the
+marker boxes were read in the GDS with KLayout: each holds the via landing
+of one of the marker's two nets, and no shape of the other net lies within
+0.6 um. Why the router reports these markers was not found.
+
+What follows from it (commit ecf7289): the ECO step again routes only the
+changed nets, the clock nets and the nets beside changed cells, runs a
+further pass (marker nets, nets with a pin or a saved guide within 2, then 5,
+then 10 um) only while a pass lowers the count, and leaves what remains to
+sign-off's DRC and LVS. Routing every net again stays behind
+``BINNER_ECO_FULL=1``: a ``make signoff`` at commit f339f9c, whose step
+(commit a7567af) routed every net by default, took 30 min for that route's
+first iteration on the base with both outlines side by side, and was
+stopped in its second (run eco-17a).
+
+eco-17b (``make signoff`` at commit ecf7289 on full-14's build folder)
+repeated eco-16's first pass on the base exactly (568 cells changed, 8,606
+nets routed, 42 markers); its second pass also took the nets whose saved
+guides pass within 2 um of a marker (588 nets) and ended at the same 42 at
+the same boxes, so no third pass ran. The antenna repair then gave 26 nets
+diodes, the route after it ended with 12,400 um less wire than the one
+before (5,559,500 against 5,572,105 um), and the step stopped: "the design
+has unrouted nets". After the partial passes every net but those of the
+last pass is left without a guide; in eco-16 the route of every net had
+given each its guide back before the antenna repair. Which nets lost their
+wires was not read, since the step stops before it writes its database. The
+step now writes the saved guides back to every signal net before each
+antenna repair, and reports the nets of two or more pins left without a
+wire (commit below). Revision B's second pass (1,063 nets) went from 62 to
+66 markers; eco-17b was stopped in the base's restarted first round.
