@@ -367,7 +367,9 @@ copies of eco-16's first-round base GDS and database, whose route the router
 had left with 42 markers (run drc17; the same 42 boxes after the first pass
 and after the route of every net). Both checks passed: DRC 3 of 3 items in
 4,757 s (main rules; the kit's extra rules and density were not run, as in
-every sign-off of this block), LVS 12 of 12 items in 3,628 s. Four of the
+every sign-off of this block), LVS 12 of 12 items in 3,628 s. The same run
+of ``signoff/binner_revb.toml`` on revision B's first-round GDS (64 router
+markers) passed as well: DRC 3 of 3 in 2,876 s, LVS 12 of 12 in 2,883 s. Four of the
 marker boxes were read in the GDS with KLayout: each holds the via landing
 of one of the marker's two nets, and no shape of the other net lies within
 0.6 um. Why the router reports these markers was not found.

@@ -628,6 +628,25 @@ core grid with Metal5 straps.
      - 64 router markers after the full route
      - 11 slew, capacitance or fanout pins (round 2's reading); round 2
        stopped
+   * - drc17
+     - a2a2e60, eco-16's first-round GDS of both outlines
+     - sign-off DRC and LVS only (``--only drc,lvs``)
+     - 
+     - 
+     - 
+     - 
+     - pass on both outlines, with 42 and 64 router markers in their routes
+     - 
+   * - eco-17b
+     - a2a2e60, on route-14, ECO step of commit ecf7289
+     - ECO first round, partial passes while the count falls; stopped
+     - 
+     - 
+     - 
+     - 
+     - 42 router markers after both passes (revb 62, then 66); unrouted
+       nets after the antenna route
+     - 
    * - place-14 revb
      - a2a2e60, full-14
      - detailed placement
@@ -681,4 +700,4 @@ ECO margins for the reroute, late clock subtrees, and a fresh run (eco3-11,
 eco4-11 and full-12), and A release run from an empty build folder, and clip
 lane 3 across the middle row (full-13 and exp-block), and A release run with
 the placement blockage, and content stamps (full-14, eco-14, the
-exp-reroute trials and eco-16).
+exp-reroute trials, eco-16, drc17 and eco-17).

@@ -82,15 +82,17 @@ Open:
   so no sign-off ran on them.
 - The ECO step routed again only what it changed from commit 8a0adde, with
   passes over the markers from 9915b8a; in eco-14 and eco-16 that left 42
-  to 64 markers (the five that were read each lie at a pin of a new or
-  resized cell under a wire that passes over it), and so did a route of
-  every net from the guides that the step had saved. Since those markers did not move when every net was routed again, the
-  step routes only what it changed, runs a further pass only while a pass
-  lowers the count, and leaves what remains to sign-off's DRC and LVS; in
-  the GDS of eco-16 four of the marker boxes read held no shape of the
-  marker's second net. Routing every signal net again in one call stays a
-  choice (`BINNER_ECO_FULL=1`) (run record A release run with the
-  placement blockage, and content stamps, section eco-16).
+  to 64 router markers, and a route of every net from the guides that the
+  step had saved ended at the same 42 boxes. Sign-off's DRC and LVS passed
+  on eco-16's first-round GDS of both outlines (run drc17), and four of the
+  boxes read in the GDS held no shape of the marker's second net. The step
+  now routes only what it changed, runs a further pass only while a pass
+  lowers the count, and leaves what remains to sign-off's DRC and LVS
+  (commit ecf7289); before each antenna repair it writes the saved guides
+  back to every net (commit 2e531f2), since without that eco-17b stopped on
+  unrouted nets. Routing every signal net again in one call stays a choice
+  (`BINNER_ECO_FULL=1`) (run record A release run with the placement
+  blockage, and content stamps, sections eco-16 and drc17).
 - A later `make signoff` takes up a build folder from a new checkout: each
   stage is redone only when the stage before it or the content of the files
   that it reads changed (commit d8b0fc0). From the second ECO round on, a
