@@ -399,3 +399,35 @@ step now writes the saved guides back to every signal net before each
 antenna repair, and reports the nets of two or more pins left without a
 wire (commit below). Revision B's second pass (1,063 nets) went from 62 to
 66 markers; eco-17b was stopped in the base's restarted first round.
+
+eco-17c: the first ECO round with the partial route
+----------------------------------------------------
+
+``make signoff`` at commit 2e531f2, in a clean clone whose build folder was
+full-14's (run eco-17c, both outlines at 8 threads side by side, with
+drc17's revision B check at 2 threads and a CI run beside them for part of
+it). The base's first round repaired as in eco-16 (147 cells added, 76
+resized; +0.037 ns, TNS 0, hold +0.018 ns before routing), routed 8,606
+nets, then 588 around the 42 markers (42 left, so no third pass), and ran
+three antenna rounds (26, 2 and 1 nets given diodes, then none) with the
+saved guides written back to all 92,430 signal nets before each. The step
+found no net of two or more pins without a wire. From the step's own
+report after the route (extracted parasitics, slow capacitance x 1.12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline, round
+     - setup / TNS / hold (ns)
+     - slew, capacitance, fanout
+     - router markers
+   * - base, 1
+     - +0.043 / 0 / +0.048
+     - 3 SRAM input pins at 0.60 ns against 0.60; 4 fanout pins (9 to 12
+       loads on repair's fanout buffers); no capacitance pin
+     - 42, the boxes of eco-16
+
+The base's first round took about 2 h 20 min, from the start of the run to
+its written database, with the machine oversubscribed as above. Revision B's second pass went from 62 to 66 markers
+and its antenna rounds were running when the record was written; the
+second rounds and sign-off had not run, so eco-17c gives no verdict.

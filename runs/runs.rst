@@ -647,6 +647,16 @@ core grid with Metal5 straps.
      - 42 router markers after both passes (revb 62, then 66); unrouted
        nets after the antenna route
      - 
+   * - eco-17c
+     - a2a2e60, on route-14, ECO step of commit 2e531f2
+     - ECO first round, partial route, saved guides before each antenna
+       repair
+     - 0.043 (ECO step, extracted)
+     - 0.000
+     - 0.048
+     - 
+     - 42 router markers (the boxes of eco-16)
+     - 3 slew pins at the limit, 4 fanout pins; round 2 not ended
    * - place-14 revb
      - a2a2e60, full-14
      - detailed placement

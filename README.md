@@ -79,7 +79,12 @@ Open:
   register spread of 0.751 ns left for the next round; revision B -0.119
   ns, TNS -0.351 ns, hold -0.008 ns. Both routes ended with router markers
   (42 and 64), and the second rounds were stopped with the working session,
-  so no sign-off ran on them.
+  so no sign-off ran on them. eco-17c (`make signoff` at commit 2e531f2 on
+  full-14's build folder, with the partial route below) ended the base's
+  first round at setup +0.043 ns, TNS 0, hold +0.048 ns, with three
+  SRAM input pins at their 0.60 ns slew limit and four fanout pins left for
+  the next round; revision B's first round and both second rounds had not
+  ended when this was written, so eco-17c has no verdict either.
 - The ECO step routed again only what it changed from commit 8a0adde, with
   passes over the markers from 9915b8a; in eco-14 and eco-16 that left 42
   to 64 router markers, and a route of every net from the guides that the
