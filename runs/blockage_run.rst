@@ -426,8 +426,17 @@ report after the route (extracted parasitics, slow capacitance x 1.12):
      - 3 SRAM input pins at 0.60 ns against 0.60; 4 fanout pins (9 to 12
        loads on repair's fanout buffers); no capacitance pin
      - 42, the boxes of eco-16
+   * - revb, 1
+     - -0.064 / -0.118 / -0.038
+     - 4 SRAM input pins (worst 0.65 ns against 0.60), 6 fanout pins (9 to
+       22 loads), 1 capacitance pin (0.32 pF against 0.30)
+     - 66 (62 after the first pass)
 
 The base's first round took about 2 h 20 min, from the start of the run to
-its written database, with the machine oversubscribed as above. Revision B's second pass went from 62 to 66 markers
-and its antenna rounds were running when the record was written; the
-second rounds and sign-off had not run, so eco-17c gives no verdict.
+its written database, with the machine oversubscribed as above. Revision
+B's first round ended routed too (one antenna round, 22 nets given 69
+diodes); against eco-16's -0.119 / -0.351 / -0.008 ns its figures are a
+different route of the same repair, not a gain of the step. The second
+rounds were stopped with the working session, and no sign-off ran, so
+eco-17c gives no verdict yet; its first rounds stay in full-14's build
+folder for a later ``make signoff`` at the same flow commit.

@@ -657,6 +657,15 @@ core grid with Metal5 straps.
      - 
      - 42 router markers (the boxes of eco-16)
      - 3 slew pins at the limit, 4 fanout pins; round 2 not ended
+   * - eco-17c revb
+     - a2a2e60, on route-14 revb, ECO step of commit 2e531f2
+     - ECO first round, as eco-17c
+     - -0.064 (ECO step, extracted)
+     - -0.118
+     - -0.038
+     - 
+     - 66 router markers
+     - 4 slew, 1 capacitance, 6 fanout pins; round 2 not ended
    * - place-14 revb
      - a2a2e60, full-14
      - detailed placement

@@ -83,8 +83,9 @@ Open:
   full-14's build folder, with the partial route below) ended the base's
   first round at setup +0.043 ns, TNS 0, hold +0.048 ns, with three
   SRAM input pins at their 0.60 ns slew limit and four fanout pins left for
-  the next round; revision B's first round and both second rounds had not
-  ended when this was written, so eco-17c has no verdict either.
+  the next round; revision B's first round ended at -0.064 ns, TNS -0.118
+  ns, hold -0.038 ns. The second rounds were stopped with the working
+  session, so eco-17c has no verdict either.
 - The ECO step routed again only what it changed from commit 8a0adde, with
   passes over the markers from 9915b8a; in eco-14 and eco-16 that left 42
   to 64 router markers, and a route of every net from the guides that the
