@@ -4,6 +4,12 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# The mutants check runs its mutants' benches and proofs side by side. Its
+# proofs stop at a limit of CPU time, and one of them (the proof that sets
+# aside the ingress clock gate's enable stuck at 1) took 19.4 s of its 30 s
+# at 8 jobs and 13.1 s at 4 jobs on a loaded machine; beyond the limit that
+# mutant stays a survivor and the score falls below its bar. So it runs at 4.
+MUTANTS_CORES ?= 4
 
 include flow/flow.mk
 include flow/checks.mk
@@ -26,7 +32,7 @@ help:
 
 test: ci
 
-# The checks of CI, the longer ones side by side: the mutants (8 threads)
+# The checks of CI, the longer ones side by side: the mutants (4 jobs)
 # beside synthesis and the scan netlist (one to two), then the global
 # placement (8) beside the scan shift checks of the scan netlist (two). In
 # turn they took 36 min of CI at commit e767b19, 15 of them global placement.
@@ -71,7 +77,7 @@ bench:
 	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES) --only mutants,coverage --out build/signoff-mutants
+	$(SIGNOFF) run signoff/binner.toml -j $(MUTANTS_CORES) --only mutants,coverage --out build/signoff-mutants
 
 # Constraints and taps on the placed database
 early: $(PLACED_ODB)

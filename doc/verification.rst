@@ -342,6 +342,20 @@ survives the eleven other runs with the former bounds, and there
 ``crowded +then=review`` fails at the same N3 row as without a mutant, so
 the new bound did not lose it.
 
+The one set aside is ``u_ingress.ingress_clock_enable`` stuck at 1, which
+holds the ingress clock gate open. Sign-off sets it aside because it shows
+only when the gate's test pin rises, and the score of the general draw
+(26 of 30 against a bar of 26) counts on that. The analysis behind it is a
+proof with a limit of 30 s of CPU time. In the ``make mutants`` runs of the
+local CI runs ci13 to ci17 and of runs mut18 and mut18b (RTL a2a2e60) it
+took 12.9 to 26.9 s, the longer times with two flow runs beside it; mut18,
+at 4 jobs beside two ECO runs, took 13.1 s, and mut18b, at 8 jobs beside
+the same, 19.4 s. In the CI run of commit 95c4336 the mutant was left a
+survivor, most likely because the proof ran out of time, and the check
+failed at 25 of 30. ``make mutants`` now runs at 4 jobs. The margin is
+still one mutant and still depends on that proof ending within its limit
+on the machine that runs it.
+
 To show that the runs reach each mutated condition, the twelve runs were
 repeated once with probes on the internal signals, in a separate build that
 is not part of the testbench. The last column gives what they counted. The
