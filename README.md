@@ -108,7 +108,11 @@ Open:
   back by `make views-check`; revision B's are views of a database that is
   not signed off.
 - Five mutants survive; the verification document argues from the RTL why
-  no port can show them.
+  no port can show them. The general draw passes at 26 of 30 only while
+  sign-off's proof that sets aside the ingress clock gate's enable stuck at
+  1 ends within its CPU limit (13 to 27 s of 30 s in local runs); the CI run
+  of commit 95c4336 left it a survivor and failed. `make mutants` runs at 4
+  jobs since (verification document, section Mutants).
 
 Sign-off leaves out the kit's extra DRC rules (`[decks] extra_rules =
 false`), as a release run does for a block of over 10,000 cells. On route-7
