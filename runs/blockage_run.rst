@@ -424,7 +424,8 @@ report after the route (extracted parasitics, slow capacitance x 1.12):
    * - base, 1
      - +0.043 / 0 / +0.048
      - 3 SRAM input pins at 0.60 ns against 0.60; 4 fanout pins (9 to 12
-       loads on repair's fanout buffers); no capacitance pin
+       loads on repair's fanout buffers, by the step's count, which holds
+       antenna diodes as loads: section eco-18); no capacitance pin
      - 42, the boxes of eco-16
    * - revb, 1
      - -0.064 / -0.118 / -0.038
@@ -440,3 +441,82 @@ different route of the same repair, not a gain of the step. The second
 rounds were stopped with the working session, and no sign-off ran, so
 eco-17c gives no verdict yet; its first rounds stay in full-14's build
 folder for a later ``make signoff`` at the same flow commit.
+
+eco-18: ECO rounds 2 and 3, and sign-off's checks on round 2
+------------------------------------------------------------
+
+``make signoff`` at commit 95c4336 (flow and constraints those of 2e531f2),
+in a clean clone whose build folder was full-14's (run eco-18, both outlines
+at 8 threads side by side, with the mutants runs mut18 and mut18b and CI run
+ci18 beside them for part of it). The content stamps kept eco-17c's first
+rounds, and the second and third rounds ran. From the step's own reports
+(extracted parasitics, slow capacitance x 1.12); "before routing" is the
+step's estimate after its clock balance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline, round
+     - setup / TNS / hold (ns)
+     - register spread slow / fast (ns): before routing, routed
+     - SRAM clock lead (ns)
+     - cells added
+     - router markers
+   * - base, 2
+     - +0.186 / 0 / +0.049
+     - 0.178 / 0.150, 0.325 / 0.190
+     - 0.904 to 0.967
+     - 458
+     - 78
+   * - base, 3
+     - +0.190 / 0 / +0.049
+     - 0.195 / 0.170, 0.276 / 0.171
+     - 0.905 to 0.966
+     - 1,044
+     - 45
+   * - revb, 2
+     - -0.065 / -0.177 / +0.019
+     - 0.273 / 0.168, 0.291 / 0.169
+     - 0.863 to 0.919
+     - 115
+     - 35
+   * - revb, 3
+     - +0.022 / 0 / +0.062
+     - 0.169 / 0.134, 0.191 / 0.161
+     - 0.918 to 0.973
+     - 132
+     - 11
+
+Each round took about 2 h 15 min with both outlines side by side. The
+fourth rounds were stopped with the working session, so ``make signoff``
+has not ended and eco-18 gives no verdict of its own.
+
+The step's counts of fanout pins hold antenna diodes as loads, which
+sign-off sets aside. Read in the round-2 databases, every pin that the step
+listed over the limit of 8 had at most 8 loads besides diodes (for example
+``fanout42839``, 6 clock-gate enables and 11 diodes), except ``place39719``
+in the base: a buffer of the shift enable with 10 scan registers of
+``m_axis_tdata``, which the step's ``repair_design`` left in every round.
+The shift enable is held by case analysis in both modes, and sign-off's
+electrical check passed on the base's round 2 (run so-elec2). The count
+also keeps a round whose other figures all meet their limits from being
+kept without routing: revision B's third round is such a round and was
+routed again. Neither is changed yet, since a change to the step's files
+redoes every round.
+
+Sign-off on the base's second round (``signoff run signoff/binner.toml -D
+result=base_eco2 --only ...`` in three runs with folders of their own):
+so-base2 (placement, macros, grid, routing, antenna, power, IR, corners,
+parasitics, slack, clocks, SDC, constrained, exceptions, gate simulation,
+equivalence, levels, goals; 3 jobs, 35 min), so-elec2 (electrical, 14 min)
+and so-base2-drc (DRC and LVS, 2 jobs, 60 min). All passed but goals,
+which stopped on the bench's figure because the bench was not in that run;
+levels was not applicable. Setup +0.186 ns (slow, ``func``), hold +0.049 ns
+(fast), IR drop 0.09%, clock skew 0.309 ns, port registers within 0.136 ns
+of the mean, clock-pin slew 65.8 ps; the routing check found 0 violations
+and 0 shorts, and DRC and LVS passed, on a route where the step's router
+had left 78 markers. The register spread of 0.325 ns misses the clock
+report's own 250 ps, so round 2 cannot close the clock class, and these
+runs are not one sign-off run: the checks of the RTL (lock, design, bench,
+coverage, mutants, size, RTL, structure, crossings, frozen, rebuilt,
+faults) and the record did not run on this database.

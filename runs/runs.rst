@@ -666,6 +666,33 @@ core grid with Metal5 straps.
      - 
      - 66 router markers
      - 4 slew, 1 capacitance, 6 fanout pins; round 2 not ended
+   * - eco-18
+     - a2a2e60, on eco-17c, ECO step of commit 2e531f2
+     - ECO rounds 2 and 3; round 4 not ended
+     - 0.186, then 0.190 (ECO step, extracted)
+     - 0.000
+     - 0.049
+     - 
+     - 78, then 45 router markers; sign-off's DRC and LVS pass on round 2
+     - register spread 0.325, then 0.276 ns slow
+   * - eco-18 revb
+     - a2a2e60, on eco-17c revb, ECO step of commit 2e531f2
+     - ECO rounds 2 and 3; round 4 not ended
+     - -0.065, then 0.022 (ECO step, extracted)
+     - -0.177, then 0.000
+     - 0.019, then 0.062
+     - 
+     - 35, then 11 router markers
+     - register spread 0.291, then 0.191 ns slow
+   * - so-base2
+     - a2a2e60, eco-18's base round 2 (base_eco2)
+     - sign-off of the layout, timing and netlist checks, in three runs
+     - 0.186 (sign-off)
+     - 
+     - 0.049
+     - 
+     - DRC and LVS pass; routing check 0 violations
+     - every check run passed (goals stopped on the bench figure, not run)
    * - place-14 revb
      - a2a2e60, full-14
      - detailed placement

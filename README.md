@@ -85,7 +85,16 @@ Open:
   SRAM input pins at their 0.60 ns slew limit and four fanout pins left for
   the next round; revision B's first round ended at -0.064 ns, TNS -0.118
   ns, hold -0.038 ns. The second rounds were stopped with the working
-  session, so eco-17c has no verdict either.
+  session, so eco-17c has no verdict either. eco-18 (`make signoff` at
+  commit 95c4336, same flow, on the same build folder) ran rounds 2 and 3:
+  base +0.186 and +0.190 ns, TNS 0, hold +0.049 ns, register spread 0.325
+  and 0.276 ns slow; revision B -0.065 then +0.022 ns, hold +0.019 then
+  +0.062 ns, spread 0.291 then 0.191 ns. The fourth rounds were stopped with
+  the working session. Every sign-off check of the layout, timing and
+  netlist passed on the base's round 2 in three `--only` runs (so-base2,
+  so-elec2, so-base2-drc, DRC and LVS included), which are not one sign-off
+  run; its spread misses the clock report's 250 ps (run record A release
+  run with the placement blockage, and content stamps, section eco-18).
 - The ECO step routed again only what it changed from commit 8a0adde, with
   passes over the markers from 9915b8a; in eco-14 and eco-16 that left 42
   to 64 router markers, and a route of every net from the guides that the
