@@ -520,3 +520,14 @@ report's own 250 ps, so round 2 cannot close the clock class, and these
 runs are not one sign-off run: the checks of the RTL (lock, design, bench,
 coverage, mutants, size, RTL, structure, crossings, frozen, rebuilt,
 faults) and the record did not run on this database.
+
+Sign-off on revision B's third round (run so-revb3, ``signoff run
+signoff/binner_revb.toml -D result=revb_eco3 --only ...`` at 6 jobs, 17
+min, after eco-18 was stopped): placement, macros, grid, routing, antenna,
+power, IR, corners, parasitics, slack, clocks, SDC, constrained,
+exceptions and frozen passed; setup +0.022 ns, hold +0.062 ns. Electrical
+was open on one capacitance pin in both modes at the slow corner,
+``active_1.dout[8]`` register Q at 301 fF against 300 fF, the class of the
+pending row that eco4-11 revb left (``active_1.dout[14]``, 312.4 fF). DRC,
+LVS, gate simulation, equivalence and the checks of the RTL did not run on
+it.

@@ -684,6 +684,15 @@ core grid with Metal5 straps.
      - 
      - 35, then 11 router markers
      - register spread 0.291, then 0.191 ns slow
+   * - so-revb3
+     - a2a2e60, eco-18's revision B round 3 (revb_eco3)
+     - sign-off of the layout and timing checks and frozen, one run
+     - 0.022 (sign-off)
+     - 
+     - 0.062
+     - 
+     - not run; routing check 0 violations
+     - electrical open: one capacitance pin at 301 fF against 300
    * - so-base2
      - a2a2e60, eco-18's base round 2 (base_eco2)
      - sign-off of the layout, timing and netlist checks, in three runs
