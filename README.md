@@ -93,8 +93,11 @@ Open:
   the working session. Every sign-off check of the layout, timing and
   netlist passed on the base's round 2 in three `--only` runs (so-base2,
   so-elec2, so-base2-drc, DRC and LVS included), which are not one sign-off
-  run; its spread misses the clock report's 250 ps (run record A release
-  run with the placement blockage, and content stamps, section eco-18).
+  run; its spread misses the clock report's 250 ps. On revision B's round 3
+  the same layout and timing checks passed but for one capacitance pin at
+  301 fF against 300 fF, the pending class (run so-revb3) (run record A
+  release run with the placement blockage, and content stamps, section
+  eco-18).
 - The ECO step routed again only what it changed from commit 8a0adde, with
   passes over the markers from 9915b8a; in eco-14 and eco-16 that left 42
   to 64 router markers, and a route of every net from the guides that the
