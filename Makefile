@@ -113,7 +113,7 @@ signoff:
 # One outline through its ECO and its own checks
 revision-signoff:
 	failed=""; \
-	$(MAKE) $(FINAL_RESULTS)/6_final.gds REVISION=$(REVISION) || failed="$$failed eco4"; \
+	$(MAKE) $(FINAL_RESULTS)/6_final.gds REVISION=$(REVISION) || failed="$$failed flow"; \
 	for check in check-floorplan clock-report scan-shift-final abstract; do \
 	  $(MAKE) $$check REVISION=$(REVISION) || failed="$$failed $$check"; \
 	done; \

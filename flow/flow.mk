@@ -48,6 +48,9 @@ STAMP_FILES_$(REVISION)/final = $(STAGE_COMMON)
 STAMP_FILES_$(REVISION)/eco = $(STAGE_COMMON) \
   $(addprefix flow/,eco.tcl eco_extract.tcl extract_corners.tcl eco_route.tcl eco_clock.tcl eco_detours.tcl \
     eco_sizing.tcl clock_arrivals.tcl)
+STAMP_FILES_$(REVISION)/trim = $(STAGE_COMMON) \
+  $(addprefix flow/,eco_trim.tcl eco_extract.tcl extract_corners.tcl eco_route.tcl eco_clock.tcl eco_sizing.tcl \
+    clock_arrivals.tcl)
 
 $(STAMPS)/%.sha256: FORCE
 	@test -n "$(STAMP_FILES_$*)" || { echo "stamp $*: no files listed"; exit 1; }
@@ -145,16 +148,23 @@ final: | $(REVISION_RESULTS)/5_route.odb
 	$(ORFS_REVISION) do-finish
 	$(ORFS_REVISION) do-gds
 
-# Timing ECO on the routed database, in a flow variant of its own, then the
-# flow's final reports and GDS on its result
+# Timing ECO on the routed database, in a flow variant of its own: the
+# source's extraction in a session of its own, the step, then the flow's
+# final reports and GDS on its result. $(1) is the variant's suffix, $(2) the
+# source's results, $(3) the step's script, $(4) its log name and $(5) more
+# variables for it.
+define eco_step
+	$(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_$(1) BINNER_REVISION=$(REVISION) \
+	  run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract BINNER_ECO_SOURCE=$(2)
+	$(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_$(1) BINNER_REVISION=$(REVISION) \
+	  run RUN_SCRIPT=$(BINNER_ROOT)/flow/$(3) RUN_LOG_NAME_STEM=$(4) BINNER_ECO_SOURCE=$(2) $(5)
+	$(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_$(1) BINNER_REVISION=$(REVISION) \
+	  do-6_report do-gds
+endef
+
 ECO_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco
-ORFS_ECO = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_eco BINNER_REVISION=$(REVISION)
 eco: | $(REVISION_RESULTS)/6_final.gds
-	$(ORFS_ECO) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
-	  BINNER_ECO_SOURCE=$(REVISION_RESULTS)
-	$(ORFS_ECO) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  BINNER_ECO_SOURCE=$(REVISION_RESULTS)
-	$(ORFS_ECO) do-6_report do-gds
+	$(call eco_step,eco,$(REVISION_RESULTS),eco.tcl,6_eco)
 
 $(ECO_RESULTS)/6_final.gds: $(REVISION_RESULTS)/6_final.gds $(call stamp,$(REVISION)/eco)
 	$(MAKE) eco REVISION=$(REVISION)
@@ -167,14 +177,8 @@ $(ECO_RESULTS)/6_final.gds: $(REVISION_RESULTS)/6_final.gds $(call stamp,$(REVIS
 BINNER_ECO_CLOCK_WINDOW = 0.16 0.18
 ECO2_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco2
 ECO3_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco3
-ORFS_ECO_ROUND = $(ORFS) NUM_CORES=$(FLOW_CORES_$(REVISION)) FLOW_VARIANT=$(REVISION)_eco$(1) BINNER_REVISION=$(REVISION)
-define eco_round
-	$(call ORFS_ECO_ROUND,$(1)) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
-	  BINNER_ECO_SOURCE=$(2)
-	$(call ORFS_ECO_ROUND,$(1)) run RUN_SCRIPT=$(BINNER_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  BINNER_ECO_SOURCE=$(2) BINNER_ECO_ROUND=$(1) BINNER_ECO_CLOCK_WINDOW="$(BINNER_ECO_CLOCK_WINDOW)"
-	$(call ORFS_ECO_ROUND,$(1)) do-6_report do-gds
-endef
+ECO4_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco4
+eco_round = $(call eco_step,eco$(1),$(2),eco.tcl,6_eco,BINNER_ECO_ROUND=$(1) BINNER_ECO_CLOCK_WINDOW="$(BINNER_ECO_CLOCK_WINDOW)")
 
 eco2: | $(ECO_RESULTS)/6_final.gds
 	$(call eco_round,2,$(ECO_RESULTS))
@@ -188,19 +192,35 @@ eco3: | $(ECO2_RESULTS)/6_final.gds
 $(ECO3_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds
 	$(MAKE) eco3 REVISION=$(REVISION)
 
-ECO4_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_eco4
 eco4: | $(ECO3_RESULTS)/6_final.gds
 	$(call eco_round,4,$(ECO3_RESULTS))
 
 $(ECO4_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 	$(MAKE) eco4 REVISION=$(REVISION)
 
+# Clock trim and last electrical repair on the third round's routed
+# database, routing only what it changes (flow/eco_trim.tcl). The fourth
+# round stays as a target of its own but is not in the chain: in eco-19 it
+# moved revision B's register spread from 0.191 to 0.409 ns as routed,
+# 0.187 ns before routing, since its route of every clock net moved whole
+# branches (the ingress registers 0.30 ns later, the lanes 0.16 ns, the
+# rest 0.05 ns), and the base's fourth round delayed 2,345 registers alone.
+TRIM_RESULTS = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)_trim
+trim: | $(ECO3_RESULTS)/6_final.gds
+	$(call eco_step,trim,$(ECO3_RESULTS),eco_trim.tcl,6_trim)
+
+$(TRIM_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds $(call stamp,$(REVISION)/trim)
+	$(MAKE) trim REVISION=$(REVISION)
+
 # The result that sign-off judges and that the own checks and views read: the
-# fourth round, since each full reroute leaves a few new misses for the next
-# round to mend (run record ECO margins for the reroute, late clock subtrees,
-# and a fresh run). A round from the second on whose source already meets
-# every limit keeps that database and only writes its reports and GDS.
-FINAL_RESULTS = $(ECO4_RESULTS)
+# trim of the third round, since each full reroute leaves a few new misses
+# for the next round to mend (run record ECO margins for the reroute, late
+# clock subtrees, and a fresh run), the rounds' balance leaves registers
+# late behind delay cells of their own, and a fourth round moved revision B
+# away (run record The clock trim). A round from the second on whose source
+# already meets every limit keeps that database and only writes its reports
+# and GDS, and so does a trim that changes nothing.
+FINAL_RESULTS = $(TRIM_RESULTS)
 
 # Skew, insertion delay and SRAM lead from the routed database, one corner a session
 CLOCK_REPORT = $(REVISION_BUILD)/clock_report
@@ -215,7 +235,7 @@ clock-report: | $(FINAL_RESULTS)/6_final.gds
 	done; \
 	exit $$failed
 
-.PHONY: cts grt route final eco eco2 eco3 eco4 clock-report
+.PHONY: cts grt route final eco eco2 eco3 eco4 trim clock-report
 
 # Picture of the routed layout, committed under runs/
 routed-picture: | $(FINAL_RESULTS)/6_final.gds

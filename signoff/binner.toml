@@ -1,10 +1,11 @@
 include = "signoff/binner.limits.toml"
 design = "design.json"
 
-# The fourth ECO round's result; -D result=base_eco, base_eco2 or base_eco3
-# judges an earlier round, and -D result=base the routed database before any
+# The trimmed third ECO round's result; -D result=base_eco, base_eco2 or
+# base_eco3 judges a round before the trim, base_eco4 the fourth round (out of
+# the chain), and -D result=base the routed database before any ECO round
 [vars]
-result = "base_eco4"
+result = "base_trim"
 
 [files]
 synth = "build/flow/scan/binner_scan.v"

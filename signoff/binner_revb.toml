@@ -1,10 +1,11 @@
 include = "signoff/binner_revb.limits.toml"
 design = "design.json"
 
-# The fourth ECO round's result; -D result=revb_eco, revb_eco2 or revb_eco3
-# judges an earlier round, and -D result=revb the routed database before any
+# The trimmed third ECO round's result; -D result=revb_eco, revb_eco2 or
+# revb_eco3 judges a round before the trim, revb_eco4 the fourth round (out of
+# the chain), and -D result=revb the routed database before any ECO round
 [vars]
-result = "revb_eco4"
+result = "revb_trim"
 
 [files]
 synth = "build/flow/scan/binner_scan.v"
