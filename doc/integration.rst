@@ -58,10 +58,9 @@ Inside the block, the two northern SRAM rows move down and the logic channels
 lose height. The southern SRAM row and the pins on the other three edges keep
 their places.
 
-Revision B has been routed (route-10 revb) and taken through four ECO rounds
-(eco4-11 revb), and sign-off judged that result. It is not signed off: one
-pin is over its capacitance limit. It is
-judged against the same limits as the base revision.
+Revision B has been routed (route-14 revb), taken through three ECO rounds
+and the clock trim (eco-19t), and signed off against the same limits as the
+base revision (``SIGNOFF PASS``, run eco-19u).
 
 Pins
 ----
@@ -143,7 +142,8 @@ functional mode, hold ``scan_en``, ``scan_mode`` and ``mbist_en`` low.
 
 The positions above were read from the abstracts of runs eco4-11 and
 eco4-11 revb, whose west, east and south pins agree exactly (``make
-compare``).
+compare``); the abstracts of the signed-off databases (eco-19t) have the
+same pins in the same places (``make compare`` on them).
 
 Supplies and power grid
 -----------------------
@@ -522,13 +522,14 @@ To write views from another database, for example a trial run, set
 Figures
 -------
 
-The base outline is signed off on eco4-11 (``SIGNOFF PASS``); revision B is
-not, and its one miss stands with its figure and cause in the pending list of
-sign-off. Neither database comes from one ``make signoff`` in an empty build
-folder. The RTL is that of commit a2a2e60. Figures come from the fourth ECO
-round of each outline, eco4-11 and eco4-11 revb, judged by sign-off, and from
-the clock report on them; the run record ECO margins for the reroute, late
-clock subtrees, and a fresh run gives both.
+Both outlines are signed off (``SIGNOFF PASS``): the base by ``make
+signoff`` in run eco-19t, revision B by ``make signoff-run-revb`` in run
+eco-19u on the database that eco-19t built (its pending row had to go
+first). Neither database comes from one ``make signoff`` in an empty build
+folder, and release 1.0 is not made. The RTL is that of commit a2a2e60.
+Figures come from the clock trim of the third ECO round of each outline
+(``base_trim`` and ``revb_trim``), judged by sign-off, and from the clock
+report on them; the run record The clock trim gives both.
 
 .. list-table::
    :header-rows: 1
@@ -542,10 +543,10 @@ clock subtrees, and a fresh run gives both.
      - run
    * - stage reached
      - ``SIGNOFF PASS``
-     - GDS after four ECO rounds
-     - eco4-11
-     - GDS after four ECO rounds
-     - eco4-11 revb
+     - ``SIGNOFF PASS``, GDS after three ECO rounds and the clock trim
+     - eco-19t
+     - ``SIGNOFF PASS``, GDS after three ECO rounds and the clock trim
+     - eco-19u
    * - starting utilization
      - 49%, revision B nearest 55%
      - 48.89%
@@ -554,94 +555,94 @@ clock subtrees, and a fresh run gives both.
      - place-10 revb
    * - setup, ``func``, slow
      - WNS >= 0
-     - 0.109 ns
-     - sign-off on eco4-11
-     - 0.200 ns
-     - sign-off on eco4-11 revb
+     - 0.190 ns
+     - sign-off on eco-19t
+     - 0.022 ns
+     - sign-off on eco-19u
    * - setup, ``shift``, slow
      - WNS >= 0
-     - 4.343 ns
-     - sign-off on eco4-11
-     - 4.476 ns
-     - sign-off on eco4-11 revb
+     - 4.526 ns
+     - sign-off on eco-19t
+     - 4.426 ns
+     - sign-off on eco-19u
    * - hold, slow
      - >= 0
-     - 0.082 ns
-     - sign-off on eco4-11
-     - 0.062 ns
-     - sign-off on eco4-11 revb
+     - 0.170 ns
+     - sign-off on eco-19t
+     - 0.167 ns
+     - sign-off on eco-19u
    * - hold, fast
      - >= 0
-     - 0.044 ns
-     - sign-off on eco4-11
-     - 0.031 ns
-     - sign-off on eco4-11 revb
+     - 0.048 ns
+     - sign-off on eco-19t
+     - 0.062 ns
+     - sign-off on eco-19u
    * - global route overflow
      - none
      - 0
-     - grt-10
+     - grt-14
      - 0
-     - grt-10 revb
+     - grt-14 revb
    * - router violations, DRC (main rules), LVS
      - none, no marker, passed
      - 0, no marker (extra rules not run), passed
-     - sign-off on eco4-11
+     - sign-off on eco-19t
      - 0, no marker (extra rules not run), passed
-     - sign-off on eco4-11 revb
+     - sign-off on eco-19u
    * - slew, capacitance and fanout, slow
      - the Liberty and SDC limits
      - 0, 0 and 0 pins over
-     - sign-off on eco4-11
-     - 0, 1 and 0 pins over
-     - sign-off on eco4-11 revb
+     - sign-off on eco-19t
+     - 0, 0 and 0 pins over
+     - sign-off on eco-19u
    * - clock-pin slew, typical
      - 150 ps
-     - met
-     - sign-off on eco4-11
-     - met
-     - sign-off on eco4-11 revb
+     - met (64.7 ps)
+     - sign-off on eco-19t
+     - met (71.7 ps)
+     - sign-off on eco-19u
    * - insertion delay, mean of the registers
      - reported
-     - 3.145 ns (slow), 1.445 ns (fast)
-     - clock report on eco4-11
-     - 3.227 ns (slow), 1.462 ns (fast)
-     - clock report on eco4-11 revb
+     - 3.186 ns (slow), 1.440 ns (fast)
+     - clock report in eco-19t
+     - 3.393 ns (slow), 1.568 ns (fast)
+     - clock report in eco-19t
    * - register arrival spread
      - 250 ps
-     - 0.185 ns (slow), 0.116 ns (fast)
-     - clock report on eco4-11
-     - 0.173 ns (slow), 0.124 ns (fast)
-     - clock report on eco4-11 revb
+     - 0.188 ns (slow), 0.159 ns (fast)
+     - clock report in eco-19t
+     - 0.199 ns (slow), 0.181 ns (fast)
+     - clock report in eco-19t
    * - port registers, worst from the mean
      - 250 ps
-     - 0.098 ns (slow), 0.026 ns (fast)
-     - clock report on eco4-11
-     - 0.059 ns (slow), 0.030 ns (fast)
-     - clock report on eco4-11 revb
+     - 0.090 ns (slow), 0.098 ns (fast)
+     - clock report in eco-19t
+     - 0.089 ns (slow), 0.041 ns (fast)
+     - clock report in eco-19t
    * - SRAM clock lead, slow
      - 0.7 to 1.0 ns
-     - 0.822 to 0.905 ns
-     - clock report on eco4-11
-     - 0.850 to 0.923 ns
-     - clock report on eco4-11 revb
+     - 0.883 to 0.937 ns
+     - clock report in eco-19t
+     - 0.886 to 0.936 ns
+     - clock report in eco-19t
    * - static IR drop, typical
      - 36 mV (3%) per rail
      - 0.09%, worst rail
-     - sign-off on eco4-11
+     - sign-off on eco-19t
      - 0.09%, worst rail
-     - sign-off on eco4-11 revb
+     - sign-off on eco-19u
    * - power, typical, workload run
      - reported
-     - 135.8 mW
-     - sign-off on eco4-11
-     - 135.1 mW
-     - sign-off on eco4-11 revb
+     - 144.7 mW
+     - sign-off on eco-19t
+     - 138.1 mW
+     - sign-off on eco-19u
    * - scan shift through every chain
      - no mismatch
      - passed on the routed netlist
-     - ``make scan-shift-final`` on eco4-11
+     - ``make scan-shift-final`` in eco-19t
      - passed on the routed netlist
-     - ``make scan-shift-final`` on eco4-11 revb
+     - ``make scan-shift-final`` in eco-19t
    * - four-state reset
      - no unknown control output
      - passed on the RTL
@@ -660,9 +661,9 @@ clock subtrees, and a fresh run gives both.
      - sign-off size
      - the same scan netlist
      -
-   * - design area
+   * - cell area, placed
      - reported
-     - 2,509,650 um2
-     - route-10, before the ECO
-     -
-     -
+     - 1,663,181 um2 of cells, 883,561 um2 of SRAMs
+     - sign-off on eco-19t
+     - 1,655,745 um2 of cells, 883,561 um2 of SRAMs
+     - sign-off on eco-19u

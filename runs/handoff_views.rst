@@ -268,3 +268,56 @@ worst slacks (``func``): base 0.109 ns setup and 0.126 ns hold at slow,
    * - ``pins_north.csv``
      - 240
      - 240
+
+Views of the trimmed third round
+--------------------------------
+
+``make views REVISION=base`` and ``REVISION=revb`` in run eco-19t's clone
+(commit a0937ff) wrote every view again from the clock trim of the third ECO
+round of each outline (``base_trim`` and ``revb_trim``, run record The clock
+trim), and ``make views-check`` passed on both: 292 signal pins with the same
+names and directions in the abstract, both Liberty models and the netlist,
+294 with the supplies in the powered netlist, and each abstract's outline
+equal to its die (2,651.55 x 1,767.70 um and 2,651.55 x 1,574.92 um). Each
+took about 6 minutes beside two sign-off runs. The timing sessions' own worst
+slacks (``func``): base 0.190 ns setup and 0.137 ns hold at slow, 0.048 ns
+hold at fast; revision B 0.022 ns setup and 0.203 ns hold at slow, 0.062 ns
+hold at fast. The views are written to ``build/views/REVISION/`` and not
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - base (bytes)
+     - revision B (bytes)
+   * - ``binner.gds``
+     - 153,109,978
+     - 143,997,344
+   * - ``binner.lef``
+     - 83,862
+     - 84,421
+   * - ``binner_slow.lib``
+     - 247,827
+     - 247,826
+   * - ``binner_fast.lib``
+     - 247,828
+     - 247,827
+   * - ``binner.v``
+     - 16,434,985
+     - 16,378,307
+   * - ``binner_power.v``
+     - 19,258,049
+     - 19,177,971
+   * - ``binner_slow.spef``, ``binner_fast.spef``
+     - 118,546,011 each
+     - 116,040,577 each
+   * - ``binner_func_slow.sdc``, ``binner_func_fast.sdc``
+     - 66,573 and 66,565
+     - 66,572 and 66,560
+   * - ``binner_shift_slow.sdc``, ``binner_shift_fast.sdc``
+     - 66,693 and 66,686
+     - 66,692 and 66,681
+   * - ``pins_west.csv``, ``pins_east.csv``, ``pins_south.csv``, ``pins_north.csv``
+     - 4,034, 9,351, 4,267 and 240
+     - 4,034, 9,351, 4,267 and 240

@@ -702,6 +702,51 @@ core grid with Metal5 straps.
      - 
      - DRC and LVS pass; routing check 0 violations
      - every check run passed (goals stopped on the bench figure, not run)
+   * - eco-19
+     - a2a2e60, on eco-18, ECO step of commit 2e531f2
+     - ECO round 4 (out of the chain since commit a0937ff)
+     - 0.175 (ECO step, extracted)
+     - 0.000
+     - 0.063
+     - 
+     - 91 router markers
+     - register spread 0.198 ns slow (nominal); 2,345 registers delayed alone
+   * - eco-19 revb
+     - a2a2e60, on eco-18 revb, ECO step of commit 2e531f2
+     - ECO round 4 (out of the chain since commit a0937ff)
+     - 0.036 (ECO step, extracted)
+     - 0.000
+     - 0.061
+     - 
+     - 10 router markers
+     - register spread 0.409 ns slow (0.187 before routing)
+   * - trim-trial
+     - a2a2e60, eco-18's third rounds, trim step before commit a0937ff
+     - clock trim to its first route, both outlines; stopped
+     - 0.190 (base), 0.022 (revb), before routing
+     - 
+     - 0.049, 0.062
+     - 
+     - 229 and 262 router markers on kept wires
+     - base spread 0.276 to 0.199 ns before routing; revb capacitance driver resized
+   * - eco-19t
+     - a2a2e60, eco-18's base round 3, trim of commit a0937ff
+     - clock trim and sign-off (``make signoff``)
+     - 0.190 (sign-off)
+     - 
+     - 0.048
+     - 
+     - 0 router violations in sign-off's check; DRC and LVS pass
+     - ``SIGNOFF PASS``; register spread 0.188 ns slow
+   * - eco-19u revb
+     - a2a2e60, eco-18's revision B round 3, trim of commit a0937ff
+     - clock trim (eco-19t) and sign-off (``make signoff-run-revb`` at 293182a)
+     - 0.022 (sign-off)
+     - 
+     - 0.062
+     - 
+     - 0 router violations in sign-off's check; DRC and LVS pass
+     - ``SIGNOFF PASS``; register spread 0.199 ns slow
    * - place-14 revb
      - a2a2e60, full-14
      - detailed placement
@@ -755,4 +800,5 @@ ECO margins for the reroute, late clock subtrees, and a fresh run (eco3-11,
 eco4-11 and full-12), and A release run from an empty build folder, and clip
 lane 3 across the middle row (full-13 and exp-block), and A release run with
 the placement blockage, and content stamps (full-14, eco-14, the
-exp-reroute trials, eco-16, drc17 and eco-17).
+exp-reroute trials, eco-16, drc17, eco-17 and eco-18), and The clock trim
+(eco-19, trim-diag, trim-trial, eco-19t and eco-19u).

@@ -9,8 +9,9 @@ segment per beat on a 64-bit AXI4-Stream and sends two pieces per beat on a
 
 ![Routed base outline: eight SRAMs in three rows, logic in the channels](runs/base_routed.png)
 
-The picture is the routed layout of run eco4-11 on the base outline (RTL of
-commit a2a2e60), drawn by `scripts/draw_routed.tcl` (`make routed-picture`).
+The picture is the routed layout of run eco-19t on the base outline (the
+clock trim of the third ECO round, RTL of commit a2a2e60), drawn by
+`scripts/draw_routed.tcl` (`make routed-picture`).
 
 You can read the design in `doc/`: the Binner specification, the Binner
 interface at the ports, the Design review, the Verification document and the
@@ -19,112 +20,81 @@ records in `runs/`.
 
 ## Status
 
-The base outline's database eco4-11 gives `SIGNOFF PASS` (recorded in
-`runs/signoff.csv`), and its own checks pass. Revision B misses on one pin's
-capacitance. Neither comes from one `make signoff` in an empty build folder,
-so release 1.0 has not been made.
+Run eco-19t (`make signoff` at commit a0937ff, on a build folder that earlier
+runs of the same files had filled) judged the clock trim of the third ECO
+round of each outline:
 
-Every row now leaves in exact column order. The RTL changed after freeze, at
-commit a2a2e60, for that reason: window passes in the piece sort and a replay
-of the row's last merge pass replace the free order of crowded rows, and
-`status_order_overflow` is gone. The outline stays frozen at a die of
-2,651.55 x 1,767.70 um, where the new scan netlist starts at 48.89%.
-Revision B keeps the width and takes the 411 rows nearest 55% (54.96%).
+- Base, `base_trim`: `SIGNOFF PASS`, every check of `signoff/binner.toml`
+  (28 passed; lock, frozen, rebuilt, levels, faults and record not
+  applicable), recorded in `runs/signoff.csv`. Setup +0.190 ns (`func`,
+  slow), hold +0.048 ns (fast), no slew, capacitance or fanout miss, DRC main
+  rules, LVS, antennas and IR drop (0.09%) pass.
+- Revision B, `revb_trim`: `SIGNOFF PASS` (29 passed, `[frozen]` against the
+  base's scan netlist included), from `make signoff-run-revb` at commit
+  293182a on the database that eco-19t built: eco-19t's own sign-off of
+  revision B found every check passing but the electrical one, which failed
+  only on its pending row under which nothing failed any more, so the row was
+  removed and that sign-off stopped and run again. Setup +0.022 ns, hold
+  +0.062 ns.
 
-The second closure pass (run record Exact column order and the second closure
-pass) routed both outlines with the wire parasitics fitted to extraction, the
-SRAM and port registers placed at their pins, and the clock tree balanced
-after it: route-10 came out of detailed routing at -0.044 ns of setup. The
-ECO repairs the routed database by resizing first, so that nets keep their
-extracted wire (run record ECO by resizing, and the clock balance on the
-routed tree). It now leaves margins for the full reroute that ends each
-round, resizes or buffers the slow stages of near-critical paths, and speeds
-up late clock subtrees before it balances the register clock (run record ECO
-margins for the reroute, late clock subtrees, and a fresh run). Sign-off
-judges the fourth round, eco4-11, which ran on the route-10 line:
+Both clock reports pass (register spread 0.188 ns slow and 0.159 ns fast on
+the base, 0.199 and 0.181 ns on revision B), and so do the scan shift of both
+routed netlists, the floorplan checks, the four-state reset check and the
+comparison of the two abstracts. The hand-off views were written again from
+both trimmed databases and read back (run record First hand-off views,
+section Views of the trimmed third round). Figures and the runs that made
+them are in the table below; the run records in `runs/` tell the story.
 
-- Base, eco4-11: `SIGNOFF PASS`. Setup +0.109 ns (`func`, slow), hold
-  +0.044 ns; no slew, capacitance or fanout miss; clocks, DRC main rules,
-  LVS, antennas and IR drop (0.09%) pass. The clock report passes (register
-  spread 0.185 ns slow, 0.116 ns fast; port registers within 0.098 ns of the
-  mean; SRAM lead 0.822 to 0.905 ns), and the scan shift of the routed
-  netlist passes.
+How the figures were reached, in short (run records The clock trim, and A
+release run with the placement blockage, and content stamps):
 
-- Revision B, eco4-11 revb: `SIGNOFF OPEN`, with one pending item: one pin
-  over its capacitance limit (`active_1.dout[14]` register Q, 312.4 fF against
-  300 fF, which read 218 fF before the reroute); everything else passes,
-  setup included. Its clock report now passes (0.173 ns slow, 0.124 ns
-  fast).
+- The flow's stages carry content stamps (commit d8b0fc0): a stage is redone
+  only when the stage before it or the content of a committed file that it
+  reads changed. The databases that eco-19t judged were built by full-14
+  (synthesis to routing, commit d8b0fc0), eco-17c (first ECO round, 2e531f2),
+  eco-18 (second and third rounds, 95c4336) and eco-19t (the trim), and the
+  stamps of every stage matched the files of commit a0937ff. They come from
+  one chain of runs over several working sessions, not from one run in an
+  empty build folder.
+- The third round's register spread missed the clock report's 250 ps on the
+  base (0.266 ns) by seven registers that an earlier round had delayed alone
+  and that the rounds' top-down balance never took back. The clock trim
+  (`flow/eco_trim.tcl`, commit a0937ff) takes such cells out, resizes or
+  buffers the last slew and capacitance pins, and routes only what it
+  changed, so the clock wires keep their extracted delays; it brought the
+  base to 0.188 ns and resized revision B's one capacitance pin (301 fF
+  against 300 fF before).
+- The fourth ECO round left the chain: it moved revision B's spread from
+  0.191 to 0.409 ns (0.187 ns before routing), since each round routes every
+  clock net again and whole branches moved. `make eco4` stays as a target.
 
 Open:
 
-- Revision B's one capacitance pin above.
-- The figures above come from four ECO rounds on route-10, run at four
-  different flow commits (eco-11 at 8baf506, eco2-11 at 7af2e37, eco3-11 at
-  5b945cd, eco4-11 at 7969090, the third and fourth at 4 threads). No run
-  from an empty build folder has reached a verdict: each takes longer than
-  one working session, so release 1.0 has not been made. In full-13 (run
-  record A release run from an empty build folder, and clip lane 3 across
-  the middle row) clip lane 3 straddled the middle SRAM row and the base
-  read -0.971 ns at global route. Global placement now runs with the space
-  between `row_table_1` and `row_table_0` blocked (commit e767b19). In
-  full-14 (`make release` at commit d8b0fc0, run record A release run with
-  the placement blockage, and content stamps) the base read +0.033 ns at
-  global route and -0.189 ns routed (ECO step, slow capacitance x 1.12),
-  against -1.823 ns in full-13; revision B read -0.234 ns at global route
-  on a piece sort path and -0.502 ns routed (ECO step), with no ECO
-  round ended. eco-16 (`make signoff` at commit 9915b8a on full-14's build
-  folder) ended the first ECO round of both outlines: base setup +0.038 ns,
-  TNS 0, hold +0.037 ns, with five slew, capacitance or fanout pins and a
-  register spread of 0.751 ns left for the next round; revision B -0.119
-  ns, TNS -0.351 ns, hold -0.008 ns. Both routes ended with router markers
-  (42 and 64), and the second rounds were stopped with the working session,
-  so no sign-off ran on them. eco-17c (`make signoff` at commit 2e531f2 on
-  full-14's build folder, with the partial route below) ended the base's
-  first round at setup +0.043 ns, TNS 0, hold +0.048 ns, with three
-  SRAM input pins at their 0.60 ns slew limit and four fanout pins left for
-  the next round; revision B's first round ended at -0.064 ns, TNS -0.118
-  ns, hold -0.038 ns. The second rounds were stopped with the working
-  session, so eco-17c has no verdict either. eco-18 (`make signoff` at
-  commit 95c4336, same flow, on the same build folder) ran rounds 2 and 3:
-  base +0.186 and +0.190 ns, TNS 0, hold +0.049 ns, register spread 0.325
-  and 0.276 ns slow; revision B -0.065 then +0.022 ns, hold +0.019 then
-  +0.062 ns, spread 0.291 then 0.191 ns. The fourth rounds were stopped with
-  the working session. Every sign-off check of the layout, timing and
-  netlist passed on the base's round 2 in three `--only` runs (so-base2,
-  so-elec2, so-base2-drc, DRC and LVS included), which are not one sign-off
-  run; its spread misses the clock report's 250 ps. On revision B's round 3
-  the same layout and timing checks passed but for one capacitance pin at
-  301 fF against 300 fF, the pending class (run so-revb3) (run record A
-  release run with the placement blockage, and content stamps, section
-  eco-18).
-- The ECO step routed again only what it changed from commit 8a0adde, with
-  passes over the markers from 9915b8a; in eco-14 and eco-16 that left 42
-  to 64 router markers, and a route of every net from the guides that the
-  step had saved ended at the same 42 boxes. Sign-off's DRC and LVS passed
-  on eco-16's first-round GDS of both outlines (run drc17), and four of the
-  boxes read in the GDS held no shape of the marker's second net. The step
-  now routes only what it changed, runs a further pass only while a pass
-  lowers the count, and leaves what remains to sign-off's DRC and LVS
-  (commit ecf7289); before each antenna repair it writes the saved guides
-  back to every net (commit 2e531f2), since without that eco-17b stopped on
-  unrouted nets. Routing every signal net again in one call stays a choice
-  (`BINNER_ECO_FULL=1`) (run record A release run with the placement
-  blockage, and content stamps, sections eco-16 and drc17).
-- A later `make signoff` takes up a build folder from a new checkout: each
-  stage is redone only when the stage before it or the content of the files
-  that it reads changed (commit d8b0fc0). From the second ECO round on, a
-  round whose source meets every limit keeps it without routing (commit
-  b545c73).
-- The hand-off views were written from eco4-11 of both outlines and read
-  back by `make views-check`; revision B's are views of a database that is
-  not signed off.
+- Release 1.0 is not made. `make release` needs an empty build folder and
+  runs synthesis to sign-off in one call: in full-14 the empty folder took
+  5 h 10 min to revision B's routed GDS, and each ECO round of both outlines
+  about 2 h 15 min more, so three rounds, the trim and sign-off do not fit in
+  one working session, and a stop ends every run.
+- Revision B's verdict is not from the same `make signoff` call as the
+  base's, for the reason above; the next `make signoff` on this build folder
+  runs only the own checks and both sign-offs again.
+- The ECO rounds route every clock net again, which moves the register
+  spread between the estimate before routing and the routed result (0.187 to
+  0.409 ns on revision B's fourth round); the trim shows that keeping the
+  clock wires keeps the balance, but the rounds' step is not changed yet,
+  since a change to it redoes every round.
+- The router marks 229 (base) and 262 (revision B) places on wires that the
+  trim kept and did not route, 0 on nets that it routed; sign-off's routing
+  check, DRC and LVS judge the layout (see the table).
 - Five mutants survive; the verification document argues from the RTL why
   no port can show them. The general draw passes at 26 of 30 only while
   sign-off's proof that sets aside the ingress clock gate's enable stuck at
   1 ends within its CPU limit (13 to 27 s of 30 s in local runs); the CI run
   of commit 95c4336 left it a survivor and failed. `make mutants` runs at 4
   jobs since (verification document, section Mutants).
+- CI (`.ci/run` on a clean clone with an empty HOME) took 30 min 4 s for
+  commit a0937ff with two trims running beside it, above the 20 minutes
+  aimed at; most of it is the flow through global placement.
 
 Sign-off leaves out the kit's extra DRC rules (`[decks] extra_rules =
 false`), as a release run does for a block of over 10,000 cells. On route-7
@@ -136,42 +106,44 @@ time flat: sign-off's timing of the one flat layout is the whole check.
 
 ## Targets and results
 
-Figures from sign-off on the fourth ECO round of each outline (eco4-11 and
-eco4-11 revb, `signoff run ... --record`) and from the own checks on them;
-the route-10 column is the routed database before any ECO
-(`-D result=base`). RTL of commit a2a2e60; the run records ECO by resizing,
-and the clock balance on the routed tree, and ECO margins for the reroute,
-late clock subtrees, and a fresh run give the flow's commits.
+Figures from sign-off on the clock trim of the third ECO round of each
+outline (run eco-19t: `base_trim` by `make signoff` at commit a0937ff,
+`revb_trim` by `make signoff-run-revb` at commit 293182a, both with
+`--record`) and from the own checks that eco-19t ran on them; the eco-8
+column is the first full pass's ECO result, where the closure began (run
+records Row gaps and the routed ECO, and Exact column order and the second
+closure pass, section Sign-off by class). Global route is full-14's (grt-14),
+which the ECO rounds and the trim start from. RTL of commit a2a2e60.
 
-| target | specification | base, route-10 | base, eco4-11 | revision B, eco4-11 revb |
+| target | specification | base, eco-8 | base, eco-19t | revision B, eco-19t |
 |---|---|---|---|---|
-| verdict | `SIGNOFF PASS` | | `SIGNOFF PASS` | `SIGNOFF OPEN` (the capacitance row below is pending) |
-| setup, `func`, slow, extracted | WNS >= 0 | -0.044 ns, TNS -0.206 ns, 5 endpoints | +0.109 ns | +0.200 ns |
-| setup, `shift`, slow | WNS >= 0 | 4.171 ns | 4.343 ns | 4.476 ns |
-| hold, slow | >= 0 | -0.015 ns, 2 endpoints | 0.082 ns | 0.062 ns |
-| hold, fast | >= 0 | 0.040 ns | 0.044 ns | 0.031 ns |
-| slew, capacitance, fanout | Liberty's and the SDC's | slew 74 pins, capacitance 8, fanout 1 (slow) | passed | slew and fanout passed; capacitance 1 pin (312.4 fF against 300) |
-| clock-pin slew, typical | at most 150 ps | 87 ps, passed | passed | passed |
-| global route overflow | none | 0 (grt-10) | | 0 (grt-10 revb) |
-| router violations | none | 0 | 0 | 0 |
+| verdict | `SIGNOFF PASS` | `SIGNOFF FAIL` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| setup, `func`, slow, extracted | WNS >= 0 | -0.085 ns, 5 endpoints | +0.190 ns | +0.022 ns |
+| setup, `shift`, slow | WNS >= 0 | +4.460 ns | +4.526 ns | +4.426 ns |
+| hold, slow | >= 0 | -0.032 ns, 1 endpoint | +0.170 ns | +0.167 ns |
+| hold, fast | >= 0 | +0.036 ns | +0.048 ns | +0.062 ns |
+| slew, capacitance, fanout | Liberty's and the SDC's | slew 54 pins, capacitance 9 | passed | passed |
+| clock-pin slew, typical | at most 150 ps | 240 ps on 5 pins | 64.7 ps | 71.7 ps |
+| global route overflow | none | | 0 (grt-14) | 0 (grt-14 revb) |
+| router violations | none | | 0 | 0 |
 | DRC main rules, LVS | no marker, every pin on its net | passed, passed | passed, passed | passed, passed |
-| antennas, IR drop (3%) | pass | passed; 0.088% | passed; 0.09% | passed; 0.09% |
-| register spread | 250 ps | 0.660 ns slow, 0.250 ns fast | 0.185 ns slow, 0.116 ns fast | 0.173 ns slow, 0.124 ns fast |
-| port registers | within 250 ps of the mean | worst -0.465 ns slow | worst -0.098 ns slow, 0.026 ns fast | worst 0.059 ns slow, 0.030 ns fast |
-| SRAM clock lead, slow | 0.7 to 1.0 ns | 0.919 to 0.998 ns | 0.822 to 0.905 ns | 0.850 to 0.923 ns |
-| insertion delay, mean | reported | 3.032 ns slow, 1.398 ns fast | 3.145 ns slow, 1.445 ns fast | 3.227 ns slow, 1.462 ns fast |
-| starting utilization | 49%, revision B nearest 55% | 48.89% | 48.89% | 54.96% (411 rows) |
-| die area | at most 4,687,200 um2 | 4,687,145 um2 | 4,687,145 um2 | 4,175,979 um2 |
-| revision comparison | pins as required, outlines as required | | passed (`make compare`, eco4-11 against eco4-11 revb) | |
-| power | reported | 135.2 mW | 135.8 mW | 135.1 mW |
-| wire | reported | 5,434,471 um | 5,456,300 um | 5,567,200 um |
-| coverage | 90% lines and branches | 99.9% and 99.86% | | |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | | |
-| `bench_row_cycles` | <= 270 | 267 | | |
-| row bound, every row of every run | within the stated bound | passed | | |
-| size | about 31,000 cells, at most 1.5 x 62,000 | 73,882 synthesized cells | | |
+| antennas, IR drop (3%) | pass | passed | passed; 0.088% | passed; 0.089% |
+| register spread | 250 ps | 0.703 ns slow, 0.443 ns fast | 0.188 ns slow, 0.159 ns fast | 0.199 ns slow, 0.181 ns fast |
+| port registers | within 250 ps of the mean | 7 over, worst 0.303 ns | worst 0.090 ns slow, 0.098 ns fast | worst 0.089 ns slow, -0.041 ns fast |
+| SRAM clock lead, slow | 0.7 to 1.0 ns | | 0.883 to 0.937 ns | 0.886 to 0.936 ns |
+| insertion delay, mean | reported | | 3.186 ns slow, 1.440 ns fast | 3.393 ns slow, 1.568 ns fast |
+| starting utilization | 49%, revision B nearest 55% | | 48.89% | 54.96% (411 rows) |
+| die area | at most 4,687,200 um2 | | 4,687,145 um2 | 4,175,979 um2 |
+| revision comparison | pins as required, outlines as required | | passed (`make compare` on the two trimmed abstracts) | |
+| power, typical, workload run | reported | | 144.7 mW | 138.1 mW |
+| wire | reported | | 5,590,351 um | 5,870,549 um |
+| coverage | 90% lines and branches | | 99.90% and 99.86% | the same RTL |
+| mutants | 26 of 30 and 14 of 20 | | 26 of 30 and 19 of 20 | the same RTL |
+| `bench_row_cycles` | <= 270 | | 267 | the same RTL |
+| row bound, every row of every run | within the stated bound | | passed | the same RTL |
+| size | about 31,000 cells, at most 1.5 x 62,000 | | 73,882 synthesized cells | the same scan netlist |
 | scan shift, every chain | no mismatch | | passed on the routed netlist | passed on the routed netlist |
-| four-state reset | no unknown control output | passed (`make reset-x`) | | |
+| four-state reset | no unknown control output | | passed (`make reset-x`) | the same RTL |
 
 ## Tools
 
@@ -197,13 +169,13 @@ revision comparison.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, the committed cases against the model, the view checks on their test inputs, `signoff` lock, design and bench, mutants and coverage, the four-state reset check, the flow through global placement with its floorplan and scan checks, the scan shift simulation of the scan netlist, and `signoff --early` on the placed database |
-| `make signoff` | from a clean build folder: both outlines to GDS with four ECO rounds (revision B beside the base), for each the floorplan check, the clock report, the scan shift simulation of the routed netlist, its abstract and then the whole `signoff` run on its configuration with its figures recorded (the two outlines side by side), then the four-state reset check and the comparison of the two abstracts. From an empty build folder it takes longer than one working session (run record A release run from an empty build folder, and clip lane 3 across the middle row); run again on a build folder that it left, from the same or a new checkout, it takes up the stages whose inputs are unchanged and runs the rest. From the second ECO round on, a round whose source already meets every limit keeps that database |
+| `make signoff` | from a clean build folder: both outlines to GDS with three ECO rounds and the clock trim (revision B beside the base), for each the floorplan check, the clock report, the scan shift simulation of the routed netlist, its abstract and then the whole `signoff` run on its configuration with its figures recorded (the two outlines side by side), then the four-state reset check and the comparison of the two abstracts. From an empty build folder it takes longer than one working session (run record A release run from an empty build folder, and clip lane 3 across the middle row); run again on a build folder that it left, from the same or a new checkout, it takes up the stages whose inputs are unchanged and runs the rest. From the second ECO round on, a round whose source already meets every limit keeps that database, and so does a trim that finds nothing to change |
 | `make release` | `make signoff` from an empty build folder with sign-off's release bars (`--release`) |
 | `make model-test` | the reference model's tests |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff` lock, design and bench on the RTL |
 | `make mutants` | `signoff` mutants and coverage |
-| `make synth scan floorplan place cts grt route final eco eco2 eco3 eco4` | flow stages; `REVISION=revb` for the second outline. `eco` repairs the routed database with extracted parasitics and routes again what it changed, every clock net and the nets beside changed cells (every net where that leaves router markers), as the flow variant `base_eco` (or `revb_eco`); `eco2`, `eco3` and `eco4` are later rounds, each on the round before, with late clock subtrees sped up and the register clock balanced on the extracted tree (`base_eco2` to `base_eco4`); sign-off judges `base_eco4` and `revb_eco4` |
+| `make synth scan floorplan place cts grt route final eco eco2 eco3 eco4 trim` | flow stages; `REVISION=revb` for the second outline. `eco` repairs the routed database with extracted parasitics and routes again what it changed, every clock net and the nets beside changed cells (every net where that leaves router markers), as the flow variant `base_eco` (or `revb_eco`); `eco2`, `eco3` and `eco4` are later rounds, each on the round before, with late clock subtrees sped up and the register clock balanced on the extracted tree (`base_eco2` to `base_eco4`); `trim` takes out or speeds up the single-register delay cells behind late registers of the third round, repairs the last slew and capacitance pins and routes only what it changed (`base_trim`); sign-off judges `base_trim` and `revb_trim`, and `eco4` is outside that chain |
 | `make clock-report` | skew, insertion delay, port registers and SRAM lead from the routed database, at the slow and fast corners |
 | `make scan-shift`, `make scan-shift-final` | flushes every scan chain of the scan netlist or of the routed netlist |
 | `make reset-x` | the four-state reset simulation of the RTL |
