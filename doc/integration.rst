@@ -60,7 +60,7 @@ their places.
 
 Revision B has been routed (route-14 revb), taken through three ECO rounds
 and the clock trim (eco-19t), and signed off against the same limits as the
-base revision (``SIGNOFF PASS``, run eco-19u).
+base revision (``SIGNOFF PASS``, runs eco-19u and eco-19v).
 
 Pins
 ----
@@ -522,11 +522,11 @@ To write views from another database, for example a trial run, set
 Figures
 -------
 
-Both outlines are signed off (``SIGNOFF PASS``): the base by ``make
-signoff`` in run eco-19t, revision B by ``make signoff-run-revb`` in run
-eco-19u on the database that eco-19t built (its pending row had to go
-first). Neither database comes from one ``make signoff`` in an empty build
-folder, and release 1.0 is not made. The RTL is that of commit a2a2e60.
+Both outlines are signed off (``SIGNOFF PASS``) by one ``make signoff`` at
+commit 1005447 (run eco-19v) on the databases that eco-19t built; the
+table names eco-19t and eco-19u, whose sign-off figures eco-19v repeated to
+the last digit. Neither database comes from one ``make signoff`` in an empty
+build folder, and release 1.0 is not made. The RTL is that of commit a2a2e60.
 Figures come from the clock trim of the third ECO round of each outline
 (``base_trim`` and ``revb_trim``), judged by sign-off, and from the clock
 report on them; the run record The clock trim gives both.

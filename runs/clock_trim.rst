@@ -5,7 +5,7 @@ This record covers the fourth ECO rounds of both outlines (run eco-19), the
 reading of the base's third round that found why its register spread missed
 the clock report's 250 ps (runs trim-diag), the clock trim step that came of
 it (``flow/eco_trim.tcl``, tried in run trim-trial) and the sign-off runs on
-its result (runs eco-19t and eco-19u). RTL of commit a2a2e60 throughout; the ECO rounds'
+its result (runs eco-19t, eco-19u and eco-19v). RTL of commit a2a2e60 throughout; the ECO rounds'
 files are those of commit 2e531f2.
 
 eco-19: the fourth rounds
@@ -237,8 +237,22 @@ By class, from the first full pass (eco-8) to the signed-off databases:
 from the trimmed databases (run record First hand-off views, section Views
 of the trimmed third round).
 
-What this run is not: the databases were built over several working
+eco-19v: one sign-off call for both outlines
+--------------------------------------------
+
+``make signoff`` at commit 1005447 (the records of eco-19t and eco-19u
+committed, the pending list gone) in a clean clone on the same build folder.
+The stamps kept every stage, the trims included, so the call ran the own
+checks and both sign-offs in 44 min 14 s and ended without a failure: the
+floorplan checks, the clock reports (0.188 / 0.159 ns and 0.199 /
+0.181 ns), the scan shift of both routed netlists, ``SIGNOFF PASS`` for the
+base (28 passed) and for revision B (29 passed, ``[frozen]`` included), the
+four-state reset check and the comparison of the abstracts. Sign-off's
+figures, recorded with ``--record``, are those of eco-19t and eco-19u to the
+last digit (``runs/signoff.csv`` unchanged).
+
+What these runs are not: the databases were built over several working
 sessions by full-14 (synthesis to routing), eco-17c (first ECO round) and
 eco-18 (second and third rounds), whose stages' content stamps equal those
-of commit a0937ff, not by one call in an empty build folder, and revision
-B's verdict is from a second call. ``make release`` has not been run.
+of commits a0937ff and 1005447, not by one call in an empty build folder.
+``make release`` has not been run.

@@ -747,6 +747,15 @@ core grid with Metal5 straps.
      - 
      - 0 router violations in sign-off's check; DRC and LVS pass
      - ``SIGNOFF PASS``; register spread 0.199 ns slow
+   * - eco-19v
+     - a2a2e60, eco-19t's trimmed databases of both outlines
+     - ``make signoff`` at 1005447: own checks and both sign-offs
+     - 0.190 (base), 0.022 (revb)
+     - 
+     - 0.048, 0.062
+     - 
+     - DRC and LVS pass on both
+     - ``SIGNOFF PASS`` for both, every own check passed
    * - place-14 revb
      - a2a2e60, full-14
      - detailed placement
@@ -801,4 +810,4 @@ eco4-11 and full-12), and A release run from an empty build folder, and clip
 lane 3 across the middle row (full-13 and exp-block), and A release run with
 the placement blockage, and content stamps (full-14, eco-14, the
 exp-reroute trials, eco-16, drc17, eco-17 and eco-18), and The clock trim
-(eco-19, trim-diag, trim-trial, eco-19t and eco-19u).
+(eco-19, trim-diag, trim-trial, eco-19t, eco-19u and eco-19v).

@@ -10,8 +10,8 @@ segment per beat on a 64-bit AXI4-Stream and sends two pieces per beat on a
 ![Routed base outline: eight SRAMs in three rows, logic in the channels](runs/base_routed.png)
 
 The picture is the routed layout of run eco-19t on the base outline (the
-clock trim of the third ECO round, RTL of commit a2a2e60), drawn by
-`scripts/draw_routed.tcl` (`make routed-picture`).
+clock trim of the third ECO round, which eco-19v signed off; RTL of commit
+a2a2e60), drawn by `scripts/draw_routed.tcl` (`make routed-picture`).
 
 You can read the design in `doc/`: the Binner specification, the Binner
 interface at the ports, the Design review, the Verification document and the
@@ -20,9 +20,9 @@ records in `runs/`.
 
 ## Status
 
-Run eco-19t (`make signoff` at commit a0937ff, on a build folder that earlier
-runs of the same files had filled) judged the clock trim of the third ECO
-round of each outline:
+`make signoff` at commit 1005447 (run eco-19v, on a build folder that earlier
+runs of the same files had filled) ended without a failure and judged the
+clock trim of the third ECO round of each outline:
 
 - Base, `base_trim`: `SIGNOFF PASS`, every check of `signoff/binner.toml`
   (28 passed; lock, frozen, rebuilt, levels, faults and record not
@@ -30,12 +30,12 @@ round of each outline:
   slow), hold +0.048 ns (fast), no slew, capacitance or fanout miss, DRC main
   rules, LVS, antennas and IR drop (0.09%) pass.
 - Revision B, `revb_trim`: `SIGNOFF PASS` (29 passed, `[frozen]` against the
-  base's scan netlist included), from `make signoff-run-revb` at commit
-  293182a on the database that eco-19t built: eco-19t's own sign-off of
-  revision B found every check passing but the electrical one, which failed
-  only on its pending row under which nothing failed any more, so the row was
-  removed and that sign-off stopped and run again. Setup +0.022 ns, hold
-  +0.062 ns.
+  base's scan netlist included). Setup +0.022 ns, hold +0.062 ns.
+
+The same figures came first from eco-19t (`make signoff` at commit a0937ff,
+which ran the trims) for the base and eco-19u for revision B, whose sign-off
+in eco-19t had failed only on a pending row under which nothing failed any
+more; the row was removed (commit 293182a).
 
 Both clock reports pass (register spread 0.188 ns slow and 0.159 ns fast on
 the base, 0.199 and 0.181 ns on revision B), and so do the scan shift of both
@@ -50,10 +50,10 @@ release run with the placement blockage, and content stamps):
 
 - The flow's stages carry content stamps (commit d8b0fc0): a stage is redone
   only when the stage before it or the content of a committed file that it
-  reads changed. The databases that eco-19t judged were built by full-14
+  reads changed. The databases that eco-19v judged were built by full-14
   (synthesis to routing, commit d8b0fc0), eco-17c (first ECO round, 2e531f2),
   eco-18 (second and third rounds, 95c4336) and eco-19t (the trim), and the
-  stamps of every stage matched the files of commit a0937ff. They come from
+  stamps of every stage matched the files of commits a0937ff and 1005447. They come from
   one chain of runs over several working sessions, not from one run in an
   empty build folder.
 - The third round's register spread missed the clock report's 250 ps on the
@@ -75,9 +75,6 @@ Open:
   5 h 10 min to revision B's routed GDS, and each ECO round of both outlines
   about 2 h 15 min more, so three rounds, the trim and sign-off do not fit in
   one working session, and a stop ends every run.
-- Revision B's verdict is not from the same `make signoff` call as the
-  base's, for the reason above; the next `make signoff` on this build folder
-  runs only the own checks and both sign-offs again.
 - The ECO rounds route every clock net again, which moves the register
   spread between the estimate before routing and the routed result (0.187 to
   0.409 ns on revision B's fourth round); the trim shows that keeping the
@@ -107,15 +104,14 @@ time flat: sign-off's timing of the one flat layout is the whole check.
 ## Targets and results
 
 Figures from sign-off on the clock trim of the third ECO round of each
-outline (run eco-19t: `base_trim` by `make signoff` at commit a0937ff,
-`revb_trim` by `make signoff-run-revb` at commit 293182a, both with
-`--record`) and from the own checks that eco-19t ran on them; the eco-8
+outline (run eco-19v, `make signoff` at commit 1005447, with `--record`) and
+from the own checks that it ran on them; the eco-8
 column is the first full pass's ECO result, where the closure began (run
 records Row gaps and the routed ECO, and Exact column order and the second
 closure pass, section Sign-off by class). Global route is full-14's (grt-14),
 which the ECO rounds and the trim start from. RTL of commit a2a2e60.
 
-| target | specification | base, eco-8 | base, eco-19t | revision B, eco-19t |
+| target | specification | base, eco-8 | base, eco-19v | revision B, eco-19v |
 |---|---|---|---|---|
 | verdict | `SIGNOFF PASS` | `SIGNOFF FAIL` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 | setup, `func`, slow, extracted | WNS >= 0 | -0.085 ns, 5 endpoints | +0.190 ns | +0.022 ns |
