@@ -119,6 +119,10 @@ sign-off's DRC and LVS; the routing check of sign-off found 0 violations
 where the rounds' router had left 78 markers (run so-base2, run record A
 release run with the placement blockage, and content stamps). The trial's
 routed results were not extracted, since it was stopped for the change.
+The step's last lines (fillers, the placement check, writing the database
+and its extraction at both corners) repeat those of ``flow/eco.tcl``; they
+are not shared through a procedure, since a change to ``flow/eco.tcl``
+redoes every ECO round.
 
 eco-19t: the trim and sign-off
 ------------------------------
