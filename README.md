@@ -90,8 +90,9 @@ Open:
   of commit 95c4336 left it a survivor and failed. `make mutants` runs at 4
   jobs since (verification document, section Mutants).
 - CI (`.ci/run` on a clean clone with an empty HOME) took 30 min 4 s for
-  commit a0937ff with two trims running beside it, above the 20 minutes
-  aimed at; most of it is the flow through global placement.
+  commit a0937ff with two trims running beside it and 28 min 53 s for
+  commit 248fa15 on an otherwise idle machine, above the 20 minutes aimed
+  at; most of it is synthesis and the flow through global placement.
 
 Sign-off leaves out the kit's extra DRC rules (`[decks] extra_rules =
 false`), as a release run does for a block of over 10,000 cells. On route-7
