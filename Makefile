@@ -28,7 +28,7 @@ help:
 	@echo "make views       hand-off views of REVISION from its signed-off database into build/views/REVISION"
 	@echo "make compare     both revisions' abstracts against the outline revision rules"
 	@echo "make signoff     both outlines to GDS with their ECOs, the own checks, the comparison and the sign-off command on each"
-	@echo "make release     make signoff from an empty build folder with sign-off's release bars"
+	@echo "make release     make signoff with sign-off's release bars from an empty build folder, taken up again after a stop"
 
 test: ci
 
@@ -125,7 +125,33 @@ signoff-run:
 signoff-run-revb:
 	$(SIGNOFF) run signoff/binner_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# Release: the same from an empty build folder, with sign-off's release bars
+# Release: the same with sign-off's release bars, every stage built from the
+# files of one commit. The run starts in an empty build folder and keeps its
+# start commit there. It outlasts a machine's uptime, so the same command
+# takes it up again on that build folder, and the stamps keep what is done.
+# Taken up again, it goes on only while the checkout differs from the start
+# commit in run records, documents and the README alone.
+RELEASE_DIR = build/release
+RELEASE_START = $(RELEASE_DIR)/start_commit
+RELEASE_FREE = ^(runs/|doc/|README\.md$$)
 release:
-	test ! -e $(BINNER_BUILD) || { echo "release: $(BINNER_BUILD) must not exist"; exit 1; }
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	@if [ -f $(RELEASE_START) ]; then \
+	  start=$$(cat $(RELEASE_START)); \
+	  git cat-file -e "$$start^{commit}" 2>/dev/null || { echo "release: start commit $$start is not in this checkout"; exit 1; }; \
+	  changed=$$({ git diff --name-only $$start; git ls-files --others --exclude-standard; } | grep -v -E '$(RELEASE_FREE)' | sort -u); \
+	  if [ -n "$$changed" ]; then \
+	    echo "release: stopped, the checkout differs from start commit $$start outside runs/, doc/ and README.md:"; \
+	    echo "$$changed"; exit 1; \
+	  fi; \
+	  echo "release: taking up the run of $$start"; \
+	else \
+	  if [ -n "$$(ls -A build 2>/dev/null)" ]; then echo "release: the build folder must be empty to start"; exit 1; fi; \
+	  changed=$$({ git diff --name-only HEAD; git ls-files --others --exclude-standard; } | sort -u); \
+	  if [ -n "$$changed" ]; then echo "release: commit these files first:"; echo "$$changed"; exit 1; fi; \
+	  mkdir -p $(RELEASE_DIR); git rev-parse HEAD > $(RELEASE_START); \
+	  echo "release: starting at $$(cat $(RELEASE_START))"; \
+	fi
+	echo "start $$(date -u +%Y-%m-%dT%H:%M:%SZ) $$(git rev-parse HEAD)" >> $(RELEASE_DIR)/runs.log
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"; status=$$?; \
+	echo "end $$(date -u +%Y-%m-%dT%H:%M:%SZ) status $$status" >> $(RELEASE_DIR)/runs.log; \
+	exit $$status

@@ -7,7 +7,7 @@ by side, RTL of commit a2a2e60. It is the first run from an empty build
 folder with the global placement blockage between ``row_table_1`` and
 ``row_table_0`` (commit e767b19) on both outlines. Each outline was stopped
 after its routed GDS, so that the ECO step of a later commit could run in
-its place (eco-14), and no ECO round ended before the working session did:
+its place (eco-14), and no ECO round ended before the machine stopped:
 the run gives no verdict. Its build folder is kept outside the checkout, and
 the content stamps below let a later ``make signoff`` take it up.
 
@@ -321,13 +321,13 @@ with the slow corner's capacitance raised by 12%:
      - +0.038 / 0 / +0.035; 5 slew, capacitance or fanout pins; register
        spread 0.751 / 0.324 ns; SRAM lead 0.927 to 0.981 ns
      - +0.003 / 0 / +0.036 (1,125 cells changed)
-     - 77 after three passes; stopped by the session's end
+     - 77 after three passes; stopped when the machine stopped
      - none
    * - revb, 2
      - -0.119 / -0.351 / -0.008; 11 pins; spread 0.872 / 0.378 ns; lead
        0.994 to 1.054 ns
      - +0.055 / 0 / +0.031 (336 cells changed)
-     - 36 after two passes; stopped by the session's end
+     - 36 after two passes; stopped when the machine stopped
      - none
 
 Revision B's figure before routing reads the long edge-table nets whose
@@ -351,7 +351,7 @@ again in one detailed route by default, as up to eco4-11; the partial route
 stays as a trial behind ``BINNER_ECO_PARTIAL=1``, whose passes now also take
 the nets whose saved guides pass within the margin of a marker. That
 change has not run in an ECO step; a trial of it from the first round's
-placed database had only begun when the session ended.
+placed database had only begun when the machine stopped.
 
 Not shown: no ECO round of eco-16 reached a result that its limits accept,
 so no sign-off ran on it; the base's first round has setup and hold met but
@@ -438,7 +438,7 @@ its written database, with the machine oversubscribed as above. Revision
 B's first round ended routed too (one antenna round, 22 nets given 69
 diodes); against eco-16's -0.119 / -0.351 / -0.008 ns its figures are a
 different route of the same repair, not a gain of the step. The second
-rounds were stopped with the working session, and no sign-off ran, so
+rounds ended when the machine stopped, and no sign-off ran, so
 eco-17c gives no verdict yet; its first rounds stay in full-14's build
 folder for a later ``make signoff`` at the same flow commit.
 
@@ -488,7 +488,7 @@ step's estimate after its clock balance:
      - 11
 
 Each round took about 2 h 15 min with both outlines side by side. The
-fourth rounds were stopped with the working session, so ``make signoff``
+fourth rounds ended when the machine stopped, so ``make signoff``
 has not ended and eco-18 gives no verdict of its own.
 
 The step's counts of fanout pins hold antenna diodes as loads, which

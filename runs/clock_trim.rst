@@ -255,8 +255,9 @@ four-state reset check and the comparison of the abstracts. Sign-off's
 figures, recorded with ``--record``, are those of eco-19t and eco-19u to the
 last digit (``runs/signoff.csv`` unchanged).
 
-What these runs are not: the databases were built over several working
-sessions by full-14 (synthesis to routing), eco-17c (first ECO round) and
-eco-18 (second and third rounds), whose stages' content stamps equal those
+What these runs are not: the databases were built by several runs, each
+ended when the machine stopped and taken up by the next: full-14 (synthesis
+to routing), eco-17c (first ECO round) and eco-18 (second and third
+rounds), whose stages' content stamps equal those
 of commits a0937ff and 1005447, not by one call in an empty build folder.
 ``make release`` has not been run.

@@ -211,8 +211,8 @@ routed ECO says why), so each round costs about as much as the first
 detailed route and its antenna repair, about 1.5 to 2 h here, with the two
 outlines sharing the machine. From the empty build folder to the routed GDS, full-13 took 3 h 31 min
 (base) and 3 h 50 min (revision B); four rounds and the two sign-off runs
-would come to about 11 h from an empty build folder, more than one working
-session.
+would come to about 11 h from an empty build folder, longer than the
+machine stayed up.
 
 What this does not show
 -----------------------

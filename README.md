@@ -54,8 +54,8 @@ release run with the placement blockage, and content stamps):
   (synthesis to routing, commit d8b0fc0), eco-17c (first ECO round, 2e531f2),
   eco-18 (second and third rounds, 95c4336) and eco-19t (the trim), and the
   stamps of every stage matched the files of commits a0937ff and 1005447. They come from
-  one chain of runs over several working sessions, not from one run in an
-  empty build folder.
+  one chain of runs, each stopped when the machine stopped and taken up
+  again later, not from one run in an empty build folder.
 - The third round's register spread missed the clock report's 250 ps on the
   base (0.266 ns) by seven registers that an earlier round had delayed alone
   and that the rounds' top-down balance never took back. The clock trim
@@ -73,8 +73,8 @@ Open:
 - Release 1.0 is not made. `make release` needs an empty build folder and
   runs synthesis to sign-off in one call: in full-14 the empty folder took
   5 h 10 min to revision B's routed GDS, and each ECO round of both outlines
-  about 2 h 15 min more, so three rounds, the trim and sign-off do not fit in
-  one working session, and a stop ends every run.
+  about 2 h 15 min more, so three rounds, the trim and sign-off take longer
+  than the machine stays up, and a stop of the machine ends every run.
 - The ECO rounds route every clock net again, which moves the register
   spread between the estimate before routing and the routed result (0.187 to
   0.409 ns on revision B's fourth round); the trim shows that keeping the
@@ -166,8 +166,8 @@ revision comparison.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, the committed cases against the model, the view checks on their test inputs, `signoff` lock, design and bench, mutants and coverage, the four-state reset check, the flow through global placement with its floorplan and scan checks, the scan shift simulation of the scan netlist, and `signoff --early` on the placed database |
-| `make signoff` | from a clean build folder: both outlines to GDS with three ECO rounds and the clock trim (revision B beside the base), for each the floorplan check, the clock report, the scan shift simulation of the routed netlist, its abstract and then the whole `signoff` run on its configuration with its figures recorded (the two outlines side by side), then the four-state reset check and the comparison of the two abstracts. From an empty build folder it takes longer than one working session (run record A release run from an empty build folder, and clip lane 3 across the middle row); run again on a build folder that it left, from the same or a new checkout, it takes up the stages whose inputs are unchanged and runs the rest. From the second ECO round on, a round whose source already meets every limit keeps that database, and so does a trim that finds nothing to change |
-| `make release` | `make signoff` from an empty build folder with sign-off's release bars (`--release`) |
+| `make signoff` | from a clean build folder: both outlines to GDS with three ECO rounds and the clock trim (revision B beside the base), for each the floorplan check, the clock report, the scan shift simulation of the routed netlist, its abstract and then the whole `signoff` run on its configuration with its figures recorded (the two outlines side by side), then the four-state reset check and the comparison of the two abstracts. From an empty build folder it takes longer than the machine stays up (run record A release run from an empty build folder, and clip lane 3 across the middle row); run again on a build folder that it left, from the same or a new checkout, it takes up the stages whose inputs are unchanged and runs the rest. From the second ECO round on, a round whose source already meets every limit keeps that database, and so does a trim that finds nothing to change |
+| `make release` | `make signoff` with sign-off's release bars (`--release --record`), started in an empty build folder from a checkout with no uncommitted change; it writes its start commit to `build/release/start_commit` and each start and end to `build/release/runs.log`. Run again on that build folder after a stop, it takes the run up only if the checkout differs from the start commit in `runs/`, `doc/` and `README.md` alone, and otherwise stops and names the files |
 | `make model-test` | the reference model's tests |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff` lock, design and bench on the RTL |
