@@ -7,7 +7,7 @@ on a 64-bit AXI4-Stream from the flattener, keeps an edge table of the path,
 sweeps it row by row, and sends the tile pieces, with the backdrop winding of
 each, two per beat on a 128-bit AXI4-Stream to the fine rasterizer. It is one
 flat block, ``binner``, in IHP SG13G2 at 117.5 MHz (8.51 ns) with eight SRAM
-macros and about 31,000 standard cells. The chip has one binner.
+macros and about 74,000 standard cells. The chip has one binner.
 
 Everything that is seen at the ports, including the exact arithmetic and
 output order, is in the Binner interface document. This document describes how
@@ -31,46 +31,132 @@ the east port. Until then the ingress holds ``s_axis_tready`` low.
 
    * - unit
      - job
-     - planned cells
+     - cells
    * - ``ingress``
      - skid buffer at the west port; configuration beats; relative
        coordinates, orientation, drops; pipelined divider for the slope;
        top clip; record write and row link, one segment per cycle
-     - 5,500
+     - 9,357
    * - ``edge_table``
      - bank control and configuration registers; row-table clear after
        reset; row walker that reads each row word, writes it back empty,
        follows the link chain and builds the entering entries with their
        first key
-     - 3,000
+     - 3,623
    * - ``entry_sort``
      - sorting network of 19 compare-exchange elements over batches of up to
        eight entering entries, pipelined
-     - 4,000
+     - 12,770
    * - ``merge``
      - survivor queue, the one-cycle merge loop, sorting and batch passes,
        the last pass that drops ended entries, advances the rest and
        streams the row to the clip stage
-     - 2,500
+     - 4,062
    * - ``clip_lane`` x ``LANES``
      - cuts a chunk of at most eight columns of one entry into pieces, one
        piece every two cycles
-     - 4 x 2,800
+     - 4 x 3,150
    * - ``piece_sort``
      - deals chunks to the lanes by start column, keeps eight chunk buffers,
        releases pieces in column order, two per cycle, closes column windows
-     - 2,000
+     - 26,462
    * - ``strip_emitter``
      - backdrop sums, header beat, packing of two pieces per beat, registered
        AXI4-Stream output with a skid buffer
-     - 1,500
+     - 3,534
    * - ``memory_test``, ``status``, ``reset_control``, ``clock_gate``
-     - memory-test port, flags, reset register, one clock gate per unit
-     - 1,300
+     - memory-test port, flags, reset register, one clock gate per unit and
+       per lane, glue logic in ``binner``
+     - 1,069
+   * - ``sram_512x64``, ``sram_512x16``, ``sram_2p_256x32``
+     - DOUT registers at the macro pins
+     - 416
 
-The sum is 31,000 cells at four lanes. The lane count ``LANES`` is a parameter
-of ``binner``, from 3 to 5. It is set at trial synthesis to bring the block
-nearest its planned size; the figures are in the Results section.
+The counts are those of the synthesized netlist of commit a2a2e60 at four
+lanes, built by run full-14, whose routed databases run eco-19v signed off.
+They leave out the 12,791 buffers that ABC puts into the netlist and the scan
+step removes. The sum is 73,893 cells, 13,045 of them flip-flops.
+
+The first plan put the block at 31,000 cells. It sized each unit by the logic
+of its job and left out the registers that hold the unit's data and the
+selection logic around them. The piece sort accounts for 24,462 of the 42,893
+cells over the plan. It has 4,113 flip-flops, and 2,808 of them form three
+register arrays of eight entries each: the chunk buffers, which hold eight
+15-bit pieces each, the stream buffer and the remainder queue, whose records
+carry an entry's span in 113 and 118 bits. Its other 22,349 cells are mostly
+the multiplexers and comparators around these arrays. They write each lane's
+piece into any buffer slot, read two pieces a cycle out of the 64 slots, read
+the heads of the stream buffer and the remainder queue, and compare the eight
+buffer heads with each other by column and list position. The entry sort
+keeps both batches of eight 64-bit entries in flip-flops (1,024 bits) beside
+the pipeline registers of its network, and each of its 19 compare-exchange
+elements compares 23 bits (the key and the arrival index). The ingress
+carries its operands and the segment's coordinates through every stage of
+the pipelined divider (1,952 flip-flops). The merge carries each 64-bit
+entry through its survivor queue and four write stages (732 flip-flops), and
+the strip emitter holds four 128-bit beats (the beat being packed, the beat
+held until the next one is formed, and the two entries of the skid buffer).
+The clip lanes and the edge table came within a quarter of the plan.
+
+Lane count
+~~~~~~~~~~
+
+The lane count ``LANES`` is a parameter of ``binner``, from 3 to 5, and is
+set to 4 by the row-time goal, which allows a row of 512 pieces at most 270
+cycles (``bench_row_cycles``). Each lane cuts a piece every two cycles,
+and the strip emitter sends two pieces a cycle. Three lanes cut 1.5 pieces a
+cycle, so a row of 512 pieces takes at least 341 cycles. Four lanes cut two
+pieces a cycle and keep pace with the port, which needs 256 cycles for the
+row. A fifth lane adds cells but no speed, because the port then sets the
+pace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - cell area (um2)
+     - ``row_cycles``
+     - bench runs passed
+   * - 3
+     - 70,522
+     - 1,125,461
+     - 345
+     - 11 of 12 (12 with bounds for three lanes)
+   * - 4
+     - 73,893
+     - 1,174,022
+     - 267
+     - 12 of 12
+   * - 5
+     - 77,776
+     - 1,225,515
+     - 267
+     - 12 of 12
+
+Cells and area are those of the synthesized netlist, counted as above, with
+the macros left out. Each lane costs 3,151 cells (the lane and its clock
+gate), and the piece sort grows by 220 to 693 cells for each lane. Over the
+other bench runs a fifth lane saves at most 250 of 75,479 cycles (``crowded``
+followed by ``review``).
+
+Each netlist was synthesized at commit c3ca1dc, whose RTL is that of commit
+a2a2e60 and whose synthesis inputs equal those of run full-14, into a build
+folder of its own. The flow passes ``VERILOG_TOP_PARAMS`` to the Slang front
+end as ``-G LANES=3``::
+
+   make synth BINNER_BUILD=$PWD/build/lanes3/flow VERILOG_TOP_PARAMS="LANES 3"
+
+At four lanes this gives the cell counts of run full-14 exactly. The
+testbench was built as sign-off's bench check builds it, but from a copy of
+``binner.sv`` with the default of ``LANES`` changed, because the testbench
+does not override parameters and Verilator's ``-G`` reaches only the
+testbench's top module. Every run of the bench was repeated with the same
+plusargs. The case files hold the row-time bounds that the reference model
+computes for four lanes. With three lanes one row of ``crowded`` is over its
+bound (4,431 cycles against 4,044), and with the case files written again by
+the model at three lanes every run passes. Only synthesis and the bench were
+run at three and five lanes.
 
 Ingress
 ~~~~~~~
@@ -549,15 +635,27 @@ revisions place. In ``shift`` every clock gate is open.
 Floorplan
 ---------
 
-The outline follows from the scan netlist at RTL freeze. The planning estimate
-is 0.50 mm2 of standard cells with scan, so with the macros the cells take
-1.384 mm2, and 49% starting utilization gives a core of 2.82 mm2. Starting
-utilization is the cell area of the scan netlist, macros included, over the
-core area.
+The outline follows from the cell area of the scan netlist. Starting
+utilization is that area, macros included, over the core area, and the base
+outline starts at 49%. The scan netlist of commit a2a2e60 (run full-14) has
+1,363,220 um2 of standard cells, scan flip-flops included, and the eight
+macros take 883,562 um2. The cells thus take 2,246,782 um2, and 49% needs a
+core of 4,585,269 um2.
 
-The die is 1.5 times as wide as tall and the core lies about 10 um inside it. With a
-die height ``H``, ``(1.5 H - 20) (H - 20) = 2.82 mm2`` gives ``H`` = 1,389 um,
-a die of about 2,083 x 1,389 um and a core of 2,063 x 1,369 um.
+The die is 1.5 times as wide as tall. The core starts on the first site and
+row at least 10 um inside the die, at (10.08, 11.34), and ends at least 10 um
+inside the north and east edges, on whole rows of 3.78 um and whole sites of
+0.48 um. With ``N`` rows the die is ``H = 11.34 + 3.78 N + 10`` um tall and
+``1.5 H`` wide, and the core is ``3.78 N`` um tall and ``1.5 H - 20.08`` um
+wide, cut down to whole sites. The core reaches 4,585,269 um2 at ``N`` =
+461.5. The row count is rounded up to 462, so that starting utilization stays
+at or below 49%. The die is then 1,767.70 um tall and 1.5 x 1,767.70 =
+2,651.55 um wide, and the core is 1,746.36 um tall and 2,631.36 um (5,482
+sites) wide. The scan netlist at RTL freeze had 2,247,491 um2 of cells and
+gave the same 462 rows (461.6 before rounding). The flow keeps these 462
+rows, so a later netlist keeps the outline and reports its own starting
+utilization. Revision B keeps the die width and takes the 411 rows whose
+starting utilization comes nearest 55%. The table below gives both outlines.
 
 RTL freeze
 ~~~~~~~~~~
@@ -565,18 +663,12 @@ RTL freeze
 The RTL is frozen at the state of commit 55fb63a. After freeze, an RTL change
 needs a reason from a report, a review or a failing test, and that reason is
 written in its commit and in the run record of the run that follows it.
-
-The frozen scan netlist has 2,247,491 um2 of cells, macros included, well
-over the planning estimate because the standard cells are about 73,000 and
-not 31,000. The outline that 49% gives is used by every run from the freeze
-on.
+The outline derived above is used by every run from the freeze on.
 
 The RTL changed once after freeze, at commit a2a2e60, so that every row
 leaves in exact column order (window passes, and ``status_order_overflow``
 removed). The reason was a review of the first full pass: free order gave
-wrong fill on small text. The outline stays. The new scan netlist has
-2,246,782 um2 of cells, which gives 48.89% on the base core, and revision B
-takes the 411 rows that come nearest 55% for it (54.96%).
+wrong fill on small text. The outline stays.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +690,7 @@ takes the 411 rows that come nearest 55% for it (54.96%).
      - 54.96% (54.98% for the frozen netlist)
 
 The core edges lie on the row and site grid, so the margins are 10.08 um on
-the west and east and 11.34 um on the south, with 10.00 um left on the
+the west, 10.11 um on the east, 11.34 um on the south and 10.00 um on the
 north.
 
 The macros stand in three rows, and the logic lies in two horizontal channels
@@ -622,9 +714,9 @@ between them. Data flows west to east through the lower channel.
 
 Rows N and M start 180 um from the west core edge. That corridor joins both
 channels and holds the ingress front end beside the west pins. The two banks
-of each macro type face each other across the upper channel, about 275 um
-tall (1,369 less three rows of 191 um and the lower channel), which holds the
-ingress write side and the row walker. The lower channel, about 520 um tall,
+of each macro type face each other across the upper channel, about 455 um
+tall, which holds the ingress write side and the row walker. Row M stands at
+0.52 of the core height, so the lower channel is about 715 um tall. It
 holds from west to east the landing registers of the entering stream,
 ``entry_sort``, the merge between the active lists' address pins, the clip
 lanes, ``piece_sort`` and ``strip_emitter`` at the east edge. Macros keep at
@@ -664,7 +756,7 @@ Second revision
 
 Revision B gives up a full-width strip of the north edge, so that starting
 utilization, counted the same way, reaches 55%. The core height shrinks by
-49/55 (1,746.36 x 6/55, about 190 um; 189 um on the row grid), and the
+49/55 (1,746.36 x 6/55, about 190 um; 192.78 um on the row grid), and the
 width stays. The macros keep their height, so the channels take the loss:
 with row M at 0.52 of the core height, the upper channel goes from about 455
 to 365 um and the lower one from about 715 to 620 um. West, east and south pins

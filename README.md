@@ -138,7 +138,7 @@ which the ECO rounds and the trim start from. RTL of commit a2a2e60.
 | mutants | 26 of 30 and 14 of 20 | | 26 of 30 and 19 of 20 | the same RTL |
 | `bench_row_cycles` | <= 270 | | 267 | the same RTL |
 | row bound, every row of every run | within the stated bound | | passed | the same RTL |
-| size | about 31,000 cells, at most 1.5 x 62,000 | | 73,882 synthesized cells | the same scan netlist |
+| size | at most 1.5 x 62,000 cells (the limit is twice the first plan's 31,000; the Binner specification, section Data flow, gives the synthesized sizes) | | 73,882 synthesized cells | the same scan netlist |
 | scan shift, every chain | no mismatch | | passed on the routed netlist | passed on the routed netlist |
 | four-state reset | no unknown control output | | passed (`make reset-x`) | the same RTL |
 
