@@ -40,7 +40,7 @@ test: ci
 # steps in parallel under a shared job server; the second of each pair
 # writes to a log of its own, shown when it ends.
 CI_LOGS = build/ci-logs
-ci: model-test cases-check views-selftest bench reset-x reset-x-selftest
+ci: model-test cases-check views-selftest bench reset-x reset-x-selftest clock-gates
 	mkdir -p $(CI_LOGS)
 	$(MAKE) --no-print-directory ci-pair CI_FIRST=scan CI_SECOND=mutants
 	$(MAKE) --no-print-directory ci-pair CI_FIRST=flow-ci CI_SECOND=ci-scan-checks

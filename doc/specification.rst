@@ -622,6 +622,36 @@ Each unit has its own clock gate (``clock_gate`` around sg13g2_slgcp_1, test
 enable on ``scan_en``). The platform lists that cell as don't-use, so the
 wrapper instantiates it and the flow does not resize it.
 
+A gate passes an edge of ``clk`` when its enable was high in the cycle before
+it. Each enable is decoded from registers, and the table below gives what holds
+each one high. The front units have a gate each. The sweep units and every
+clip lane share one enable, but each has its own gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - gated clocks
+     - open while
+   * - ``clk_ingress``
+     - the west skid buffer holds a beat, a beat or a path end is in the
+       ingress pipeline, or the banks swap
+   * - ``clk_edge_table``
+     - the row tables are cleared after reset, a sweep is active, or the fill
+       bank holds a whole path that waits for the swap
+   * - ``clk_entry_sort``, ``clk_merge``, ``clk_piece_sort``,
+       ``clk_strip_emitter``, ``clk_lane`` of each lane
+     - a sweep is active, from the bank swap to the edge after the one that
+       takes the path's last beat at the east port
+
+Every gate is also open while the internal reset is asserted, so that each
+register sees edges in reset, and while ``scan_en`` is high. Each condition in
+the table also holds ``status_busy`` high from the next edge on, so you can
+check the gates from that flag. With ``scan_en`` low, no gated clock rises at
+an edge of ``clk`` after which ``status_busy`` is low. In particular, while
+``status_busy`` is low and no beat is offered at the west port, every gated
+clock is stopped.
+
 ``rst_n`` is sampled by one register in ``reset_control`` at the south edge,
 and that register drives the asynchronous reset pins of every other register,
 so recovery and removal are timed like data. ``scan_mode`` holds the internal

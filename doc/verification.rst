@@ -5,8 +5,8 @@ The binner is verified at its ports by one self-checking testbench,
 ``binner_tb``, written from the Binner interface document. Each run resets
 the block, waits for the table clear and plays one case that the reference
 model has written (``make cases``): the beats, idle gaps, resets and drains of
-the west port, and the words that the east port must send. The testbench
-never looks inside the block.
+the west port, and the words that the east port must send. In sign-off's
+builds the testbench never looks inside the block.
 
 The monitor compares every east word with the model, bit for bit, so every
 row must leave in exact column order, also where many entries meet in one
@@ -19,6 +19,54 @@ memory-test port. A watchdog ends a run that makes no progress.
 
 You run the testbench with ``make bench``, which runs sign-off's lock, design
 and bench checks, and the mutants and coverage with ``make mutants``.
+
+``make clock-gates`` builds the same testbench with ``CLOCK_GATE_CHECK``
+defined and runs its twelve runs. That part counts the rising edges of every
+gated clock through the design's hierarchy and fails a run when one rises at
+an edge after which ``status_busy`` is low (see Clocks in the specification).
+Checking starts at the first reset, because the registers start at random
+values. Sign-off's design check forbids such references, and its netlist and
+mutant builds do not have these names, so its builds leave the part out.
+``make clock-gates-selftest`` holds each gate enable high in a copy of the RTL
+and requires a run to fail. The last runs gave these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - idle edges checked on the RTL
+   * - ``workload``, ``edges``, ``passes``, ``label``, ``overflow``
+     - 67 each (the 64 idle cycles that end every run, and the edges
+       between the table clear and the first beat)
+   * - ``random1``
+     - 77
+   * - ``random2`` (both seeds)
+     - 71
+   * - ``crowded +then=review``
+     - 135
+   * - ``reset``
+     - 131
+   * - ``mbist``
+     - 349
+   * - ``banks``
+     - 2,215
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - enable held high
+     - first failure
+   * - ``ingress_clock_enable`` (ingress)
+     - ``workload``, cycle 265: ``clk_ingress`` rose at an edge after which
+       ``status_busy`` is low
+   * - ``edge_table_clock_enable`` (edge table)
+     - ``workload``, cycle 265: ``clk_edge_table`` rose at an edge after
+       which ``status_busy`` is low
+   * - ``sweep_gate_enable`` (sweep units and lanes)
+     - ``workload``, cycle 265: ``clk_entry_sort`` rose at an edge after
+       which ``status_busy`` is low
 
 Runs
 ----
@@ -352,9 +400,19 @@ took 12.9 to 26.9 s, the longer times with two flow runs beside it; mut18,
 at 4 jobs beside two ECO runs, took 13.1 s, and mut18b, at 8 jobs beside
 the same, 19.4 s. In the CI run of commit 95c4336 the mutant was left a
 survivor, most likely because the proof ran out of time, and the check
-failed at 25 of 30. ``make mutants`` now runs at 4 jobs. The margin is
-still one mutant and still depends on that proof ending within its limit
-on the machine that runs it.
+failed at 25 of 30. ``make mutants`` now runs at 4 jobs.
+
+No port shows this mutant, so no run of sign-off's own builds can catch it.
+The clock gate check does (see above): with ``ingress_clock_enable`` held
+high, ``workload`` fails at cycle 265, the first edge after the table clear.
+Sign-off's mutant check cannot use that check, because its mutant builds are
+flat and the gated clocks have no names there, and its design check forbids
+the probes in its own builds. A ``make mutants`` run at 4 jobs on the RTL
+with the check in place gave the same result as above: 26 of 30, 19 of 20,
+the same five survivors, and this mutant set aside again after a proof of
+19.2 s of its 30 s. The margin of the general draw is
+therefore still one mutant, and it still depends on that proof ending within
+its limit on the machine that runs it.
 
 To show that the runs reach each mutated condition, the twelve runs were
 repeated once with probes on the internal signals, in a separate build that

@@ -13,7 +13,7 @@ FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_SHIFT_SIMULATOR ?= verilator
 SCAN_SHIFT = $(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py --simulator $(SCAN_SHIFT_SIMULATOR) --chains $(SCAN_CHAINS)
 
-.PHONY: scan-shift scan-shift-final scan-shift-selftest reset-x reset-x-selftest
+.PHONY: scan-shift scan-shift-final scan-shift-selftest reset-x reset-x-selftest clock-gates clock-gates-selftest
 
 # Flush every chain of the scan netlist, or of NETLIST
 scan-shift:
@@ -35,3 +35,11 @@ reset-x:
 # Drop control register resets in copies of the RTL, and require the check to fail on each
 reset-x-selftest:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py --selftest --work $(CHECKS_BUILD)/reset_x/selftest
+
+# No gated clock rises while status_busy is low, in every testbench run
+clock-gates:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/clock_gate_check.py --work $(CHECKS_BUILD)/clock_gates/rtl
+
+# Hold each gate enable high in copies of the RTL, and require the check to fail on each
+clock-gates-selftest:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/clock_gate_check.py --selftest --work $(CHECKS_BUILD)/clock_gates/selftest

@@ -503,6 +503,42 @@ module binner_tb;
     end
   end
 
+`ifdef CLOCK_GATE_CHECK
+  // Clock gates closed while idle
+  // These probes reach inside the design, so only the clock gate check defines
+  // CLOCK_GATE_CHECK. Sign-off's builds leave them out, because they also run on
+  // netlists and on flattened mutants, where the gated clocks have other names.
+  localparam int LANES = 4;
+  localparam int GATED_CLOCKS = 6 + LANES;
+  string gated_name [GATED_CLOCKS] = '{"clk_ingress", "clk_edge_table", "clk_entry_sort", "clk_merge",
+                                       "clk_piece_sort", "clk_strip_emitter", "gen_lane[0].clk_lane",
+                                       "gen_lane[1].clk_lane", "gen_lane[2].clk_lane", "gen_lane[3].clk_lane"};
+  int gated_edges [GATED_CLOCKS];
+  longint gate_checked_cycles = 0;
+
+  always @(posedge dut.clk_ingress) gated_edges[0]++;
+  always @(posedge dut.clk_edge_table) gated_edges[1]++;
+  always @(posedge dut.clk_entry_sort) gated_edges[2]++;
+  always @(posedge dut.clk_merge) gated_edges[3]++;
+  always @(posedge dut.clk_piece_sort) gated_edges[4]++;
+  always @(posedge dut.clk_strip_emitter) gated_edges[5]++;
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_probe
+    always @(posedge dut.gen_lane[lane].clk_lane) gated_edges[6 + lane]++;
+  end
+
+  // Check each edge after which status_busy is low, once the first reset has been seen
+  always @(negedge clk) begin
+    if (!failed && last_low_edge > 0 && !scan_en && !status_busy) begin
+      gate_checked_cycles++;
+      foreach (gated_edges[i])
+        if (gated_edges[i] != 0)
+          fail($sformatf("%s rose at an edge after which status_busy is low", gated_name[i]));
+    end
+    foreach (gated_edges[i])
+      gated_edges[i] = 0;
+  end
+`endif
+
   // West port driver
   task automatic next_cycle();
     @(negedge clk);
@@ -1147,6 +1183,12 @@ module binner_tb;
           run_next_case(next_case);
       end
     end
+`ifdef CLOCK_GATE_CHECK
+    if (!failed && gate_checked_cycles == 0)
+      fail("no idle cycle was checked for closed clock gates");
+    if (!failed)
+      $display("%s: clock gates closed in %0d idle cycles", test_name, gate_checked_cycles);
+`endif
     if (!failed) begin
       $display("BENCH PASS");
       $finish;
