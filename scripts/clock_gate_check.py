@@ -3,11 +3,12 @@
 
 import argparse
 import json
-import os
 import shutil
 import subprocess
 import sys
 from pathlib import Path
+
+from reset_x_check import CheckError, kit_models, log
 
 ROOT = Path(__file__).resolve().parent.parent
 MESSAGE = "at an edge after which status_busy is low"
@@ -24,29 +25,6 @@ MUTANTS = [
      "assign sweep_gate_enable = sweep_active | in_reset;",
      "assign sweep_gate_enable = 1'b1;"),
 ]
-
-
-class CheckError(Exception):
-    pass
-
-
-def log(message):
-    print(message, flush=True)
-
-
-def kit_models(macros):
-    root = os.environ.get("PDK_ROOT")
-    if not root:
-        raise CheckError("PDK_ROOT is not set")
-    sram = Path(root, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-    cells = Path(root, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
-    models = [sram / f"{macro}.v" for macro in macros]
-    models += [sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v", sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-    models += [cells / "sg13g2_stdcell.v", cells / "sg13g2_udp.v"]
-    for model in models:
-        if not model.is_file():
-            raise CheckError(f"{model} is missing")
-    return models
 
 
 def build(design, rtl_files, work, jobs):
