@@ -412,7 +412,10 @@ with the check in place gave the same result as above: 26 of 30, 19 of 20,
 the same five survivors, and this mutant set aside again after a proof of
 19.2 s of its 30 s. The margin of the general draw is
 therefore still one mutant, and it still depends on that proof ending within
-its limit on the machine that runs it.
+its limit on the machine that runs it. Sign-off's ``patience`` setting does
+not widen that limit: a mutants run with ``patience = 2`` in a scratch copy
+of the configuration started its proofs with the same CPU limits of 20 and
+30 s, so the setting was left out.
 
 To show that the runs reach each mutated condition, the twelve runs were
 repeated once with probes on the internal signals, in a separate build that
