@@ -185,8 +185,11 @@ net routed again as well, no marker lay between a clock net and a rail.
 
 Sign-off's routing check does not see these markers either. It reads the
 wires back in the same way but checks outside a routing worker, where the
-router leaves the clock rule out while tapering is on. The kit's KLayout
-deck knows only the kit's rules.
+router leaves the clock rule out while tapering is on. Its report says
+so: a ``signoff run --release`` on the same two databases (run relprev,
+commit c3ca1dc, own output folder) notes under its routing check that
+"nets with a non-default rule were held to the LEF's spacing, not to that
+rule's". The kit's KLayout deck knows only the kit's rules.
 
 Metal1, clock net and supply net
 --------------------------------
