@@ -85,10 +85,15 @@ early: $(PLACED_ODB)
 
 # Sign-off level: both outlines to GDS with their ECOs, revision B placed
 # beside the base once the base's global placement exists (its floorplan
-# check compares pins with the base), the own checks of each and the sign-off
-# command on each with its figures recorded, each outline's sign-off as soon
-# as its own flow ends, then the four-state reset check and the comparison of
-# their abstracts. Every check runs, and the target fails if any failed.
+# check compares pins with the base), and the own checks of each. Then the
+# sign-off command on each, one after the other with nothing beside it, the
+# four-state reset check and the comparison of their abstracts. Every check
+# runs, and the target fails if any failed.
+#
+# The sign-off runs wait for both flows because the mutants check sets one
+# mutant aside only if its proof ends within a limit of CPU time, and that
+# proof ran out of time with two sign-off runs and other jobs beside it (run
+# record Release 1.0).
 BASE_PLACE = $(BINNER_BUILD)/results/ihp-sg13g2/binner/base/3_place.odb
 REVB_LOG = $(BINNER_BUILD)/revb_signoff.log
 SIGNOFF_FLAGS ?= --record
@@ -97,14 +102,14 @@ signoff:
 	rm -f $(REVB_LOG).status; failed=""; \
 	{ revb_failed=""; \
 	  $(MAKE) revision-signoff REVISION=revb || revb_failed="$$revb_failed revb"; \
-	  $(MAKE) signoff-run-revb || revb_failed="$$revb_failed signoff-run-revb"; \
 	  echo "$$revb_failed" > $(REVB_LOG).status; } > $(REVB_LOG) 2>&1 & \
 	$(MAKE) revision-signoff REVISION=base || failed="$$failed base"; \
-	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
 	wait; \
 	tail -n 30 $(REVB_LOG); \
 	test -f $(REVB_LOG).status || failed="$$failed revb-status"; \
 	failed="$$failed $$(cat $(REVB_LOG).status 2>/dev/null)"; \
+	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
+	$(MAKE) signoff-run-revb || failed="$$failed signoff-run-revb"; \
 	$(MAKE) reset-x || failed="$$failed reset-x"; \
 	$(MAKE) compare || failed="$$failed compare"; \
 	failed="$$(echo $$failed)"; \

@@ -1,0 +1,60 @@
+Release 1.0
+===========
+
+Release 1.0 is one ``make release`` from an empty build folder, every stage
+built from the files of one commit and judged by ``signoff run --release
+--record`` on both outlines. The run takes longer than the machine stays up,
+so when the machine stops, the same command takes it up again on the same
+build folder. It goes on only while the checkout differs from the start
+commit in ``runs/``, ``doc/`` and ``README.md`` alone, so that no file that
+the build reads changes between its start and its end.
+
+Before the start
+----------------
+
+``signoff run --release`` on eco-19v's databases (run relprev, commit
+c3ca1dc, each outline with its own output folder at 7 threads, side by side
+with two mutants runs and three syntheses of other work) passed every check
+on both outlines but one, and failed that one on both:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2920 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+The survivor was ``u_ingress.ingress_clock_enable`` stuck at 1, which
+sign-off sets aside only when its proof ends within 30 s of CPU time. Its
+proof log was empty, so the proof ran out of time. In eco-19v the same check
+passed with the two sign-off runs side by side at 8 threads and nothing else
+running, and at 4 jobs with little else running the proof took 19.2 s.
+``make signoff`` was therefore changed before the start (commit of this
+record) to run the two sign-off runs one after the other, once both flows
+have ended, so that the mutants check runs with nothing beside it. This
+costs about 40 minutes of the release run.
+
+The other checks of relprev gave the same verdicts as eco-19v. Its routing
+check notes that nets with a non-default rule were held to the LEF's
+spacing, which bears on the router's markers (run record The router's
+markers after the clock trim).
+
+``make release`` was tried on a scratch clone with ``MAKE=true`` in place of
+the build, and refused each bad case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it printed
+   * - start with an uncommitted change
+     - ``release: commit these files first:`` and the file
+   * - start with a build folder that is not empty
+     - ``release: the build folder must be empty to start``
+   * - taken up with ``flow/flow.mk`` changed
+     - ``release: stopped, the checkout differs from start commit ...`` and
+       the file
+   * - taken up with an untracked ``rtl/new.sv``
+     - the same, naming ``rtl/new.sv``
+   * - taken up with a start commit that the checkout lacks
+     - ``release: start commit ... is not in this checkout``
+
+Taken up with changes in ``doc/`` and ``runs/`` only, it went on.
