@@ -5,10 +5,11 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 # The mutants check runs its mutants' benches and proofs side by side. Its
-# proofs stop at a limit of CPU time, and one of them (the proof that sets
-# aside the ingress clock gate's enable stuck at 1) took 19.4 s of its 30 s
-# at 8 jobs and 13.1 s at 4 jobs on a loaded machine; beyond the limit that
-# mutant stays a survivor and the score falls below its bar. So it runs at 4.
+# proofs stop at a limit of CPU time, and the one that sets aside the ingress
+# clock gate's enable stuck at 1 needs about 26 s of its 30 s at 4 jobs on a
+# quiet machine and ran out at 8 jobs; that mutant then stays a survivor and
+# the score falls below its bar. So every run that holds the mutants check,
+# the whole sign-off runs included, runs at 4 jobs.
 MUTANTS_CORES ?= 4
 
 include flow/flow.mk
@@ -125,10 +126,10 @@ revision-signoff:
 	if [ -n "$$failed" ]; then echo "$(REVISION) failed:$$failed"; exit 1; fi
 
 signoff-run:
-	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/binner.toml -j $(MUTANTS_CORES) $(SIGNOFF_FLAGS)
 
 signoff-run-revb:
-	$(SIGNOFF) run signoff/binner_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/binner_revb.toml -j $(MUTANTS_CORES) $(SIGNOFF_FLAGS)
 
 # Release: the same with sign-off's release bars, every stage built from the
 # files of one commit. The run starts in an empty build folder and keeps its

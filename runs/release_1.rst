@@ -24,13 +24,35 @@ on both outlines but one, and failed that one on both:
 
 The survivor was ``u_ingress.ingress_clock_enable`` stuck at 1, which
 sign-off sets aside only when its proof ends within 30 s of CPU time. Its
-proof log was empty, so the proof ran out of time. In eco-19v the same check
-passed with the two sign-off runs side by side at 8 threads and nothing else
-running, and at 4 jobs with little else running the proof took 19.2 s.
-``make signoff`` was therefore changed before the start (commit of this
-record) to run the two sign-off runs one after the other, once both flows
-have ended, so that the mutants check runs with nothing beside it. This
-costs about 40 minutes of the release run.
+proof log was empty, so the proof ran out of time. No port shows this
+mutant while ``scan_en`` is low (the specification's Clocks section says
+when the gate closes, and the clock gate check catches the mutant, but only
+in a build that may look inside the block), so the verdict rests on that
+proof. Two mutants runs (``signoff run --only mutants``) on commit 151e806
+with nothing else running on the machine gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - jobs
+     - proof of mutant 14
+     - draw
+   * - mut20
+     - 8
+     - ran out of time (empty log)
+     - 25 of 30, FAIL
+   * - mut20b
+     - 4
+     - passed, 26 s from start to end, 17.8 s of it in the proof engine
+     - 26 of 30
+
+In eco-19v the check passed with both sign-off runs side by side at 8
+threads. Before the start, ``make signoff`` was therefore changed (commit
+of this record) to run the two sign-off runs one after the other, once both
+flows have ended, and at 4 jobs (``MUTANTS_CORES``), so that the mutants
+check runs with nothing beside it. The margin stays about 4 s of CPU time,
+and the release's verdicts depend on it.
 
 The other checks of relprev gave the same verdicts as eco-19v. Its routing
 check notes that nets with a non-default rule were held to the LEF's
