@@ -18,7 +18,7 @@ include flow/views.mk
 
 PLACED_ODB = $(BINNER_BUILD)/results/ihp-sg13g2/binner/$(REVISION)/3_3_place_gp.odb
 
-.PHONY: ci ci-pair ci-scan-checks test model-test cases cases-check bench mutants early help signoff revision-signoff signoff-run signoff-run-revb release
+.PHONY: ci ci-pair ci-quick ci-scan-checks test model-test cases cases-check bench mutants early help signoff revision-signoff signoff-run signoff-run-revb release
 
 help:
 	@echo "make ci          what CI runs: model tests, cases, bench and mutants, flow to global placement, early sign-off"
@@ -33,19 +33,24 @@ help:
 
 test: ci
 
-# The checks of CI, the longer ones side by side: the mutants (4 jobs)
-# beside synthesis and the scan netlist (one to two), then the global
-# placement (8) beside the scan shift checks of the scan netlist (two). In
-# turn they took 36 min of CI at commit e767b19, 15 of them global placement.
-# Each pair runs as two make processes, since the flow's own make runs its
-# steps in parallel under a shared job server; the second of each pair
-# writes to a log of its own, shown when it ends.
+# The checks of CI, the longer ones side by side: the quick checks of the
+# model, cases, views, bench, reset and clock gates (one to two threads)
+# beside synthesis and the scan netlist, then the mutants alone, then the
+# global placement (8) beside the scan shift checks of the scan netlist
+# (two). The mutants check runs alone because one of its proofs needs about
+# 26 s of its 30 s of CPU time even at 4 jobs on a quiet machine. Each pair
+# runs as two make processes, since the flow's own make runs its steps in
+# parallel under a shared job server; the second of each pair writes to a
+# log of its own, shown when it ends.
 CI_LOGS = build/ci-logs
-ci: model-test cases-check views-selftest bench reset-x reset-x-selftest clock-gates
+ci:
 	mkdir -p $(CI_LOGS)
-	$(MAKE) --no-print-directory ci-pair CI_FIRST=scan CI_SECOND=mutants
+	$(MAKE) --no-print-directory ci-pair CI_FIRST=scan CI_SECOND=ci-quick
+	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory ci-pair CI_FIRST=flow-ci CI_SECOND=ci-scan-checks
 	$(MAKE) early
+
+ci-quick: model-test cases-check views-selftest bench reset-x reset-x-selftest clock-gates
 
 ci-pair:
 	$(MAKE) $(CI_SECOND) > $(CI_LOGS)/$(CI_SECOND).log 2>&1 & second=$$!; \

@@ -165,7 +165,7 @@ revision comparison.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the committed cases against the model, the view checks on their test inputs, `signoff` lock, design and bench, mutants and coverage, the four-state reset check, the flow through global placement with its floorplan and scan checks, the scan shift simulation of the scan netlist, and `signoff --early` on the placed database |
+| `make ci` | the test command: model tests, the committed cases against the model, the view checks on their test inputs, `signoff` lock, design and bench, the four-state reset check, the clock gate check, mutants and coverage (alone, at 4 jobs), the flow through global placement with its floorplan and scan checks, the scan shift simulation of the scan netlist, and `signoff --early` on the placed database |
 | `make signoff` | from a clean build folder: both outlines to GDS with three ECO rounds and the clock trim (revision B beside the base), for each the floorplan check, the clock report, the scan shift simulation of the routed netlist, its abstract, then, once both flows have ended, the whole `signoff` run on each configuration with its figures recorded (one after the other), then the four-state reset check and the comparison of the two abstracts. From an empty build folder it takes longer than the machine stays up (run record A release run from an empty build folder, and clip lane 3 across the middle row); run again on a build folder that it left, from the same or a new checkout, it takes up the stages whose inputs are unchanged and runs the rest. From the second ECO round on, a round whose source already meets every limit keeps that database, and so does a trim that finds nothing to change |
 | `make release` | `make signoff` with sign-off's release bars (`--release --record`), started in an empty build folder from a checkout with no uncommitted change; it writes its start commit to `build/release/start_commit` and each start and end to `build/release/runs.log`. Run again on that build folder after a stop, it takes the run up only if the checkout differs from the start commit in `runs/`, `doc/` and `README.md` alone, and otherwise stops and names the files |
 | `make model-test` | the reference model's tests |
