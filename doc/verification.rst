@@ -400,7 +400,7 @@ took 12.9 to 26.9 s, the longer times with two flow runs beside it; mut18,
 at 4 jobs beside two ECO runs, took 13.1 s, and mut18b, at 8 jobs beside
 the same, 19.4 s. In the CI run of commit 95c4336 the mutant was left a
 survivor, most likely because the proof ran out of time, and the check
-failed at 25 of 30. ``make mutants`` now runs at 4 jobs.
+failed at 25 of 30.
 
 No port shows this mutant, so no run of sign-off's own builds can catch it.
 The clock gate check does (see above): with ``ingress_clock_enable`` held
@@ -416,6 +416,17 @@ its limit on the machine that runs it. Sign-off's ``patience`` setting does
 not widen that limit: a mutants run with ``patience = 2`` in a scratch copy
 of the configuration started its proofs with the same CPU limits of 20 and
 30 s, so the setting was left out.
+
+The figures above are the proof engine's own times. Its log and file dates
+give the whole proof, reading and reduction of the model included. With
+nothing else running on the machine, at 8 jobs (run mut20) the proof ran out
+of time and the draw failed at 25 of 30, and at 4 jobs (run mut20b) it took
+26 s from start to end, 17.8 s of them in the engine, and the draw passed.
+Two sign-off runs with the release bars side by side at 7 jobs (run relprev)
+failed at 25 of 30 in the same way. So CI runs ``make mutants`` alone, and
+``make signoff`` runs its two sign-off runs one after the other at 4 jobs.
+The margin is about 4 s of CPU time, and a slower or busier machine can
+still lose the mutant.
 
 To show that the runs reach each mutated condition, the twelve runs were
 repeated once with probes on the internal signals, in a separate build that

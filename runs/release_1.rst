@@ -54,6 +54,12 @@ flows have ended, and at 4 jobs (``MUTANTS_CORES``), so that the mutants
 check runs with nothing beside it. The margin stays about 4 s of CPU time,
 and the release's verdicts depend on it.
 
+A first start at commit 96161ce was stopped a minute later, during
+synthesis, because CI still ran the mutants check beside synthesis and would
+have put the landing of the start commit at risk. CI now runs the check
+alone (commit c077216), the build folder was emptied, and the run started
+again.
+
 The other checks of relprev gave the same verdicts as eco-19v. Its routing
 check notes that nets with a non-default rule were held to the LEF's
 spacing, which bears on the router's markers (run record The router's
