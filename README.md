@@ -70,29 +70,34 @@ release run with the placement blockage, and content stamps):
 
 Open:
 
-- Release 1.0 is not made. `make release` needs an empty build folder and
-  runs synthesis to sign-off in one call: in full-14 the empty folder took
-  5 h 10 min to revision B's routed GDS, and each ECO round of both outlines
-  about 2 h 15 min more, so three rounds, the trim and sign-off take longer
-  than the machine stays up, and a stop of the machine ends every run.
+- Release 1.0 is under way: `make release` started at commit 3e2ae75 in an
+  empty build folder and is taken up again after each stop of the machine
+  (run record Release 1.0, with its start and stop times and each stage's
+  time). Until it ends, the figures here are those of eco-19v.
 - The ECO rounds route every clock net again, which moves the register
   spread between the estimate before routing and the routed result (0.187 to
   0.409 ns on revision B's fourth round); the trim shows that keeping the
   clock wires keeps the balance, but the rounds' step is not changed yet,
   since a change to it redoes every round.
-- The router marks 229 (base) and 262 (revision B) places on wires that the
-  trim kept and did not route, 0 on nets that it routed; sign-off's routing
-  check, DRC and LVS judge the layout (see the table).
+- The router marks 229 (base) and 262 (revision B) places on clock wires
+  that the trim kept, 0 on nets that it routed. Each box was measured, and
+  none is a violation of the kit's rules: the router checks the kept pieces
+  against the tree's clock rule, which doubles the spacing, although it had
+  tapered them to the kit's spacing when it routed them (run record The
+  router's markers after the clock trim).
 - Five mutants survive; the verification document argues from the RTL why
   no port can show them. The general draw passes at 26 of 30 only while
   sign-off's proof that sets aside the ingress clock gate's enable stuck at
-  1 ends within its CPU limit (13 to 27 s of 30 s in local runs); the CI run
-  of commit 95c4336 left it a survivor and failed. `make mutants` runs at 4
-  jobs since (verification document, section Mutants).
-- CI (`.ci/run` on a clean clone with an empty HOME) took 30 min 4 s for
-  commit a0937ff with two trims running beside it and 28 min 53 s for
-  commit 248fa15 on an otherwise idle machine, above the 20 minutes aimed
-  at; most of it is synthesis and the flow through global placement.
+  1 ends within its 30 s of CPU time. It needs about 26 s at 4 jobs on a
+  quiet machine and ran out at 8, so CI and `make signoff` run the mutants
+  check alone at 4 jobs. No port shows that mutant while `scan_en` is low;
+  the clock gate check (`make clock-gates`) catches it, but only in a build
+  that may look inside the block, which sign-off's mutants check cannot use
+  (verification document, section Mutants).
+- CI (`.ci/run` on a clean clone with an empty HOME) took 39 min 40 s for
+  commit c077216 on an otherwise idle machine, above the 20 minutes aimed
+  at: synthesis and the quick checks side by side, the mutants check alone
+  (9 min) and the flow through global placement.
 
 Sign-off leaves out the kit's extra DRC rules (`[decks] extra_rules =
 false`), as a release run does for a block of over 10,000 cells. On route-7
