@@ -86,3 +86,49 @@ the build, and refused each bad case:
      - ``release: start commit ... is not in this checkout``
 
 Taken up with changes in ``doc/`` and ``runs/`` only, it went on.
+
+The run
+-------
+
+``make release`` started at commit 3e2ae75 on 2026-12-25 at 11:21:10 UTC in
+an empty build folder, both outlines at 8 threads, with nothing heavy beside
+it.
+
+Where it parts from eco-19v's chain
+-----------------------------------
+
+eco-19v judged databases that full-14 had built from synthesis to routing,
+from the same stage files (equal content stamps). The release's stages were
+compared with full-14's as they ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release against full-14
+   * - synthesis
+     - the netlist differs only in the source paths of its attributes
+       (another checkout folder); the cell counts are equal
+   * - scan netlist and its area
+     - byte for byte equal
+   * - outline, floorplan, I/O placement
+     - equal (the databases up to ``3_2_place_iop.odb`` have one SHA-256,
+       and the floorplan reports are equal)
+   * - global placement (base)
+     - differs from the first solve of the initial placement on
+       (``[InitialPlace] Iter: 1 conjugate gradient residual: 0.01356962
+       HPWL: 5620064330`` against ``0.01353008 HPWL: 5620071890`` in
+       full-14); every line of the log before it is equal, so are the
+       scripts, the thread count (8) and the input database
+   * - detailed placement (base)
+     - setup at slow WNS -0.278 ns, TNS -24.043 ns, against -0.899 and
+       -13.645 ns in full-14; hold at fast -0.285 against -0.280 ns
+
+The first stage that parts is therefore the base's global placement, and
+the cause lies inside the placer: with the same input, settings and thread
+count, its first conjugate-gradient solve gave another residual. The
+initial placer solves in parallel, and a parallel sum need not add in the
+same order twice, so its result need not repeat at a fixed thread count.
+From there on every later figure can differ from eco-19v's, and the
+comparison at the end of the run is made stage by stage against full-14 and
+the ECO runs that followed it.
