@@ -129,6 +129,8 @@ the cause lies inside the placer: with the same input, settings and thread
 count, its first conjugate-gradient solve gave another residual. The
 initial placer solves in parallel, and a parallel sum need not add in the
 same order twice, so its result need not repeat at a fixed thread count.
+That is inferred from the logs: the placer was not run twice on one input
+to show it.
 From there on every later figure can differ from eco-19v's, and the
 comparison at the end of the run is made stage by stage against full-14 and
 the ECO runs that followed it.
