@@ -124,13 +124,35 @@ compared with full-14's as they ended:
      - setup at slow WNS -0.278 ns, TNS -24.043 ns, against -0.899 and
        -13.645 ns in full-14; hold at fast -0.285 against -0.280 ns
 
-The first stage that parts is therefore the base's global placement, and
-the cause lies inside the placer: with the same input, settings and thread
-count, its first conjugate-gradient solve gave another residual. The
-initial placer solves in parallel, and a parallel sum need not add in the
-same order twice, so its result need not repeat at a fixed thread count.
-That is inferred from the logs: the placer was not run twice on one input
-to show it.
-From there on every later figure can differ from eco-19v's, and the
-comparison at the end of the run is made stage by stage against full-14 and
-the ECO runs that followed it.
+The first stage that parts is therefore the base's global placement. With
+the same input, settings and thread count, its first conjugate-gradient
+solve gave another residual. To find why, the flow's own step
+(``do-3_3_place_gp``, 8 threads) was run on a copy of full-14's input
+database with ``GLOBAL_PLACEMENT_ARGS=-skip_nesterov_place``, so that it
+stopped after the initial placement (run gpl-test):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build folder
+     - first solve: residual, HPWL
+   * - full-14's
+     - 0.01353008, 5620071890
+   * - the release's (``/work/main/build/flow``)
+     - 0.01356962, 5620064330
+   * - a scratch folder, twice
+     - 0.01260871, 5620060550 both times
+   * - a second scratch folder, with a path as long as the release's
+     - 0.01518516, 5620068110
+
+The placer repeats exactly in one build folder, and gives another result in
+another folder from the same files. Its result follows the path of the
+build folder, not only the files in it. A bare ``global_placement
+-skip_nesterov_place`` on the same database, outside the flow, gave one
+result at 2 and at 8 threads, three times. Which part of the step reads the
+path was not found. So eco-19v's databases cannot be rebuilt to the bit
+from another folder, and the release must be taken up in the same folder
+(``build`` of the checkout at ``/work/main``, a link to the same build
+folder). From the base's global placement on, every figure can differ from
+eco-19v's, and the comparison at the end of the run is made stage by stage
+against full-14 and the ECO runs that followed it.
