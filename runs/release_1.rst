@@ -90,9 +90,122 @@ Taken up with changes in ``doc/`` and ``runs/`` only, it went on.
 The run
 -------
 
-``make release`` started at commit 3e2ae75 on 2026-12-25 at 11:21:10 UTC in
-an empty build folder, both outlines at 8 threads, with nothing heavy beside
-it.
+``make release`` started at commit 3e2ae75 in an empty build folder, both
+outlines at 8 threads, with nothing heavy beside it. The build folder keeps
+its start commit and a line for each start and stop
+(``build/release/runs.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - start (UTC)
+     - stop (UTC)
+     - stage reached
+   * - 2026-12-25 11:21:10, commit 3e2ae75
+     - 2026-12-25 15:18:07, stopped by hand ahead of the machine's stop
+     - base: routed GDS, first ECO round under way (its extraction done);
+       revision B: detailed route, in its fourth antenna repair
+
+The stop ended both outlines inside a stage, so each takes that stage up
+from its start. Revision B's detailed route had run 2 h 04 min; it found 5,
+2, 1 and 1 antenna nets after its routes (the flow repairs and routes
+again each time).
+
+Stage times, from ``scripts/stage_times.py build/flow/logs/ihp-sg13g2/binner
+synth base revb``. A time marked * is taken in part from the log dates (the
+flow prints none for a script of its own), and revision B's detailed route
+was stopped, so its time is that of the stopped run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - stage
+     - elapsed
+     - ended (UTC)
+   * - synth
+     - synthesis
+     - 3 min
+     - 2026-12-25 11:24
+   * - base
+     - synthesis
+     - 0 min
+     - 2026-12-25 11:25
+   * - base
+     - floorplan
+     - 4 min
+     - 2026-12-25 11:29
+   * - base
+     - global placement
+     - 23 min *
+     - 2026-12-25 11:52
+   * - base
+     - detailed placement
+     - 12 min *
+     - 2026-12-25 12:05
+   * - base
+     - clock tree
+     - 18 min
+     - 2026-12-25 12:22
+   * - base
+     - global route
+     - 20 min
+     - 2026-12-25 12:42
+   * - base
+     - detailed route
+     - 1 h 35 min
+     - 2026-12-25 14:18
+   * - base
+     - final reports and GDS
+     - 12 min
+     - 2026-12-25 14:30
+   * - revb
+     - synthesis
+     - 0 min
+     - 2026-12-25 12:05
+   * - revb
+     - floorplan
+     - 4 min
+     - 2026-12-25 12:08
+   * - revb
+     - global placement
+     - 15 min *
+     - 2026-12-25 12:23
+   * - revb
+     - detailed placement
+     - 11 min *
+     - 2026-12-25 12:34
+   * - revb
+     - clock tree
+     - 17 min
+     - 2026-12-25 12:51
+   * - revb
+     - global route
+     - 22 min
+     - 2026-12-25 13:13
+   * - revb
+     - detailed route
+     - 2 h 04 min *
+     - 2026-12-25 15:17
+
+The routed base before the ECO rounds, as the flow's final report reads it
+(slow and fast corner, its own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release
+     - full-14
+   * - setup WNS, TNS
+     - +0.230 ns, 0
+     - +0.295 ns, 0
+   * - hold WNS, TNS
+     - -0.145 ns, -1.272 ns
+     - -0.139 ns, -3.729 ns
+   * - detailed route
+     - 1 h 35 min
+     - 2 h 12 min
 
 Where it parts from eco-19v's chain
 -----------------------------------
