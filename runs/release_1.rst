@@ -258,14 +258,58 @@ stopped after the initial placement (run gpl-test):
    * - a second scratch folder, with a path as long as the release's
      - 0.01518516, 5620068110
 
-The placer repeats exactly in one build folder, and gives another result in
-another folder from the same files. Its result follows the path of the
-build folder, not only the files in it. A bare ``global_placement
+Those four runs suggested that the result follows the build folder's path.
+It does not, as a second look showed (run gpl-test2, the same step at 2
+threads, on copies of full-14's input in two scratch folders, A and B):
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - first solve: residual, HPWL
+     - database written (first 20 digits of its SHA-1)
+   * - A, first run; B, first run
+     - 0.01345518, 5620068110
+     - ``034d2a05122d9e0c6761``
+   * - A, second and third run
+     - 0.01228374, 5620064330
+     - ``7238c629467a44139d1e``
+
+One folder gave two results, so the step does not repeat even in one
+folder; the earlier repeat was chance. The HPWL that the placer prints
+before its first solve differs too, in steps of 3,780 database units, so
+the cells that it must not move already stood elsewhere. Those are the
+registers that ``flow/place_registers.tcl`` places on sites next to their
+pins and keeps FIRM. A listing of every FIRM cell with its site after the
+step (``openroad`` reading each database, 748 cells) showed the cause:
+
+- Between the two results above, and equally between the release and
+  full-14 (both outlines), 16 of the 66 input bits of ``u_ingress`` have
+  their two skid-buffer registers (``slot_0_q`` and ``slot_1_q``) on each
+  other's sites. Every other FIRM cell stands on the same site.
+- Both registers of a bit serve the same input pin, so they have the same
+  target and the same cost. The script takes registers of equal target in
+  the order of its list, and it made that list unique with ``lsort
+  -unique`` on the database's object handles. A handle holds the object's
+  memory address, and addresses change from run to run, so the two
+  registers come in either order.
+
+The divergence from eco-19v's chain is therefore this order, at the
+register placement inside the global placement step of each outline; the
+placer's own solve repeats: a bare ``global_placement
 -skip_nesterov_place`` on the same database, outside the flow, gave one
-result at 2 and at 8 threads, three times. Which part of the step reads the
-path was not found. So eco-19v's databases cannot be rebuilt to the bit
-from another folder, and the release must be taken up in the same folder
-(``build`` of the checkout at ``/work/main``, a link to the same build
-folder). From the base's global placement on, every figure can differ from
+result in three runs at 2 and 8 threads (gpl-test), and another one in three
+runs at 1 thread from two folders with paths of different length
+(gpl-test2). The fix
+orders those registers, and the nets searched for them, by name; the scan
+step's removal of its tie cells is ordered by name too, since it sorted
+handles in the same way. With it, the step on the same input gave one
+database, ``331e86743acfac16bcdf``, and one initial-placement log in six
+runs (two folders, 2 threads). The fix changes a file that the build reads,
+so it waits until this run ends; committed now, it would end the run (the
+guard above). The release keeps the order that its start drew. Stages
+after global placement were not rerun to see whether they repeat.
+
+From the global placement of each outline on, every figure can differ from
 eco-19v's, and the comparison at the end of the run is made stage by stage
 against full-14 and the ECO runs that followed it.
