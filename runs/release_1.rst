@@ -105,14 +105,19 @@ its start commit and a line for each start and stop
      - 2026-12-25 15:18:07, stopped by hand ahead of the machine's stop
      - base: routed GDS, first ECO round under way (its extraction done);
        revision B: detailed route, in its fourth antenna repair
+   * - 2026-12-25 15:46:20, commit fab2f25 (the record alone changed)
+     - 2026-12-25 21:34:04, stopped by hand ahead of the machine's stop
+     - base: every stage of its flow and its checks done (three ECO rounds,
+       clock trim, floorplan check, clock report, scan shift, abstract);
+       revision B: second ECO round done, third under way
 
 The stop ended both outlines inside a stage, so each takes that stage up
 from its start. Revision B's detailed route had run 2 h 04 min; it found 5,
 2, 1 and 1 antenna nets after its routes (the flow repairs and routes
 again each time).
 
-Stage times, from ``scripts/stage_times.py build/flow/logs/ihp-sg13g2/binner
-synth base revb``. A time marked * is taken in part from the log dates (the
+Stage times of the first start, from ``scripts/stage_times.py
+build/flow/logs/ihp-sg13g2/binner synth base revb``. A time marked * is taken in part from the log dates (the
 flow prints none for a script of its own), and revision B's detailed route
 was stopped, so its time is that of the stopped run.
 
@@ -206,6 +211,130 @@ The routed base before the ECO rounds, as the flow's final report reads it
    * - detailed route
      - 1 h 35 min
      - 2 h 12 min
+
+The second start took up the base's first ECO round and revision B's
+detailed route from their starts. Stage times from ``scripts/stage_times.py
+build/flow/logs/ihp-sg13g2/binner base_eco base_eco2 base_eco3 base_trim
+revb revb_eco revb_eco2 revb_eco3``; the ECO step's time (marked *) counts
+from the log dates and includes its extraction of one minute or less, and
+the script counts revision B's detailed route from its first start, so the
+route's time here is that of the log of the second start alone. After the
+base's trim its checks ran (floorplan check passed, clock report passed,
+scan shift of the routed netlist passed, abstract written) in 7 minutes;
+its sign-off waits for revision B's flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - stage
+     - ECO step or route
+     - final reports and GDS
+     - ended (UTC)
+   * - base_eco
+     - ECO round 1
+     - 1 h 35 min *
+     - 11 min
+     - 17:34
+   * - base_eco2
+     - ECO round 2
+     - 1 h 03 min *
+     - 12 min
+     - 18:48
+   * - base_eco3
+     - ECO round 3
+     - 1 h 18 min *
+     - 10 min
+     - 20:17
+   * - base_trim
+     - clock trim
+     - 23 min *
+     - 11 min
+     - 20:51
+   * - revb
+     - detailed route, from its start
+     - 2 h 14 min
+     - 11 min
+     - 18:11
+   * - revb_eco
+     - ECO round 1
+     - 1 h 36 min *
+     - 11 min
+     - 19:58
+   * - revb_eco2
+     - ECO round 2
+     - 1 h 17 min *
+     - 13 min
+     - 21:29
+   * - revb_eco3
+     - ECO round 3
+     - stopped after 4 min
+     - -
+     - -
+
+What each round left, as the next round's ECO step reads its source
+(sign-off's extraction of that database, slow and fast corner), against
+the same line of full-14's chain (the routed databases: the flow's final
+report; the trim: its line after routing and extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline, after
+     - setup, hold (ns)
+     - slew, capacitance, fanout misses
+     - register spread slow, fast (ns)
+     - full-14: setup, hold; misses; spread
+   * - base, detailed route
+     - +0.230, -0.145 (final report)
+     - -
+     - -
+     - +0.295, -0.139 (final report)
+   * - base, round 1
+     - +0.058, -0.000
+     - 9
+     - 0.693, 0.325
+     - +0.043, +0.047; 7; 0.733, 0.308
+   * - base, round 2
+     - +0.042, +0.005
+     - 4
+     - 0.277, 0.168
+     - +0.186, +0.049; 5; 0.325, 0.190
+   * - base, round 3
+     - +0.052, +0.064
+     - 3
+     - 0.265, 0.156
+     - +0.190, +0.049; 5; 0.276, 0.171
+   * - base, clock trim
+     - +0.052, +0.064
+     - 3
+     - 0.238, 0.137
+     - +0.190, +0.048; 5; 0.199, 0.150
+   * - revision B, detailed route
+     - -0.063, -0.079 (final report)
+     - -
+     - -
+     - -0.096, -0.117 (final report)
+   * - revision B, round 1
+     - -0.156, -0.079
+     - 13
+     - 0.626, 0.223
+     - -0.064, -0.038; 11; 0.872, 0.384
+   * - revision B, round 2
+     - -0.160, +0.053
+     - 7
+     - 0.432, 0.280
+     - -0.065, +0.019; 2; 0.291, 0.169
+
+The base's flow ends with setup +0.052 ns, 0.138 ns less than full-14's
+trim, and its clock report reads a register spread of 0.237 ns slow
+(limit 0.250) and 0.137 ns fast. Revision B after two rounds misses setup
+by 0.160 ns, where full-14's chain missed by 0.065 ns at the same point and
+met it (+0.022 ns) only after its third round and trim. The misses still
+counted by the ECO step are judged against its own margin; sign-off judges
+them at the end. Whether revision B's third round and trim close setup is
+open; if sign-off fails on it, the release stops there and that class is
+fixed at its cause before a new start.
 
 Where it parts from eco-19v's chain
 -----------------------------------

@@ -73,7 +73,15 @@ Open:
 - Release 1.0 is under way: `make release` started at commit 3e2ae75 in an
   empty build folder and is taken up again after each stop of the machine
   (run record Release 1.0, with its start and stop times and each stage's
-  time). Until it ends, the figures here are those of eco-19v.
+  time). Until it ends, the figures here are those of eco-19v. At the
+  second stop the base's flow and checks were done (setup +0.052 ns before
+  sign-off) and revision B was in its third ECO round, missing setup by
+  0.160 ns after its second.
+- The register placement step orders the two skid-buffer registers of each
+  ingress input bit by memory address, so global placement does not repeat
+  from run to run (run record Release 1.0, Where it parts from eco-19v's
+  chain). The fix, which orders them by name, waits for the release's end,
+  since it changes a file that the build reads.
 - The ECO rounds route every clock net again, which moves the register
   spread between the estimate before routing and the routed result (0.187 to
   0.409 ns on revision B's fourth round); the trim shows that keeping the
