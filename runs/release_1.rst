@@ -215,7 +215,7 @@ The routed base before the ECO rounds, as the flow's final report reads it
 The second start took up the base's first ECO round and revision B's
 detailed route from their starts. Stage times from ``scripts/stage_times.py
 build/flow/logs/ihp-sg13g2/binner base_eco base_eco2 base_eco3 base_trim
-revb revb_eco revb_eco2 revb_eco3``; the ECO step's time (marked *) counts
+revb revb_eco revb_eco2 revb_eco3``; the ECO step's time (marked with an asterisk) counts
 from the log dates and includes its extraction of one minute or less, and
 the script counts revision B's detailed route from its first start, so the
 route's time here is that of the log of the second start alone. After the
