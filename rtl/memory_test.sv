@@ -53,9 +53,9 @@ module memory_test (
   logic        start;
   logic        running_next;
 
-  logic [9:0]  port_selected;
-  logic [9:0]  port_settled_q;
-  logic [9:0]  request_allowed;
+  logic [15:0] port_selected;
+  logic [15:0] port_settled_q;
+  logic [15:0] request_allowed;
   logic        read_taken;
 
   logic        read_stage_1_q;
@@ -114,12 +114,13 @@ module memory_test (
   // Keep the west port closed while mbist_en is high and after any test until reset
   assign ingress_hold = enable_q | tested_q;
 
-  // Enable only the selected macro port
-  for (genvar port = 0; port < 10; port++) begin : select_port
+  // Decode every select, so that a read of a select without a macro port is carried out too
+  for (genvar port = 0; port < 16; port++) begin : select_port
     assign port_selected[port] = running_q & (select_q == port);
   end
 
-  assign bist_enable = port_selected;
+  // Enable only the selected macro port
+  assign bist_enable = port_selected[9:0];
 
   // Take a request only after the port's BIST enable has been high for a cycle,
   // because the macro allows no access in the cycle after BIST_EN changes
@@ -131,10 +132,10 @@ module memory_test (
     end
   end
 
-  assign request_allowed = port_selected & port_settled_q & {10{enable_q}};
-  assign bist_read = request_allowed & {10{read_q}};
-  assign bist_write = request_allowed & {10{write_q}};
-  assign read_taken = |bist_read;
+  assign request_allowed = port_selected & port_settled_q & {16{enable_q}};
+  assign bist_read = request_allowed[9:0] & {10{read_q}};
+  assign bist_write = request_allowed[9:0] & {10{write_q}};
+  assign read_taken = read_q & |request_allowed;
 
   // Repeat the pattern over the word and widen the slice mask
   assign bist_addr = addr_q;
