@@ -18,11 +18,11 @@ set_timing_derate -late -net_delay 1.05
 
 # Test mode
 if {$scan_state ne "free"} {
-  # Hold the shift enable at the mode's value: 0 selects the functional data, 1 the shift path.
+  # Hold the shift enable at 0, where it selects the functional data.
   set_case_analysis $scan_state [get_ports scan_en]
 }
 # Hold the test mode at 1 in shift, where it keeps the internal reset inactive, and at 0 otherwise.
-set_case_analysis [expr {$scan_state eq "1" ? 1 : 0}] [get_ports scan_mode]
+set_case_analysis $test_mode [get_ports scan_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -11,7 +11,9 @@ source $::env(BINNER_ROOT)/constraints/binner_func.sdc
 # block, and is held at 0 in func, where a path from it at the functional
 # period does not exist. From the clock tree on, where repair begins, its
 # paths get the shift time: two functional periods less an input delay that
-# leaves 10 ns. Sign-off times them in its shift mode at their own period.
+# leaves 10 ns. Sign-off times the same paths in its shift mode, where
+# scan_en is free with the south budget of the 20 ns period, and holds
+# scan_en at 0 in func.
 # Placement runs without these lines: the placement that the signed-off
 # line of runs grew from (place-10) had none, and the one fresh placement
 # with them (full-12) was 0.39 ns worse at the same netlist (run record ECO
