@@ -78,6 +78,16 @@ foreach inst [$block getInsts] {
 }
 puts "DOUT registers: [dict size $registers]"
 
+# Order objects by name, because their handles are memory addresses that
+# change from run to run and would change the placement with them
+proc by_name {objects} {
+  set named [dict create]
+  foreach object $objects {
+    dict set named [$object getName] $object
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # Find the port registers. An input lands in the first flops that its net
 # reaches through at most three cells (the skid buffer puts an inverter and
 # a select ahead of its slots); a control input that reaches more than eight
@@ -120,9 +130,9 @@ foreach bterm [$block getBTerms] {
           }
         }
       }
-      set nets [lsort -unique $next]
+      set nets [by_name $next]
     }
-    set flops [lsort -unique $flops]
+    set flops [by_name $flops]
     set pin D
   } else {
     set driver [$net getFirstOutput]

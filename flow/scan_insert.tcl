@@ -121,8 +121,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $chain_file
 
-# Remove the tie cells that drove scan_out
-foreach net [lsort -unique $loose] {
+# Remove the tie cells that drove scan_out, in the order of their names
+set loose_nets [dict create]
+foreach net $loose {
+  dict set loose_nets [$net getName] $net
+}
+foreach net [lmap name [lsort [dict keys $loose_nets]] {dict get $loose_nets $name}] {
   if {[llength [$net getBTerms]] > 0} continue
   set sinks 0
   set drivers {}
