@@ -300,7 +300,9 @@ state. A test runs as follows:
 #. Raise ``mbist_en``. The test starts when ``mbist_en`` is sampled high
    while ``status_busy`` is low. If ``mbist_en`` rises while
    ``status_busy`` is high, it is ignored until it falls again.
-   ``s_axis_tready`` goes low and stays low until the next reset.
+   ``s_axis_tready`` goes low and stays low until the next reset. Offer no
+   beat at the west port from the cycle before the one in which ``mbist_en``
+   rises until the reset after the test, because a beat taken then is lost.
 #. Set ``mbist_select``. The macro takes no access in the cycle after its
    BIST enable changes, so a request is carried out only if ``mbist_en`` was
    sampled high at the two edges before it and ``mbist_select`` was the same
@@ -332,9 +334,8 @@ state. A test runs as follows:
    * - 10 to 15
      - none, reads return zero
 
-The read is being changed to take its word from the SRAM output registers.
-Its timing at the port stays as above. The full rules of the port are in the
-Binner interface, section Memory test.
+The full rules of the port are in the Binner interface, section Memory
+test.
 
 Static IR drop
 --------------

@@ -222,8 +222,8 @@ Segment processing
 ------------------
 
 The ingress turns each segment beat into at most one stored record. The steps
-are given in the order in which they apply. All divisions round toward zero
-and ``>>`` is an arithmetic shift.
+are given in the order in which they apply. Every division is written with
+``floor()``, which rounds down, and ``>>`` is an arithmetic shift.
 
 #. Take ``X0``, ``Y0``, ``X1``, ``Y1`` relative to the band.
 #. Drop the segment if ``(X0, Y0) = (X1, Y1)`` (zero length).
@@ -259,6 +259,10 @@ result in 1/16 u,
 
 the x distance covered over ``d``, rounded to nearest. ``sat()`` limits a
 value to the signed 22-bit range, -2^21 to 2^21 - 1.
+
+A row end ``k`` rows below the segment's top row lies within
+``|dx| / 8192 + dy / 2^27 + (k + 2) / 32`` u of the exact line, and a piece
+point within 1 u more.
 
 Stored record (segment store word):
 
@@ -488,13 +492,14 @@ The bound uses these counts of the row, which the reference model computes:
      - entering segments, merged in ``P = ceil(E / 8)`` batches
    * - ``Q``
      - sorting passes, counted as in List order: passes until one finds no
-       pair out of order, that one included
+       pair out of order, that one included, each from the head of the list
+       to its end
    * - ``C``
      - crowded columns: columns, column -1 counted, in which more than eight
        entries of the row have a piece
    * - ``J``
-     - rows skipped: the rows between the previous row with pieces (or the
-       path's start) and this row
+     - rows skipped: the rows between the previous row with pieces and this
+       row, or every row above it for the path's first row with pieces
 
 The work of one row is
 
@@ -515,8 +520,8 @@ for ``2 k`` cycles with its piece ``i`` ready ``7 + 2 i`` cycles after the
 deal, eight buffers that free in the cycle after their last piece has left,
 an eight-entry remainder queue, two pieces per cycle in (column, list
 position) order once no chunk still to be dealt starts at or left of their
-column, and the window close. Entry ``i`` of the pass arrives in cycle
-``i``. Where the rules leave a choice, the model takes the slower one:
+column (both may come from one buffer), and the window close. Entry ``i``
+of the pass arrives in cycle ``i``. Where the rules leave a choice, the model takes the slower one:
 
 * a chunk dealt in a cycle still holds back the release in that cycle,
 * an entry without a piece in the pass takes a cycle of the dealer, and the
@@ -607,7 +612,11 @@ The block takes one segment beat per cycle while it has room. It holds two
 paths: one being received into one bank of the edge table and one being swept
 out of the other. At the end of a path the ingress holds ``s_axis_tready`` low
 until the previous path has left the east port completely, and then swaps the
-banks. ``s_axis_tready`` is a register output and can fall in any cycle.
+banks. The next path's beats are taken again from the fifth edge after the
+edge that takes the previous path's last east beat. When the other bank is
+already empty, the swap comes about 20 edges after the edge that takes a
+path's last beat. ``s_axis_tready`` is a register output and can fall in any
+cycle.
 ``m_axis_tvalid`` and ``m_axis_tdata`` follow AXI4-Stream rules: once valid,
 a beat stays unchanged until it is taken.
 
@@ -615,10 +624,15 @@ Status
 ------
 
 The two error flags, ``status_seg_overflow`` and ``status_config_error``, are
-sticky until reset. ``status_busy`` is high from the
-first beat of a path that the block takes until the last beat of its output
-has been taken, while a path is stored, during the table clear after reset and
-during a memory test. It is low only when the block is idle and empty.
+sticky until reset. ``status_config_error`` rises at the second edge after the
+edge that takes the beat that sets it, and ``status_seg_overflow`` at the
+16th.
+
+``status_busy`` is high from the edge after the one that takes a path's first
+beat. With nothing else holding it, it falls at the third edge after the edge
+that takes the path's last east beat. It is also high while a path is stored,
+during the table clear after reset and during a memory test, until the test
+ends. It is low only when the block is idle and empty.
 
 Memory test
 -----------
@@ -644,8 +658,11 @@ The memory-test port reaches every SRAM port through its BIST pins.
      - none
 
 * A test starts when ``mbist_en`` is sampled high while ``status_busy`` is
-  low and the block is out of reset. If ``mbist_en`` rises while
-  ``status_busy`` is high, it is ignored until ``mbist_en`` falls again.
+  low and the block is out of reset, and ``status_busy`` rises at the second
+  edge after that edge. If ``mbist_en`` rises while ``status_busy`` is high,
+  it is ignored until ``mbist_en`` falls again.
+* A test ends when ``mbist_en`` is sampled low, and ``status_busy`` falls at
+  the second edge after that edge.
 * While a test runs, only the selected macro port has its BIST enable high.
   A write (``mbist_write``) stores ``mbist_wdata`` repeated over the word at
   ``mbist_addr`` (bits [7:0] for the row tables), in the 16-bit slices whose
@@ -659,25 +676,31 @@ The memory-test port reaches every SRAM port through its BIST pins.
   was also sampled high at the two edges before it and ``mbist_select`` was
   the same at the edge before it; other requests are ignored. Slices beyond
   a macro's width, and selects 10 to 15, read as zero.
-* ``s_axis_tready`` is low while ``mbist_en`` is high, and stays low after a
-  test until the next reset, because the test leaves the row tables in an
-  unknown state. You must reset the block after a memory test.
+* ``s_axis_tready`` falls at the edge after the one that samples ``mbist_en``
+  high, so beats are still taken at that edge and the next. It stays low
+  after the test until the next reset, because the test leaves the row
+  tables in an unknown state. You must reset the block after a memory test.
+* The west port must offer no beat from the cycle before the one in which
+  ``mbist_en`` rises until the reset after the test. A beat taken then is
+  lost.
 
 Reset
 -----
 
-The block has one clock domain and one reset. ``rst_n`` low, sampled on a
-rising edge, resets every register of the block on the next edge: both banks
-are emptied, the configuration returns to its reset values, the sticky flags
-clear and any path in flight is lost, including its output. ``m_axis_tvalid``
-and ``s_axis_tready`` are low and ``status_busy`` is high while reset is
-asserted.
+The block has one clock domain and one reset. The reset register samples
+``rst_n`` on every rising edge and drives the asynchronous reset of every
+other register, so ``rst_n`` low, sampled at an edge, resets them just after
+that edge: both banks are emptied, the configuration returns to its reset
+values, the sticky flags clear and any path in flight is lost, including its
+output. ``m_axis_tvalid`` and ``s_axis_tready`` are therefore already low at
+the next edge, and ``status_busy`` is high while reset is asserted.
 
 After ``rst_n`` is sampled high, the block clears both row tables, which takes
 256 cycles. During the clear ``s_axis_tready`` and ``m_axis_tvalid`` are low,
-``status_busy`` is high, and no memory test is accepted. The first beat can be
-taken in the cycle after ``status_busy`` falls, and the block then behaves as
-after power-up.
+``status_busy`` is high, and no memory test is accepted. ``status_busy``
+falls, and ``s_axis_tready`` rises, at the 257th edge after the edge that
+samples ``rst_n`` high. The first beat can be taken in the cycle after
+``status_busy`` falls, and the block then behaves as after power-up.
 
 While ``scan_mode`` is high the internal reset is held inactive, so that a
 scan pattern is neither cleared during shift nor during capture.
