@@ -130,8 +130,10 @@ of their rows is held to its time bound.
    * - ``mbist``
      - ``mbist_en`` raised during the table clear, in mid-path and while the
        output drains, where it must be ignored; every macro port written and
-       read with masks and slices; no transfer after the test until a reset;
-       the same paths again after it
+       read with masks and slices; a read of each of selects 10 to 15 right
+       after a read of a non-zero word, first in the cycle after the select
+       changed (ignored, so the word stays) and then settled (zero); no
+       transfer after the test until a reset; the same paths again after it
 
 Sign-off allows twelve runs, so the paths of the former ``config`` case run
 at the end of ``banks`` and those of the former ``order`` case in

@@ -938,6 +938,28 @@ module binner_tb;
         memory_cycle(1'b1, 1'b0, select, a, 16'hbeef, 4'hf, 0);
       memory_cycle(1'b0, 1'b1, select, 3, 16'h0, 4'h0, 0);
     end
+
+    // Read a non-zero word, then the select under test twice. The first read comes in the
+    // cycle after the change and is ignored, so the word must stay; the second must return zero.
+    for (int select = 10; select < 16 && !failed; select++) begin
+      int port;
+      logic [15:0] word;
+      port = select - 10;
+      word = macro_model[storage_of(port)][select][0];
+      if (word === 16'h0 || $isunknown(word)) begin
+        fail($sformatf("port %0d address %0d slice 0 holds %04h in the model, not a non-zero word", port, select,
+                       word));
+        return;
+      end
+      memory_cycle(1'b0, 1'b0, port, 0, 16'h0, 4'h0, 0);
+      memory_cycle(1'b0, 1'b1, port, select, 16'h0, 4'h0, 0);
+      memory_cycle(1'b0, 1'b1, select, select, 16'h0, 4'h0, 0);
+      memory_cycle(1'b0, 1'b1, select, select, 16'h0, 4'h0, 0);
+      memory_idle(5);
+    end
+    if (!failed)
+      $display("%s: selects 10 to 15 read as zero after a non-zero word, %0d reads checked", test_name, reads_checked);
+
     for (int select = 0; select < MACRO_PORTS && !failed; select++)
       read_port(select, 1'b1);
 
