@@ -59,7 +59,7 @@ the east port. Until then the ingress holds ``s_axis_tready`` low.
    * - ``piece_sort``
      - deals chunks to the lanes by start column, keeps eight chunk buffers,
        releases pieces in column order, two per cycle, closes column windows
-     - 26,462
+     - 26,592
    * - ``strip_emitter``
      - backdrop sums, header beat, packing of two pieces per beat, registered
        AXI4-Stream output with a skid buffer
@@ -67,23 +67,23 @@ the east port. Until then the ingress holds ``s_axis_tready`` low.
    * - ``memory_test``, ``status``, ``reset_control``, ``clock_gate``
      - memory-test port, flags, reset register, one clock gate per unit and
        per lane, glue logic in ``binner``
-     - 1,069
+     - 1,113
    * - ``sram_512x64``, ``sram_512x16``, ``sram_2p_256x32``
      - DOUT registers at the macro pins
      - 416
 
-The counts are those of the synthesized netlist of commit a2a2e60 at four
-lanes, built by run full-14, whose routed databases run eco-19v signed off.
-They leave out the 12,791 buffers that ABC puts into the netlist and the scan
-step removes. The sum is 73,893 cells, 13,045 of them flip-flops.
+The counts are those of the synthesized netlist of commit c0964b8 at four
+lanes, built by run full-15. They leave out the 12,725 buffers that ABC puts
+into the netlist and the scan step removes. The sum is 74,067 cells, 13,051
+of them flip-flops.
 
 The first plan put the block at 31,000 cells. It sized each unit by the logic
 of its job and left out the registers that hold the unit's data and the
-selection logic around them. The piece sort accounts for 24,462 of the 42,893
+selection logic around them. The piece sort accounts for 24,592 of the 43,067
 cells over the plan. It has 4,113 flip-flops, and 2,808 of them form three
 register arrays of eight entries each: the chunk buffers, which hold eight
 15-bit pieces each, the stream buffer and the remainder queue, whose records
-carry an entry's span in 113 and 118 bits. Its other 22,349 cells are mostly
+carry an entry's span in 113 and 118 bits. Its other 22,479 cells are mostly
 the multiplexers and comparators around these arrays. They write each lane's
 piece into any buffer slot, read two pieces a cycle out of the 64 slots, read
 the heads of the stream buffer and the remainder queue, and compare the eight
@@ -667,17 +667,17 @@ Floorplan
 
 The outline follows from the cell area of the scan netlist. Starting
 utilization is that area, macros included, over the core area, and the base
-outline starts at 49%. The scan netlist of commit a2a2e60 (run full-14) has
-1,363,220 um2 of standard cells, scan flip-flops included, and the eight
-macros take 883,562 um2. The cells thus take 2,246,782 um2, and 49% needs a
-core of 4,585,269 um2.
+outline starts at 49%. The scan netlist of commit c0964b8 (run full-15) has
+1,363,574 um2 of standard cells, scan flip-flops included, and the eight
+macros take 883,562 um2. The cells thus take 2,247,136 um2, and 49% needs a
+core of 4,585,991 um2.
 
 The die is 1.5 times as wide as tall. The core starts on the first site and
 row at least 10 um inside the die, at (10.08, 11.34), and ends at least 10 um
 inside the north and east edges, on whole rows of 3.78 um and whole sites of
 0.48 um. With ``N`` rows the die is ``H = 11.34 + 3.78 N + 10`` um tall and
 ``1.5 H`` wide, and the core is ``3.78 N`` um tall and ``1.5 H - 20.08`` um
-wide, cut down to whole sites. The core reaches 4,585,269 um2 at ``N`` =
+wide, cut down to whole sites. The core reaches 4,585,991 um2 at ``N`` =
 461.5. The row count is rounded up to 462, so that starting utilization stays
 at or below 49%. The die is then 1,767.70 um tall and 1.5 x 1,767.70 =
 2,651.55 um wide, and the core is 1,746.36 um tall and 2,631.36 um (5,482
@@ -695,10 +695,13 @@ needs a reason from a report, a review or a failing test, and that reason is
 written in its commit and in the run record of the run that follows it.
 The outline derived above is used by every run from the freeze on.
 
-The RTL changed once after freeze, at commit a2a2e60, so that every row
-leaves in exact column order (window passes, and ``status_order_overflow``
-removed). The reason was a review of the first full pass: free order gave
-wrong fill on small text. The outline stays.
+The RTL changed twice after freeze. At commit a2a2e60 every row was made to
+leave in exact column order (window passes, and ``status_order_overflow``
+removed), because a review of the first full pass found that free order gave
+wrong fill on small text. At commit c0964b8 the memory test was made to carry
+out reads of selects 10 to 15, which had left ``mbist_rdata`` unchanged
+instead of reading zero (a failing memory-test run of the testbench). The
+outline stays.
 
 .. list-table::
    :header-rows: 1
@@ -712,12 +715,12 @@ wrong fill on small text. The outline stays.
      - 2,651.55 x 1,767.70
      - 4,687,145
      - 2,631.36 x 1,746.36, from (10.08, 11.34)
-     - 48.89% (48.91% for the frozen netlist)
+     - 48.90% (48.91% for the frozen netlist)
    * - revision B
      - 2,651.55 x 1,574.92
      - 4,175,979
      - 2,631.36 x 1,553.58, from (10.08, 11.34)
-     - 54.96% (54.98% for the frozen netlist)
+     - 54.97% (54.98% for the frozen netlist)
 
 The core edges lie on the row and site grid, so the margins are 10.08 um on
 the west, 10.11 um on the east, 11.34 um on the south and 10.00 um on the
