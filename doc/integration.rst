@@ -262,8 +262,8 @@ Scan
 
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Scan was inserted once into the scan netlist that both
-revisions place, so the chains are the same in both. Each chain holds 1,642
-or 1,643 flops, 13,138 in all, ordered by unit along the data flow. The chain
+revisions place, so the chains are the same in both. Each chain holds 1,631
+or 1,632 flops, 13,051 in all, ordered by unit along the data flow. The chain
 file that scan insertion writes (``build/flow/scan/scan_chains.txt``) gives
 each flop's chain and position, with position 0 next to ``scan_in``.
 
@@ -279,11 +279,13 @@ each flop's chain and position, with position 0 next to ``scan_in``.
      - 0
      - 117.5 MHz
    * - scan shift (``shift``)
-     - 1
+     - 1, 0 for a capture edge
      - 1
      - 50 MHz
 
-``scan_en`` selects the shift path and opens every clock gate. Keep
+``scan_en`` selects the shift path and opens every clock gate. Sign-off times
+the ``shift`` mode with ``scan_en`` free, so its paths to the scan registers
+and clock gates are timed at the south budget of the 20 ns period (10 ns). Keep
 ``scan_mode`` high through scan load, capture and unload. It holds the
 internal reset inactive, because a 0 in the reset register, shifted in or
 captured, would otherwise clear every chain.
@@ -376,8 +378,10 @@ Views
      - abstract: outline, signal pins with their layers, supply pins and
        obstructions
    * - ``binner_slow.lib``, ``binner_fast.lib``
-     - timing models at the slow corner (1.08 V, 125 C) and the fast corner
-       (1.32 V, -40 C, SRAMs at -55 C)
+     - timing models of the mode ``func`` at the slow corner (1.08 V, 125 C)
+       and the fast corner (1.32 V, -40 C, SRAMs at -55 C)
+   * - ``binner_shift_slow.lib``, ``binner_shift_fast.lib``
+     - timing models of the mode ``shift`` at both corners
    * - ``binner.v``, ``binner_power.v``
      - flat netlists without and with supply connections, fill and tap cells
        left out
@@ -419,9 +423,14 @@ Each model is written by ``write_timing_model`` in an OpenROAD session of its
 own, which reads only that corner's Liberty (standard cells and SRAMs) and
 SPEF. With both corners loaded in one session, the fast model would get the
 slow corner's clock-to-output delays and hide hold misses at the chip level.
-The models are written in ``func`` from the mode's constraints without
+Each mode has its own model, written from the mode's constraints without
 ``set_driving_cell``, because the model would otherwise count the assumed
-driver of the clock port into every arc.
+driver of the clock port into every arc. The ``func`` model holds
+``scan_en`` and ``scan_mode`` at 0, so it has no arc of either. The
+``shift`` model holds ``scan_mode`` at 1 and leaves ``scan_en`` free, so it
+has the setup and hold arcs of ``scan_en`` to the scan registers and clock
+gates as well as those of the scan ports. Use it to time the scan enable
+from the chip's test controller.
 
 The clock pin carries the block's insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs, and every input has setup and hold arcs to

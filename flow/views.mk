@@ -60,9 +60,11 @@ views:
 	for job in $$jobs; do wait $$job || failed=1; done; \
 	test $$failed = 0
 	for corner in $(VIEWS_CORNERS); do \
-	  mv $(VIEWS_DIR)/binner_$$corner.lib $(VIEWS_DIR)/work/binner_$${corner}_raw.lib && \
-	  $(PYTHON) $(VIEWS_SCRIPTS)/model_liberty.py --raw $(VIEWS_DIR)/work/binner_$${corner}_raw.lib \
-	    --lef $(VIEWS_DIR)/binner.lef --output $(VIEWS_DIR)/binner_$$corner.lib || exit 1; \
+	  for model in binner_$$corner binner_shift_$$corner; do \
+	    mv $(VIEWS_DIR)/$$model.lib $(VIEWS_DIR)/work/$${model}_raw.lib && \
+	    $(PYTHON) $(VIEWS_SCRIPTS)/model_liberty.py --raw $(VIEWS_DIR)/work/$${model}_raw.lib \
+	      --lef $(VIEWS_DIR)/binner.lef --output $(VIEWS_DIR)/$$model.lib || exit 1; \
+	  done; \
 	  for mode in $(VIEWS_MODES); do \
 	    $(PYTHON) $(VIEWS_SCRIPTS)/port_sdc.py --sdc $(VIEWS_DIR)/work/binner_$${mode}_$$corner.sdc \
 	      --arrival $(VIEWS_DIR)/work/arrival_$${mode}_$$corner.txt --mode $$mode --corner $$corner \
@@ -76,7 +78,8 @@ views:
 # Pin names and directions across the views, and the abstract against the die
 views-check:
 	openroad -no_splash -python -exit $(VIEWS_SCRIPTS)/check_views.py --lef $(VIEWS_DIR)/binner.lef --tech-lef $(TECH_LEF) \
-	  $(foreach corner,$(VIEWS_CORNERS),--liberty $(VIEWS_DIR)/binner_$(corner).lib) \
+	  $(foreach corner,$(VIEWS_CORNERS),--liberty $(VIEWS_DIR)/binner_$(corner).lib \
+	    --liberty $(VIEWS_DIR)/binner_shift_$(corner).lib) \
 	  --netlist $(VIEWS_DIR)/binner.v --power-netlist $(VIEWS_DIR)/binner_power.v --die $(VIEWS_ODB)
 
 # Both abstracts against the outline rules; a missing one is written from

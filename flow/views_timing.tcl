@@ -36,8 +36,7 @@ close $handle
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Write the timing model from the functional mode
-if {$mode eq "func"} {
-  write_timing_model -library_name binner_$corner -cell_name binner $views/binner_$corner.lib
-  puts "Timing model written: $views/binner_$corner.lib"
-}
+# Write the mode's timing model; only shift has arcs of scan_en, which func holds at 0
+set model [expr {$mode eq "func" ? "binner_$corner" : "binner_${mode}_$corner"}]
+write_timing_model -library_name $model -cell_name binner $views/$model.lib
+puts "Timing model written: $views/$model.lib"
