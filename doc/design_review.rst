@@ -146,8 +146,13 @@ none, and the test or run that covers it. Bench runs are named by their
      - high
      - New south input ``scan_mode``, high through load, capture and unload,
        holds the internal reset inactive.
-     - Scan shift simulation with a capture cycle; four-state reset
-       simulation
+     - Scan shift simulation with a capture cycle of the scan netlist and
+       of both routed netlists: a 0 loaded into the reset register, one
+       edge with ``scan_en`` low and ``scan_mode`` high, every register's
+       reset pin checked around that edge, the captured values unloaded
+       (``make scan-shift``, ``make scan-shift-final``; ``make
+       scan-shift-selftest`` fails a copy whose reset follows ``scan_en``);
+       four-state reset simulation
    * - S5
      - Clamping a segment's end at the band's left edge distorts it: the
        clamped record lies five tiles off at mid-height.

@@ -15,15 +15,16 @@ SCAN_SHIFT = $(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py --simulator $(SCAN_S
 
 .PHONY: scan-shift scan-shift-final scan-shift-selftest reset-x reset-x-selftest clock-gates clock-gates-selftest
 
-# Flush every chain of the scan netlist, or of NETLIST
+# Flush every chain of the scan netlist, or of NETLIST, then capture once and unload
 scan-shift:
 	$(SCAN_SHIFT) --netlist $(NETLIST) --work $(CHECKS_BUILD)/scan_shift/scan
 
-# Flush every chain of the routed netlist
+# Flush every chain of the routed netlist, then capture once and unload
 scan-shift-final:
 	$(SCAN_SHIFT) --netlist $(FINAL_NETLIST) --work $(CHECKS_BUILD)/scan_shift/final_$(REVISION)
 
-# Swap, cut and shorten chains in copies, and require the check to fail on each
+# Swap, cut and shorten chains in one copy, hold the internal reset by scan_en in another,
+# and require the check to fail on each
 scan-shift-selftest:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift/selftest.py --simulator $(SCAN_SHIFT_SIMULATOR) \
 	  --netlist $(NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_BUILD)/scan_shift/selftest

@@ -19,6 +19,7 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "a
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
 MODULE = re.compile(r"^module\s+(\S+?)\s*\(")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[[^\]]*\]\s*)?([\w$]+)\s*;")
+RESET_REGISTER = re.compile(r"u_reset[./]rst_q(?![A-Za-z0-9])")
 
 
 class CheckError(Exception):
@@ -173,12 +174,23 @@ def write_models(work, masters, yosys_timeout):
     return files, ports
 
 
-def write_flop_table(work, flops):
+def write_flop_table(work, flops, reset_pins):
+    # Keep the name tables out of line, because Verilator copies a function into every call
     lines = [f"localparam int FLOPS = {len(flops)};", "logic flop_state [FLOPS];", ""]
     lines += ["function automatic void sample_flops();"]
     lines += [f"  flop_state[{index}] = dut.{escaped(name)}.Q;" for index, name in enumerate(flops)]
-    lines += ["endfunction", "", "function automatic string flop_name(int index);", "  case (index)"]
+    lines += ["endfunction", "", "function automatic string flop_name(int index);", "  /*verilator no_inline_task*/"]
+    lines += ["  case (index)"]
     lines += [f'    {index}: return "{name}";' for index, name in enumerate(flops)]
+    lines += ['    default: return "?";', "  endcase", "endfunction", ""]
+
+    # Sample the asynchronous reset and set pins in the same way
+    lines += [f"localparam int RESET_PINS = {len(reset_pins)};", "logic reset_pin_state [RESET_PINS];", ""]
+    lines += ["function automatic void sample_reset_pins();"]
+    lines += [f"  reset_pin_state[{index}] = dut.{escaped(name)}.{pin};" for index, (name, pin) in enumerate(reset_pins)]
+    lines += ["endfunction", "", "function automatic string reset_pin_name(int index);", "  /*verilator no_inline_task*/"]
+    lines += ["  case (index)"]
+    lines += [f'    {index}: return "{pin} of {name}";' for index, (name, pin) in enumerate(reset_pins)]
     lines += ['    default: return "?";', "  endcase", "endfunction", ""]
     path = work / "scan_flops.svh"
     text = "\n".join(lines)
@@ -217,7 +229,8 @@ def fingerprint(paths, extra):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Flush every scan chain of a gate netlist in shift mode.")
+    parser = argparse.ArgumentParser(description="Flush every scan chain of a gate netlist in shift mode, "
+                                                 "then capture once with scan_mode high and unload.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain file written by scan insertion")
     parser.add_argument("--work", required=True, help="build folder for models, simulator and logs")
@@ -227,7 +240,7 @@ def main():
     parser.add_argument("--build-timeout", type=int, default=1800)
     parser.add_argument("--run-timeout", type=int, default=0, help="default 600 s for Verilator, 3600 s for Icarus")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator",
-                        help="Icarus is four-state but takes about 15 minutes at 70,000 cells")
+                        help="Icarus is four-state but takes about 25 minutes at 70,000 cells")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -247,10 +260,26 @@ def main():
 
     # Model the cells and list the scan flops
     files, ports = write_models(work, masters, 300)
-    flops = [name for name, master in instances if "SCD" in ports[master] and "Q" in ports[master]]
+    scan_flops = [(name, master) for name, master in instances if "SCD" in ports[master] and "Q" in ports[master]]
+    flops = [name for name, _ in scan_flops]
     if not flops:
         raise CheckError("the netlist has no scan flops")
-    flop_table = write_flop_table(work, flops)
+
+    # Find the reset register, which the capture cycle loads with 0
+    reset_registers = [index for index, name in enumerate(flops) if RESET_REGISTER.match(name)]
+    if len(reset_registers) != 1:
+        found = ", ".join(flops[index] for index in reset_registers) or "none"
+        raise CheckError(f"expected exactly one scan flop named u_reset.rst_q, found {len(reset_registers)}: {found}")
+    reset_register = reset_registers[0]
+    log(f"Reset register: {flops[reset_register]}")
+
+    # List the asynchronous reset and set pins of the scan flops
+    reset_pins = [(name, pin) for name, master in scan_flops for pin in ("RESET_B", "SET_B")
+                  if ports[master].get(pin) == "input"]
+    if not reset_pins:
+        raise CheckError("no scan flop has a RESET_B or SET_B pin, so the capture cycle has nothing to check")
+    log(f"Reset and set pins on scan flops: {len(reset_pins)}")
+    flop_table = write_flop_table(work, flops, reset_pins)
     lengths, places, problems = write_chain_table(work, chains, flops)
     for problem in problems[:20]:
         log(f"CHAIN FILE: {problem}")
@@ -278,7 +307,7 @@ def main():
             "iverilog", "-g2012", "-s", "scan_shift_tb", "-I", str(work), "-o", str(binary), *map(str, sources),
         ]
         simulation = ["vvp", "-n", str(binary)]
-    simulation += [f"+lengths={lengths}", f"+places={places}", f"+seed={args.seed}"]
+    simulation += [f"+lengths={lengths}", f"+places={places}", f"+reset_flop={reset_register}", f"+seed={args.seed}"]
 
     # Load each bit of the position number too, so that any two flops out of order differ in some load.
     # Icarus leaves these out, because each load costs it about two minutes.

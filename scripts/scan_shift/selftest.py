@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Scan shift check on broken chains
+# Scan shift check on broken copies
 
 import argparse
 import re
@@ -10,6 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 SCAN_SHIFT = ROOT / "scripts" / "scan_shift.py"
 CHAIN_LINE = re.compile(r"^Chain (\d+): (\d+) flops, (\d+) mismatches$")
+SCAN_MODE_PIN = re.compile(r"(\.\w+\(\s*)scan_mode(\s*\))")
 
 
 def log(message):
@@ -46,23 +47,37 @@ def reconnect(text, changes):
     return text
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Break chains in a copy of the netlist and the chain file, "
-                                                 "and require the scan shift check to find each break.")
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--swap-chain", type=int, default=2)
-    parser.add_argument("--cut-chain", type=int, default=5)
-    parser.add_argument("--short-chain", type=int, default=7)
-    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
-    args = parser.parse_args()
+def move_scan_mode_pins(text):
+    # Rewire every pin on the scan_mode port net, which only the port drives, to scan_en
+    pins = SCAN_MODE_PIN.findall(text)
+    if not pins:
+        raise SystemExit("SCAN SHIFT SELFTEST FAIL: no instance pin is on the scan_mode net")
+    if re.search(r"\bassign\s[^;]*(?<![\w$.\\/])scan_mode(?![\w$\[])", text):
+        raise SystemExit("SCAN SHIFT SELFTEST FAIL: scan_mode appears in an assign, which this copy cannot rewire")
+    return SCAN_MODE_PIN.sub(r"\1scan_en\2", text), len(pins)
 
-    work = Path(args.work).resolve()
-    work.mkdir(parents=True, exist_ok=True)
-    members = chain_members(args.chains)
-    text = Path(args.netlist).read_text()
 
+def run_check(args, netlist, chains, work):
+    result = subprocess.run([sys.executable, str(SCAN_SHIFT), "--simulator", args.simulator,
+                             "--netlist", str(netlist), "--chains", str(chains), "--work", str(work / "run")],
+                            capture_output=True, text=True)
+    (work / "selftest.log").write_text(result.stdout + result.stderr)
+    return result
+
+
+def chain_report(lines):
+    failing = set()
+    reported = set()
+    for line in lines:
+        found = CHAIN_LINE.match(line)
+        if found:
+            reported.add(int(found.group(1)))
+            if int(found.group(3)) > 0:
+                failing.add(int(found.group(1)))
+    return reported, failing
+
+
+def chain_case(args, work, members, text):
     # Swap two flops two places apart, which a 0101 pattern alone cannot see
     swap = members[args.swap_chain]
     middle = len(swap) // 2
@@ -91,31 +106,76 @@ def main():
 
     # Run the check, which must fail on exactly the broken chains
     log("Running the scan shift check on the broken netlist and chain file")
-    result = subprocess.run([sys.executable, str(SCAN_SHIFT), "--simulator", args.simulator,
-                             "--netlist", str(broken_netlist), "--chains", str(broken_chains),
-                             "--work", str(work / "run")],
-                            capture_output=True, text=True)
-    output = result.stdout + result.stderr
-    (work / "selftest.log").write_text(output)
+    result = run_check(args, broken_netlist, broken_chains, work)
     for line in result.stdout.splitlines():
         if not line.startswith("Chain ") or "mismatches" in line:
             log("  " + line)
-    failing = set()
-    reported = set()
-    for line in result.stdout.splitlines():
-        found = CHAIN_LINE.match(line)
-        if found:
-            reported.add(int(found.group(1)))
-            if int(found.group(3)) > 0:
-                failing.add(int(found.group(1)))
+    reported, failing = chain_report(result.stdout.splitlines())
     expected = {args.swap_chain, args.cut_chain, args.short_chain}
     if result.returncode == 0:
-        log("SCAN SHIFT SELFTEST FAIL: the check passed on broken chains")
-        return 1
+        log("Broken chains: FAIL, the check passed on broken chains")
+        return False
     if len(reported) != 8 or failing != expected:
-        log(f"SCAN SHIFT SELFTEST FAIL: chains {sorted(failing)} failed, expected {sorted(expected)}")
+        log(f"Broken chains: FAIL, chains {sorted(failing)} failed, expected {sorted(expected)}")
+        return False
+    log(f"Broken chains: caught, the check failed on chains {sorted(failing)} and passed the other five")
+    return True
+
+
+def capture_case(args, work, broken_netlist):
+    log("Running the scan shift check on the netlist whose internal reset follows scan_en")
+    result = run_check(args, broken_netlist, args.chains, work)
+    lines = result.stdout.splitlines()
+    for line in lines:
+        if line.startswith(("CAPTURE", "Capture", "Reset", "SCAN SHIFT")) or "mismatches" in line:
+            log("  " + line)
+    reported, failing = chain_report(lines)
+    reset_lines = [line for line in lines if line.startswith("CAPTURE RESET:")]
+    if result.returncode == 0:
+        log("Capture: FAIL, the check passed with the internal reset following scan_en")
+        return False
+    if not reset_lines or not any(line.startswith("CAPTURE CHECK FAIL") for line in lines):
+        log("Capture: FAIL, the check failed without the capture check's reset message")
+        return False
+    if len(reported) != 8 or failing:
+        log(f"Capture: FAIL, shift should pass on every chain, but chains {sorted(failing)} failed")
+        return False
+    log("Capture: caught, the internal reset was active at capture and every chain shifted cleanly")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Break chains in a copy of the netlist and the chain file, "
+                                                 "and the internal reset's hold in another copy, "
+                                                 "and require the scan shift check to find each break.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--swap-chain", type=int, default=2)
+    parser.add_argument("--cut-chain", type=int, default=5)
+    parser.add_argument("--short-chain", type=int, default=7)
+    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
+    args = parser.parse_args()
+
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    members = chain_members(args.chains)
+    text = Path(args.netlist).read_text()
+
+    # Tie the internal reset's hold to scan_en instead of scan_mode, so that shift passes and capture clears
+    capture_work = work / "capture"
+    capture_work.mkdir(parents=True, exist_ok=True)
+    capture_netlist = capture_work / "binner_scan_en_hold.v"
+    capture_text, count = move_scan_mode_pins(text)
+    capture_netlist.write_text(capture_text)
+    log(f"Capture: {count} pins on scan_mode moved to scan_en")
+
+    chains_caught = chain_case(args, work, members, text)
+    capture_caught = capture_case(args, capture_work, capture_netlist)
+    if not (chains_caught and capture_caught):
+        log("SCAN SHIFT SELFTEST FAIL: a broken copy passed or failed for the wrong reason")
         return 1
-    log(f"SCAN SHIFT SELFTEST PASS: the check failed on chains {sorted(failing)} and passed the other five")
+    log("SCAN SHIFT SELFTEST PASS: the check caught the broken chains and the capture reset")
     return 0
 
 
