@@ -532,12 +532,15 @@ To write views from another database, for example a trial run, set
 Figures
 -------
 
-Both outlines are signed off (``SIGNOFF PASS``) by one ``make signoff`` at
-commit 1005447 (run eco-19v) on the databases that eco-19t built; the
-table names eco-19t and eco-19u, whose sign-off figures eco-19v repeated to
-the last digit. Neither database comes from one ``make signoff`` in an empty
-build folder, and release 1.0 is not made. The RTL is that of commit a2a2e60.
-Figures come from the clock trim of the third ECO round of each outline
+The current design is not signed off. Its memory test (commit c0964b8) and
+its shift-mode constraints, which leave ``scan_en`` free (commit 31355d6),
+changed after the last sign-off, and run full-15 lays both outlines out
+again from them. The figures below are those of the last sign-off, of the
+RTL of commit a2a2e60 with ``scan_en`` held in both modes: one ``make
+signoff`` at commit 1005447 (run eco-19v) gave ``SIGNOFF PASS`` on both
+outlines, on the databases that eco-19t built. The table names eco-19t and
+eco-19u, whose sign-off figures eco-19v repeated to the last digit. Figures
+come from the clock trim of the third ECO round of each outline
 (``base_trim`` and ``revb_trim``), judged by sign-off, and from the clock
 report on them; the run record The clock trim gives both.
 

@@ -11,7 +11,8 @@ segment per beat on a 64-bit AXI4-Stream and sends two pieces per beat on a
 
 The picture is the routed layout of run eco-19t on the base outline (the
 clock trim of the third ECO round, which eco-19v signed off; RTL of commit
-a2a2e60), drawn by `scripts/draw_routed.tcl` (`make routed-picture`).
+a2a2e60, before the changes under Status), drawn by
+`scripts/draw_routed.tcl` (`make routed-picture`).
 
 You can read the design in `doc/`: the Binner specification, the Binner
 interface at the ports, the Design review, the Verification document and the
@@ -20,79 +21,61 @@ records in `runs/`.
 
 ## Status
 
-`make signoff` at commit 1005447 (run eco-19v, on a build folder that earlier
-runs of the same files had filled) ended without a failure and judged the
-clock trim of the third ECO round of each outline:
+The design at this commit is not signed off. After the last sign-off
+(eco-19v, below) the RTL, the constraints and the flow changed:
 
-- Base, `base_trim`: `SIGNOFF PASS`, every check of `signoff/binner.toml`
-  (28 passed; lock, frozen, rebuilt, levels, faults and record not
-  applicable), recorded in `runs/signoff.csv`. Setup +0.190 ns (`func`,
-  slow), hold +0.048 ns (fast), no slew, capacitance or fanout miss, DRC main
-  rules, LVS, antennas and IR drop (0.09%) pass.
-- Revision B, `revb_trim`: `SIGNOFF PASS` (29 passed, `[frozen]` against the
-  base's scan netlist included). Setup +0.022 ns, hold +0.062 ns.
+- The memory test carries out a read of `mbist_select` 10 to 15, which
+  returns zero as the Binner interface states; before, it left `mbist_rdata`
+  unchanged (commit c0964b8). The testbench's memory-test run reads each of
+  those selects right after a non-zero word and fails on the old RTL.
+- Sign-off's `shift` mode leaves `scan_en` free, with `scan_mode` at 1, so
+  its paths to the scan registers and clock gates are timed at the south
+  budget of the 20 ns period (10 ns); before, both modes held it by case
+  analysis and no sign-off mode timed it (commit 31355d6). The views step
+  writes a timing model of the `shift` mode as well, which carries those
+  arcs (commit fa44167); it has not run yet.
+- The register placement orders its registers and nets by name, so global
+  placement repeats from run to run (commit 4912fdb; run record Release 1.0,
+  section on where the run parts from the earlier chain).
+- The scan shift simulation ends with one capture cycle with 0 in the reset
+  register (commit fa89255). It passes on the scan netlist, and its
+  self-test fails a copy whose internal reset follows `scan_en`.
 
-The same figures came first from eco-19t (`make signoff` at commit a0937ff,
-which ran the trims) for the base and eco-19u for revision B, whose sign-off
-in eco-19t had failed only on a pending row under which nothing failed any
-more; the row was removed (commit 293182a).
+Run full-15 lays both outlines out again from these files: `make signoff`
+from an empty build folder at commit 4912fdb, taken up again after each stop
+of the machine (run record Full-15). Its sign-off, with the scan shift and
+capture of both routed netlists, is still to come; where it stands is in
+that record.
 
-Both clock reports pass (register spread 0.188 ns slow and 0.159 ns fast on
-the base, 0.199 and 0.181 ns on revision B), and so do the scan shift of both
-routed netlists, the floorplan checks, the four-state reset check and the
-comparison of the two abstracts. The hand-off views were written again from
-both trimmed databases and read back (run record First hand-off views,
-section Views of the trimmed third round). Figures and the runs that made
-them are in the table below; the run records in `runs/` tell the story.
-
-How the figures were reached, in short (run records The clock trim, and A
-release run with the placement blockage, and content stamps):
-
-- The flow's stages carry content stamps (commit d8b0fc0): a stage is redone
-  only when the stage before it or the content of a committed file that it
-  reads changed. The databases that eco-19v judged were built by full-14
-  (synthesis to routing, commit d8b0fc0), eco-17c (first ECO round, 2e531f2),
-  eco-18 (second and third rounds, 95c4336) and eco-19t (the trim), and the
-  stamps of every stage matched the files of commits a0937ff and 1005447. They come from
-  one chain of runs, each stopped when the machine stopped and taken up
-  again later, not from one run in an empty build folder.
-- The third round's register spread missed the clock report's 250 ps on the
-  base (0.266 ns) by seven registers that an earlier round had delayed alone
-  and that the rounds' top-down balance never took back. The clock trim
-  (`flow/eco_trim.tcl`, commit a0937ff) takes such cells out, resizes or
-  buffers the last slew and capacitance pins, and routes only what it
-  changed, so the clock wires keep their extracted delays; it brought the
-  base to 0.188 ns and resized revision B's one capacitance pin (301 fF
-  against 300 fF before).
-- The fourth ECO round left the chain: it moved revision B's spread from
-  0.191 to 0.409 ns (0.187 ns before routing), since each round routes every
-  clock net again and whole branches moved. `make eco4` stays as a target.
+The last sign-off was of the RTL of commit a2a2e60 with `scan_en` held in
+both modes: `make signoff` at commit 1005447 (run eco-19v) gave `SIGNOFF
+PASS` on the clock trim of the third ECO round of each outline (base 28
+checks passed, revision B 29 with `[frozen]`), setup +0.190 and +0.022 ns,
+hold +0.048 and +0.062 ns. Its figures stay in the table below until
+full-15 replaces them; its databases are no longer on the machine. Release
+1.0 (run record Release 1.0) stopped before its end and is not taken up,
+since its build folder is gone and its start commit's RTL is not current.
 
 Open:
 
-- Release 1.0 is under way: `make release` started at commit 3e2ae75 in an
-  empty build folder and is taken up again after each stop of the machine
-  (run record Release 1.0, with its start and stop times and each stage's
-  time). Until it ends, the figures here are those of eco-19v. At the
-  second stop the base's flow and checks were done (setup +0.052 ns before
-  sign-off) and revision B was in its third ECO round, missing setup by
-  0.160 ns after its second.
-- The register placement step orders the two skid-buffer registers of each
-  ingress input bit by memory address, so global placement does not repeat
-  from run to run (run record Release 1.0, Where it parts from eco-19v's
-  chain). The fix, which orders them by name, waits for the release's end,
-  since it changes a file that the build reads.
+- Run full-15 and its sign-off of both outlines (see above). Until it
+  ends, no sign-off has timed `scan_en`, and the routed netlists have not
+  been through the capture cycle.
 - The ECO rounds route every clock net again, which moves the register
   spread between the estimate before routing and the routed result (0.187 to
   0.409 ns on revision B's fourth round); the trim shows that keeping the
   clock wires keeps the balance, but the rounds' step is not changed yet,
   since a change to it redoes every round.
-- The router marks 229 (base) and 262 (revision B) places on clock wires
-  that the trim kept, 0 on nets that it routed. Each box was measured, and
-  none is a violation of the kit's rules: the router checks the kept pieces
-  against the tree's clock rule, which doubles the spacing, although it had
-  tapered them to the kit's spacing when it routed them (run record The
-  router's markers after the clock trim).
+- On eco-19v's trimmed databases the router marked 229 (base) and 262
+  (revision B) places on clock wires that the trim kept, 0 on nets that it
+  routed. Each box was measured, and none is a violation of the kit's
+  rules: the router checks the kept pieces against the tree's clock rule,
+  which doubles the spacing, although it had tapered them to the kit's
+  spacing when it routed them (run record The router's markers after the
+  clock trim). The scripts that counted and measured them
+  (`scripts/count_markers.py`, `scripts/measure_markers.py`,
+  `scripts/marker_windows.py`) are outside the build and CI and ran at
+  commit ea2b634; `make eco4` is outside the signed-off chain.
 - Five mutants survive; the verification document argues from the RTL why
   no port can show them. The general draw passes at 26 of 30 only while
   sign-off's proof that sets aside the ingress clock gate's enable stuck at
@@ -103,9 +86,12 @@ Open:
   that may look inside the block, which sign-off's mutants check cannot use
   (verification document, section Mutants).
 - CI (`.ci/run` on a clean clone with an empty HOME) took 39 min 40 s for
-  commit c077216 on an otherwise idle machine, above the 20 minutes aimed
-  at: synthesis and the quick checks side by side, the mutants check alone
-  (9 min) and the flow through global placement.
+  commit c077216 on an otherwise idle machine and 29 min 32 s for the
+  landing of commit 6ffb330, above the 20 minutes aimed at: synthesis and
+  the quick checks side by side, the mutants check alone (9 min) and the
+  flow through global placement beside the scan checks, which the capture
+  cycle makes longer (about 4 min for the scan netlist and 8 min for the
+  self-test, against 2 and 4 min before).
 
 Sign-off leaves out the kit's extra DRC rules (`[decks] extra_rules =
 false`), as a release run does for a block of over 10,000 cells. On route-7
@@ -123,7 +109,9 @@ from the own checks that it ran on them; the eco-8
 column is the first full pass's ECO result, where the closure began (run
 records Row gaps and the routed ECO, and Exact column order and the second
 closure pass, section Sign-off by class). Global route is full-14's (grt-14),
-which the ECO rounds and the trim start from. RTL of commit a2a2e60.
+which the ECO rounds and the trim start from. RTL of commit a2a2e60, with
+`scan_en` held in both sign-off modes, so the `shift` row does not time it;
+none of these figures is of the design at this commit.
 
 | target | specification | base, eco-8 | base, eco-19v | revision B, eco-19v |
 |---|---|---|---|---|
@@ -187,7 +175,7 @@ revision comparison.
 | `make mutants` | `signoff` mutants and coverage |
 | `make synth scan floorplan place cts grt route final eco eco2 eco3 eco4 trim` | flow stages; `REVISION=revb` for the second outline. `eco` repairs the routed database with extracted parasitics and routes again what it changed, every clock net and the nets beside changed cells (every net where that leaves router markers), as the flow variant `base_eco` (or `revb_eco`); `eco2`, `eco3` and `eco4` are later rounds, each on the round before, with late clock subtrees sped up and the register clock balanced on the extracted tree (`base_eco2` to `base_eco4`); `trim` takes out or speeds up the single-register delay cells behind late registers of the third round, repairs the last slew and capacitance pins and routes only what it changed (`base_trim`); sign-off judges `base_trim` and `revb_trim`, and `eco4` is outside that chain |
 | `make clock-report` | skew, insertion delay, port registers and SRAM lead from the routed database, at the slow and fast corners |
-| `make scan-shift`, `make scan-shift-final` | flushes every scan chain of the scan netlist or of the routed netlist |
+| `make scan-shift`, `make scan-shift-final` | flushes every scan chain of the scan netlist or of the routed netlist, then captures once with 0 in the reset register and unloads |
 | `make reset-x` | the four-state reset simulation of the RTL |
 | `make scan-shift-selftest`, `make reset-x-selftest` | shows that each check fails on broken copies |
 | `make views` | the hand-off views of `REVISION` from its ECO result into `build/views/REVISION/`, read back by `make views-check` (see the Binner integration notes) |
