@@ -792,6 +792,42 @@ core grid with Metal5 straps.
      - 0
      - 0 router markers, 1 antenna violation left
      - 
+   * - route-15
+     - c0964b8, full-15
+     - detailed route, GDS
+     - +0.064 (flow report, extracted)
+     - 0
+     - -0.047 (TNS -0.192)
+     - 0
+     - 0 router markers, 1 antenna violation left
+     - 94,939 instances, 54.8% after routing
+   * - route-15 revb
+     - c0964b8, full-15
+     - detailed route, GDS
+     - +0.210 (flow report, extracted)
+     - 0
+     - +0.007
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 95,647 instances, 61.9% after routing
+   * - trim-15
+     - c0964b8, full-15, three ECO rounds and the clock trim
+     - clock trim, GDS, own checks passed
+     - +0.369 (trim step, extracted); +0.543 (flow report)
+     - 0
+     - +0.036
+     - 0
+     - not judged yet
+     - 
+   * - trim-15 revb
+     - c0964b8, full-15, three ECO rounds, trim kept round 3
+     - clock trim, GDS, own checks passed
+     - +0.115 (trim step, extracted); +0.438 (flow report)
+     - 0
+     - +0.032
+     - 0
+     - not judged yet
+     - 
 
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
@@ -810,4 +846,5 @@ eco4-11 and full-12), and A release run from an empty build folder, and clip
 lane 3 across the middle row (full-13 and exp-block), and A release run with
 the placement blockage, and content stamps (full-14, eco-14, the
 exp-reroute trials, eco-16, drc17, eco-17 and eco-18), and The clock trim
-(eco-19, trim-diag, trim-trial, eco-19t, eco-19u and eco-19v).
+(eco-19, trim-diag, trim-trial, eco-19t, eco-19u and eco-19v), and Full-15:
+both outlines for the memory-test fix and the timed scan enable (full-15).

@@ -1,0 +1,254 @@
+Full-15: both outlines for the memory-test fix and the timed scan enable
+========================================================================
+
+Run full-15 lays out both outlines again, from an empty build folder, after
+the RTL and the constraints changed. It is one ``make signoff`` at commit
+4912fdb, both outlines at 8 threads, revision B placed once the base's global
+placement exists. It takes longer than the machine stays up, so after a stop
+the same command on the same build folder takes it up where the content
+stamps leave it. Eco-19v's databases, the last signed-off ones, were no
+longer on the machine, so an ECO on them was not possible.
+
+What changed since eco-19v
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - commit
+     - change
+   * - c0964b8
+     - ``memory_test`` decodes and settles all sixteen selects and starts
+       its read pipeline for a read of any of them, so a read of select 10
+       to 15 returns zero; the BIST pins stay on ports 0 to 9. Six more
+       registers, 44 more cells.
+   * - 31355d6
+     - The ``shift`` mode leaves ``scan_en`` free with the south budget of
+       its 20 ns period (10 ns) and holds ``scan_mode`` at 1; ``func`` holds
+       both at 0. The flow's own constraints are unchanged in effect.
+   * - 4912fdb
+     - The register placement orders its flops and nets by name, and the
+       scan step its tie nets, instead of by database handle.
+
+The testbench (commit 93c596c), the scan shift simulation (commit fa89255)
+and the views step (commit fa44167) changed as well. They are read by the
+checks after the flow, not by its stages.
+
+Before the start
+----------------
+
+On the files of the start commit, each in its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make bench``
+     - 15 of 15 items passed, ``bench_row_cycles`` 267, 15 s
+   * - synthesis and scan, twice in two build folders
+     - the same scan netlist byte for byte; 74,067 synthesized cells,
+       13,051 flip-flops, 74,063 instances after scan
+   * - ``make reset-x``, ``make clock-gates``
+     - passed
+   * - ``make scan-shift`` with the capture cycle
+     - passed, 3,386 registers changed at capture, 214 s
+
+``make scan`` ran in the build folder a few minutes before ``make signoff``,
+from the same files, and the stamps kept its synthesis and scan netlist.
+
+Early checks of the run
+-----------------------
+
+After the base's global placement, the flow's placement check read each of
+the three constraint files (``flow``, ``func``, ``shift``) and found every
+endpoint constrained, no unclocked register and no loop. ``signoff run
+--early`` on that placement (own output folder, 2 jobs) passed:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 134 s
+   PASS  constrained  19 of 19 items passed, 134 s
+   PASS  sdc          20 of 20 items passed, 135 s
+   figures: timed_endpoints=81461 exceptions=2 excepted_endpoints=0
+
+The scan shift simulation with its capture cycle also passed on both
+routed netlists before the ECO rounds (``6_final.v`` of the variants
+``base`` and ``revb``, 177 s and 172 s), with the same 3,386 registers
+changed at capture as on the scan netlist. The runs that count are those of
+``make signoff`` on the trimmed netlists.
+
+The views step, with its new ``shift`` model, was tried on the base's routed
+database before the ECO rounds, into a folder outside the build (``make
+views REVISION=base VIEWS_SOURCE=.../base VIEWS_CORES=2``, 2 min 34 s). The
+view check passed on all four models. ``scan_en`` has ``setup_rising`` and
+``hold_rising`` arcs to ``clk`` in ``binner_shift_slow.lib`` and none in
+``binner_slow.lib``, and the ``shift`` port constraints carry its input
+delays without case analysis. The timing sessions read, for that database
+(hold before any ECO round):
+
+.. code-block:: text
+
+   timing_slow_shift.log: worst slack max 4.160
+   timing_fast_shift.log: worst slack min -0.002
+
+The run
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - start (UTC)
+     - stop (UTC)
+     - stage reached
+   * - 2026-12-26 05:55:08, commit 4912fdb
+     - 2026-12-26 11:08:41, stopped by hand ahead of the machine's stop
+     - both outlines through the three ECO rounds and the clock trim, and
+       their own checks (floorplan check, clock report, scan shift with the
+       capture cycle, abstract); the base's sign-off run had started 30 s
+       before and was stopped
+
+Taken up again, the same ``make signoff`` keeps every stage, runs the own
+checks again (about 10 minutes) and then the two sign-off runs, the
+four-state reset check and the comparison of the abstracts.
+
+Stage times, from ``scripts/stage_times.py build/flow/logs/ihp-sg13g2/binner
+synth base base_eco base_eco2 base_eco3 base_trim revb revb_eco revb_eco2
+revb_eco3 revb_trim``. A time marked * is taken in part from the log dates.
+Each ECO round and the trim also had one minute of extraction and 6 to 7
+minutes of final reports and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - base
+     - revision B
+   * - synthesis and scan (``make scan`` before the start)
+     - 1 min 40 s
+     - the base's netlist
+   * - floorplan
+     - 2 min
+     - 2 min
+   * - global placement
+     - 9 min *
+     - 9 min *
+   * - detailed placement
+     - 6 min *
+     - 7 min *
+   * - clock tree
+     - 10 min
+     - 11 min
+   * - global route
+     - 16 min
+     - 34 min
+   * - detailed route
+     - 1 h 28 min
+     - 1 h 01 min
+   * - final reports and GDS
+     - 7 min
+     - 6 min
+   * - ECO round 1
+     - 49 min *
+     - 48 min *
+   * - ECO round 2
+     - 46 min *
+     - 42 min *
+   * - ECO round 3
+     - 32 min *
+     - 36 min *
+   * - clock trim
+     - 12 min *
+     - 1 min * (nothing to change, database kept)
+   * - flow ended (UTC)
+     - 11:01
+     - 10:58
+
+The whole flow took 5 h 6 min on this machine, against about 13 to 14 h for
+the same stages in Release 1.0's two starts, which ran the same scripts at
+the same thread counts on another machine of the same kind, on a netlist 44
+cells smaller.
+
+Figures by stage
+----------------
+
+Routed databases: the flow's final report (its own extraction). The rounds:
+what each round's ECO step read as its source (sign-off's extraction, setup
+at the slow corner and hold at the fast corner), and for round 1 the step's
+first timing. The trim: its line on the routed and extracted result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - base
+     - revision B
+   * - routed, flow report
+     - setup +0.064 ns (TNS 0), hold -0.047 ns (TNS -0.192 ns), 0 router
+       markers
+     - setup +0.210 ns, hold +0.007 ns, 0 router markers
+   * - source of round 1
+     - setup -0.299 ns, hold -0.011 ns
+     - setup -0.249 ns, hold +0.043 ns
+   * - source of round 2
+     - +0.203 / +0.022 ns, 7 limit pins, spread 0.752 ns slow, 0.323 ns
+       fast, SRAM lead 0.889 to 0.973 ns
+     - +0.114 / +0.039 ns, 7 limit pins, spread 0.659 / 0.258 ns, lead
+       0.875 to 0.915 ns
+   * - source of round 3
+     - +0.040 / +0.039 ns, 3 limit pins, spread 0.314 / 0.164 ns, lead
+       0.872 to 0.951 ns
+     - +0.115 / +0.048 ns, 1 limit pin, spread 0.369 / 0.202 ns, lead
+       0.957 to 1.005 ns
+   * - round 3 result, as the trim reads it
+     - +0.369 / +0.036 ns, 4 limit pins, spread 0.226 / 0.164 ns
+     - +0.115 / +0.032 ns, 1 limit pin, spread 0.168 / 0.129 ns
+   * - trim, routed and extracted
+     - +0.369 / +0.036 ns, 2 limit pins, spread 0.226 / 0.164 ns
+     - the round 3 database, kept
+   * - trim, flow report
+     - setup +0.543 ns, hold +0.043 ns
+     - setup +0.438 ns, hold +0.030 ns
+
+The base trim's two remaining limit pins are fanouts that the ECO step
+counts with antenna diodes as loads: ``fanout42878`` drives 5 cells and 4
+diodes (limit 8), and the clock buffer
+``clkbuf_4_3_0_clk_channel_clk_lower_net41969`` drives 6 cells and 4
+diodes. Sign-off's electrical check sets diodes aside; it has not run yet.
+
+Own checks after the trim
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - revision B
+   * - floorplan check
+     - passed
+     - passed
+   * - clock report, register spread (limit 0.250 ns)
+     - 0.234 ns slow, 0.179 ns fast, pass
+     - 0.159 ns slow, 0.137 ns fast, pass
+   * - port registers, worst from the mean
+     - 0.072 ns slow, 0.132 ns fast
+     - -0.070 ns slow, -0.049 ns fast
+   * - insertion delay, mean
+     - 3.282 ns slow, 1.480 ns fast
+     - 3.164 ns slow, 1.467 ns fast
+   * - SRAM clock lead, slow (0.7 to 1.0 ns)
+     - 0.859 to 0.931 ns
+     - 0.813 to 0.854 ns
+   * - scan shift and capture, routed netlist
+     - passed, 3,386 registers changed at capture, 13,051 reset pins
+       inactive at each sample
+     - passed, the same
+   * - abstract
+     - written
+     - written
+
+Not run yet: both sign-off runs, the four-state reset check of the run,
+the comparison of the abstracts and the views. They follow when the run is
+taken up again.

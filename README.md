@@ -43,9 +43,12 @@ The design at this commit is not signed off. After the last sign-off
 
 Run full-15 lays both outlines out again from these files: `make signoff`
 from an empty build folder at commit 4912fdb, taken up again after each stop
-of the machine (run record Full-15). Its sign-off, with the scan shift and
-capture of both routed netlists, is still to come; where it stands is in
-that record.
+of the machine (run record Full-15). At this stop both outlines have their
+trimmed databases after three ECO rounds (setup +0.369 and +0.115 ns, hold
++0.036 and +0.032 ns, as the trim step reads them), and their own checks
+passed: floorplan checks, clock reports (register spread 0.234 and 0.159 ns
+slow), and the scan shift with the capture cycle on both routed netlists.
+Sign-off has not run on them yet.
 
 The last sign-off was of the RTL of commit a2a2e60 with `scan_en` held in
 both modes: `make signoff` at commit 1005447 (run eco-19v) gave `SIGNOFF
@@ -58,9 +61,8 @@ since its build folder is gone and its start commit's RTL is not current.
 
 Open:
 
-- Run full-15 and its sign-off of both outlines (see above). Until it
-  ends, no sign-off has timed `scan_en`, and the routed netlists have not
-  been through the capture cycle.
+- Full-15's sign-off of both outlines, the comparison of its abstracts and
+  its views (see above). Until it runs, no sign-off has timed `scan_en`.
 - The ECO rounds route every clock net again, which moves the register
   spread between the estimate before routing and the routed result (0.187 to
   0.409 ns on revision B's fourth round); the trim shows that keeping the
