@@ -87,13 +87,12 @@ Open:
   the clock gate check (`make clock-gates`) catches it, but only in a build
   that may look inside the block, which sign-off's mutants check cannot use
   (verification document, section Mutants).
-- CI (`.ci/run` on a clean clone with an empty HOME) took 39 min 40 s for
-  commit c077216 on an otherwise idle machine and 29 min 32 s for the
-  landing of commit 6ffb330, above the 20 minutes aimed at: synthesis and
-  the quick checks side by side, the mutants check alone (9 min) and the
-  flow through global placement beside the scan checks, which the capture
-  cycle makes longer (about 4 min for the scan netlist and 8 min for the
-  self-test, against 2 and 4 min before).
+- CI time. `.ci/run` on a clean clone of commit c08d291 with an empty HOME
+  took 19 min 33 s on this machine with nothing beside it, within the 20
+  minutes aimed at; the landing of commit 6ffb330 had taken 29 min 32 s on
+  the machine before. The scan checks beside the flow now include the
+  capture cycle (about 4 min for the scan netlist and 8 min for the
+  self-test), and the mutants check runs alone (6 min).
 
 Sign-off leaves out the kit's extra DRC rules (`[decks] extra_rules =
 false`), as a release run does for a block of over 10,000 cells. On route-7
