@@ -10,8 +10,8 @@ a 128-bit AXI4-Stream at the east edge. The block runs on one clock at
 the ports is defined in the Binner interface document, and the floorplan and
 clocking are derived in the Binner specification.
 
-The design is not signed off yet. The figures in these notes are those of the
-current runs, each with the run that made it.
+The design is signed off on both outlines (run full-15). The figures in
+these notes are those of the current runs, each with the run that made it.
 
 Revisions
 ---------
@@ -58,9 +58,9 @@ Inside the block, the two northern SRAM rows move down and the logic channels
 lose height. The southern SRAM row and the pins on the other three edges keep
 their places.
 
-Revision B has been routed (route-14 revb), taken through three ECO rounds
-and the clock trim (eco-19t), and signed off against the same limits as the
-base revision (``SIGNOFF PASS``, runs eco-19u and eco-19v).
+Revision B has been routed (route-15 revb), taken through three ECO rounds
+and the clock trim, and signed off against the same limits as the base
+revision (``SIGNOFF PASS``, run full-15).
 
 Pins
 ----
@@ -142,8 +142,9 @@ functional mode, hold ``scan_en``, ``scan_mode`` and ``mbist_en`` low.
 
 The positions above were read from the abstracts of runs eco4-11 and
 eco4-11 revb, whose west, east and south pins agree exactly (``make
-compare``); the abstracts of the signed-off databases (eco-19t) have the
-same pins in the same places (``make compare`` on them).
+compare``); the abstracts and pin tables of the signed-off databases
+(full-15) have the same pins in the same places (``make compare`` on them,
+and the pin tables read against the table above).
 
 Supplies and power grid
 -----------------------
@@ -355,7 +356,8 @@ Hand-off views
 --------------
 
 The views of a revision are written from its signed-off database, the result
-of the timing ECO (flow variant ``base_eco`` or ``revb_eco``), with::
+of the clock trim after the ECO rounds (flow variant ``base_trim`` or
+``revb_trim``), with::
 
     make views REVISION=base
     make views REVISION=revb
@@ -445,6 +447,17 @@ corner) optimistic at the west inputs, in setup and hold of
 the netlist and SPEF for the block's side of any path where the margin is
 smaller than that.
 
+The timing sessions of the views step time the block without a driving
+cell on its inputs. In the base views of run full-15 they read a hold slack
+of -0.031 ns (slow) and -0.036 ns (fast) from ``scan_in[0]`` to the scan
+input of the reset register: the port's wire to its input buffer carries
+0.184 pF, which an ideal driver charges at once. With the ``sg13g2_buf_4``
+driver that the port budgets assume, the same sessions read +0.151 ns and
++0.020 ns, as sign-off does. The hold arc of ``scan_in[0]`` in the base
+models therefore asks up to 0.04 ns more of the chip than an input delay of
+zero with an ideal driver gives; your driver and its wire must supply it.
+Revision B's sessions read at least +0.018 ns without a driver.
+
 Parasitics
 ~~~~~~~~~~
 
@@ -468,8 +481,9 @@ to the chip.
 
 Through the timing models, these constraints give the same arrival times at
 the inputs and required times at the outputs as the block's own timing at
-both corners (at the slow corner, ``s_axis_tready`` is required at 5.29 ns
-and ``m_axis_tvalid`` at 6.99 ns).
+both corners (in the base views of run full-15, at the slow corner,
+``s_axis_tready`` is required 6.13 ns and ``m_axis_tvalid`` 7.83 ns after
+the clock edge at ``clk``).
 
 Pin order
 ~~~~~~~~~
@@ -532,17 +546,15 @@ To write views from another database, for example a trial run, set
 Figures
 -------
 
-The current design is not signed off. Its memory test (commit c0964b8) and
-its shift-mode constraints, which leave ``scan_en`` free (commit 31355d6),
-changed after the last sign-off, and run full-15 lays both outlines out
-again from them. The figures below are those of the last sign-off, of the
-RTL of commit a2a2e60 with ``scan_en`` held in both modes: one ``make
-signoff`` at commit 1005447 (run eco-19v) gave ``SIGNOFF PASS`` on both
-outlines, on the databases that eco-19t built. The table names eco-19t and
-eco-19u, whose sign-off figures eco-19v repeated to the last digit. Figures
-come from the clock trim of the third ECO round of each outline
-(``base_trim`` and ``revb_trim``), judged by sign-off, and from the clock
-report on them; the run record The clock trim gives both.
+The figures below are those of run full-15, ``make signoff`` with its flow
+at commit 4912fdb and its sign-off runs at commit 5e60545, which changes no
+file that a flow stage reads. It gave ``SIGNOFF PASS`` on both outlines, on
+the clock trim after the third ECO round of each (``base_trim`` and
+``revb_trim``; revision B's trim found nothing to change and kept its third
+round). Figures come from sign-off on those databases and from the own
+checks that the same run made on them; the run record Full-15 gives both.
+The column "run" names the check that gave the figure; all are of run
+full-15 unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -557,105 +569,105 @@ report on them; the run record The clock trim gives both.
    * - stage reached
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``, GDS after three ECO rounds and the clock trim
-     - eco-19t
-     - ``SIGNOFF PASS``, GDS after three ECO rounds and the clock trim
-     - eco-19u
+     - sign-off
+     - ``SIGNOFF PASS``, GDS after three ECO rounds
+     - sign-off
    * - starting utilization
      - 49%, revision B nearest 55%
-     - 48.89%
-     - place-10
-     - 54.96% (411 rows)
-     - place-10 revb
+     - 48.90%
+     - ``make compare``
+     - 54.97% (411 rows)
+     - ``make compare``
    * - setup, ``func``, slow
      - WNS >= 0
-     - 0.190 ns
-     - sign-off on eco-19t
-     - 0.022 ns
-     - sign-off on eco-19u
+     - 0.369 ns
+     - sign-off
+     - 0.115 ns
+     - sign-off
    * - setup, ``shift``, slow
      - WNS >= 0
-     - 4.526 ns
-     - sign-off on eco-19t
-     - 4.426 ns
-     - sign-off on eco-19u
+     - 3.867 ns, ``scan_en`` to a clock gate
+     - sign-off
+     - 1.685 ns, ``scan_en`` to a clock gate
+     - sign-off
    * - hold, slow
      - >= 0
-     - 0.170 ns
-     - sign-off on eco-19t
-     - 0.167 ns
-     - sign-off on eco-19u
+     - 0.151 ns
+     - sign-off
+     - 0.091 ns
+     - sign-off
    * - hold, fast
      - >= 0
-     - 0.048 ns
-     - sign-off on eco-19t
-     - 0.062 ns
-     - sign-off on eco-19u
+     - 0.020 ns
+     - sign-off
+     - 0.032 ns
+     - sign-off
    * - global route overflow
      - none
      - 0
-     - grt-14
+     - route-15
      - 0
-     - grt-14 revb
+     - route-15 revb
    * - router violations, DRC (main rules), LVS
      - none, no marker, passed
      - 0, no marker (extra rules not run), passed
-     - sign-off on eco-19t
+     - sign-off
      - 0, no marker (extra rules not run), passed
-     - sign-off on eco-19u
+     - sign-off
    * - slew, capacitance and fanout, slow
      - the Liberty and SDC limits
      - 0, 0 and 0 pins over
-     - sign-off on eco-19t
+     - sign-off
      - 0, 0 and 0 pins over
-     - sign-off on eco-19u
+     - sign-off
    * - clock-pin slew, typical
      - 150 ps
-     - met (64.7 ps)
-     - sign-off on eco-19t
-     - met (71.7 ps)
-     - sign-off on eco-19u
+     - met (81.7 ps)
+     - sign-off
+     - met (121.2 ps)
+     - sign-off
    * - insertion delay, mean of the registers
      - reported
-     - 3.186 ns (slow), 1.440 ns (fast)
-     - clock report in eco-19t
-     - 3.393 ns (slow), 1.568 ns (fast)
-     - clock report in eco-19t
+     - 3.282 ns (slow), 1.480 ns (fast)
+     - clock report
+     - 3.164 ns (slow), 1.467 ns (fast)
+     - clock report
    * - register arrival spread
      - 250 ps
-     - 0.188 ns (slow), 0.159 ns (fast)
-     - clock report in eco-19t
-     - 0.199 ns (slow), 0.181 ns (fast)
-     - clock report in eco-19t
+     - 0.234 ns (slow), 0.179 ns (fast)
+     - clock report
+     - 0.159 ns (slow), 0.137 ns (fast)
+     - clock report
    * - port registers, worst from the mean
      - 250 ps
-     - 0.090 ns (slow), 0.098 ns (fast)
-     - clock report in eco-19t
-     - 0.089 ns (slow), 0.041 ns (fast)
-     - clock report in eco-19t
+     - 0.072 ns (slow), 0.132 ns (fast)
+     - clock report
+     - 0.070 ns (slow), 0.049 ns (fast), both early
+     - clock report
    * - SRAM clock lead, slow
      - 0.7 to 1.0 ns
-     - 0.883 to 0.937 ns
-     - clock report in eco-19t
-     - 0.886 to 0.936 ns
-     - clock report in eco-19t
+     - 0.859 to 0.931 ns
+     - clock report
+     - 0.813 to 0.854 ns
+     - clock report
    * - static IR drop, typical
      - 36 mV (3%) per rail
-     - 0.09%, worst rail
-     - sign-off on eco-19t
-     - 0.09%, worst rail
-     - sign-off on eco-19u
+     - 0.07% (0.82 mV), worst rail
+     - sign-off
+     - 0.09% (1.03 mV), worst rail
+     - sign-off
    * - power, typical, workload run
      - reported
-     - 144.7 mW
-     - sign-off on eco-19t
-     - 138.1 mW
-     - sign-off on eco-19u
-   * - scan shift through every chain
+     - 138.0 mW
+     - sign-off
+     - 140.0 mW
+     - sign-off
+   * - scan shift through every chain, and one capture
      - no mismatch
      - passed on the routed netlist
-     - ``make scan-shift-final`` in eco-19t
+     - ``make scan-shift-final``
      - passed on the routed netlist
-     - ``make scan-shift-final`` in eco-19t
+     - ``make scan-shift-final``
    * - four-state reset
      - no unknown control output
      - passed on the RTL
@@ -670,13 +682,13 @@ report on them; the run record The clock trim gives both.
      -
    * - size
      - at most 1.5 x 62,000 cells
-     - 73,882 synthesized cells
+     - 74,055 synthesized cells
      - sign-off size
      - the same scan netlist
      -
    * - cell area, placed
      - reported
-     - 1,663,181 um2 of cells, 883,561 um2 of SRAMs
-     - sign-off on eco-19t
-     - 1,655,745 um2 of cells, 883,561 um2 of SRAMs
-     - sign-off on eco-19u
+     - 1,640,869 um2 of cells, 883,561 um2 of SRAMs
+     - sign-off
+     - 1,653,180 um2 of cells, 883,561 um2 of SRAMs
+     - sign-off

@@ -215,7 +215,8 @@ The base trim's two remaining limit pins are fanouts that the ECO step
 counts with antenna diodes as loads: ``fanout42878`` drives 5 cells and 4
 diodes (limit 8), and the clock buffer
 ``clkbuf_4_3_0_clk_channel_clk_lower_net41969`` drives 6 cells and 4
-diodes. Sign-off's electrical check sets diodes aside; it has not run yet.
+diodes. Sign-off's electrical check sets diodes aside and passed them (6
+and 5 of 8, section Taken up below).
 
 Own checks after the trim
 -------------------------
@@ -249,6 +250,190 @@ Own checks after the trim
      - written
      - written
 
-Not run yet: both sign-off runs, the four-state reset check of the run,
-the comparison of the abstracts and the views. They follow when the run is
-taken up again.
+Taken up: own checks and sign-off
+---------------------------------
+
+The same ``make signoff`` on the same build folder, at commit 5e60545:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start (UTC)
+     - end (UTC)
+     - result
+   * - 2026-12-26 11:51:56, commit 5e60545
+     - 2026-12-26 13:00:04 (68 min)
+     - status 0: own checks of both outlines, ``SIGNOFF PASS`` on both,
+       ``RESET X PASS``, the comparison of the abstracts passed
+
+From commit 4912fdb to commit 5e60545 the testbench, the scan shift
+simulation, the views step and the documents changed, and no file that a
+flow stage reads; the content stamps kept every stage from synthesis to the
+trim. The own checks ran again on the same databases and gave the figures
+of the table above to the last digit. The two sign-off runs followed one
+after the other at 4 jobs with nothing beside them, each with ``--record``,
+which wrote ``runs/signoff.csv``. Their summaries (per-check lines and the
+figures line as printed; check times in seconds from the run's start):
+
+.. code-block:: text
+
+   signoff 1.6d: binner (block, ihp-sg13g2)
+   PASS  slack        36 of 36 items passed, 449 s
+   PASS  clocks       10 of 10 items passed, 747 s
+   PASS  drc          3 of 3 items passed, 1419 s
+   PASS  mutants      2 of 2 items passed, 1858 s
+   PASS  lvs          12 of 12 items passed, 1955 s
+   figures: bench_row_cycles=267 synth_cells=74055 die_area_um2=4.6871e+06 core_area_um2=4.5953e+06 cell_area_um2=1.6409e+06 wire_length_um=5.5833e+06 power_mw=138.03 period_ns=8.51 setup_slack_ns=0.36897 hold_slack_ns=0.020115 timed_endpoints=81461 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS binner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   signoff 1.6d: binner_revb (block, ihp-sg13g2)
+   PASS  frozen       1 of 1 items passed, 119 s
+   PASS  slack        36 of 36 items passed, 649 s
+   PASS  lvs          12 of 12 items passed, 1192 s
+   PASS  drc          3 of 3 items passed, 1818 s
+   PASS  mutants      2 of 2 items passed, 1992 s
+   figures: bench_row_cycles=267 synth_cells=74055 die_area_um2=4.176e+06 core_area_um2=4.088e+06 cell_area_um2=1.6532e+06 wire_length_um=5.7456e+06 power_mw=140.02 period_ns=8.51 setup_slack_ns=0.11499 hold_slack_ns=0.032449 timed_endpoints=81461 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS binner_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Sign-off figures, read from each run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - revision B
+   * - setup, ``func``, slow
+     - +0.369 ns, ``u_piece_sort/column2[3]`` to ``buffer_head[8]``
+     - +0.115 ns, ``u_piece_sort/column2[2]`` to ``column1[4]``
+   * - setup, ``shift``, slow
+     - +3.867 ns, ``scan_en`` to ``u_gate_entry_sort.cell/SCE``
+     - +1.685 ns, ``scan_en`` to ``gen_lane[2].u_gate_clip_lane.cell/SCE``
+   * - hold, slow
+     - +0.151 ns, ``u_memory_test/wmask_q[2]`` to ``active_1`` ``A_BIST_BM[47]``
+     - +0.091 ns, ``u_ingress/seg_din[38]`` to ``seg_store_1`` ``A_DIN[38]``
+   * - hold, fast
+     - +0.020 ns, ``scan_in[0]`` to ``u_reset.rst_q/SCD``
+     - +0.032 ns, ``u_merge/list0_din[23]`` to ``active_0`` ``A_DIN[23]``
+   * - fanout, worst
+     - 6 of 8 (``clkbuf_4_3_0_clk_channel_clk_lower_net41969``), 5 of 8
+       (``fanout42878``): the two pins that the ECO step counts with their
+       diodes are within the limit here
+     - 5 of 8
+   * - clock-pin slew, typical
+     - 81.7 ps (limit 150)
+     - 121.2 ps
+   * - port skew, ``func``, slow
+     - 0.078 ns (limit 0.5)
+     - 0.078 ns
+   * - IR drop, worst rail
+     - 0.068% (0.82 mV)
+     - 0.086% (1.03 mV)
+   * - router violations, DRC, LVS
+     - 0, no marker, 0 opens and 0 shorts
+     - 0, no marker, 0 opens and 0 shorts
+   * - mutants, coverage
+     - 26 of 30 and 19 of 20; 99.90% lines, 99.86% branches
+     - the same
+   * - power, typical, workload
+     - 138.0 mW
+     - 140.0 mW
+   * - ``[frozen]``
+     - not applicable
+     - 0 logic changes (19,200 cells added, 9 removed, 256 resized)
+
+The four-state reset check (``make reset-x``) passed, and ``make compare``
+on the two trimmed abstracts passed every outline and pin rule: starting
+utilization 48.90% and 54.97% (411 rows), 292 signal pins in both, none
+moved on the west, east and south edges.
+
+The router's own markers
+------------------------
+
+The router's report of the last route of each signed-off database marks
+places that sign-off's routing, DRC and LVS checks do not. They were
+counted and measured after the run with the scripts of the run record The
+router's markers after the clock trim (``FLOW`` standing for
+``build/flow``)::
+
+   openroad -python -exit scripts/count_markers.py --json markers.json \
+     base=$FLOW/results/ihp-sg13g2/binner/base_trim/6_final.odb:$FLOW/reports/ihp-sg13g2/binner/base_trim/trim_route_drc.rpt \
+     revb=$FLOW/results/ihp-sg13g2/binner/revb_eco3/6_final.odb:$FLOW/reports/ihp-sg13g2/binner/revb_eco3/eco_route_drc.rpt
+   openroad -python -exit scripts/measure_markers.py \
+     $FLOW/results/ihp-sg13g2/binner/base_trim/6_final.odb markers.json base measured_base.json \
+     $FLOW/results/ihp-sg13g2/binner/base_eco3/6_final.odb
+   python3 scripts/marker_windows.py $FLOW/results/ihp-sg13g2/binner/base_trim/6_final.gds \
+     markers.json base windows_base.json
+
+and the same for revision B (its ``revb_trim`` database and GDS, with
+``revb_eco2`` as the database before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - markers
+     - measured
+   * - base (trim)
+     - 279 Metal Spacing: 159 on Metal1 (145 clock to supply), 117 on
+       Metal2 (100 clock to signal), 3 on Metal3; every one touches a clock
+       net under the tree's clock rule
+     - all 279 pairs of shapes found; the smallest gap is 0.185 um on
+       Metal1 (M1.b 0.18 um), none below the kit's rule; the GDS windows
+       show 0 of 279 with a gap below M1.b, Mn.b, M1.e or Mn.e
+   * - revision B (round 3, kept by the trim)
+     - 12 Short on Metal2, each between a clock net and a signal net, in
+       six pairs of boxes
+     - 8 pairs of shapes found, 0.275 to 0.28 um apart (M2.b 0.21 um); for
+       4 boxes the script found no pair; the GDS windows show 0 of 12 with a
+       gap below the rules, and sign-off's LVS extracted 0 shorts
+
+The base's markers are of the kind that run eco-19v measured: the router
+checks kept clock pieces against the clock rule's doubled spacing. The
+twelve ``Short`` markers of revision B are a kind that eco-19v did not
+have; the four boxes without a measured pair rest on the GDS windows and
+on LVS alone.
+
+Hand-off views
+--------------
+
+After the run, ``make views REVISION=base`` and ``make views
+REVISION=revb`` side by side (4 threads each, 3 min 28 s and 3 min 10 s)
+wrote the views of both signed-off databases, and the view check passed on
+both: abstract against the die, 292 signal pins in every Liberty model and
+netlist, supply pins. The timing sessions read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - base, setup / hold (ns)
+     - revision B, setup / hold (ns)
+   * - ``func``, slow
+     - 0.369 / -0.031
+     - 0.115 / 0.060
+   * - ``func``, fast
+     - 1.874 / -0.036
+     - 1.979 / 0.018
+   * - ``shift``, slow
+     - 3.914 / -0.031
+     - 1.731 / 0.060
+   * - ``shift``, fast
+     - 5.894 / -0.036
+     - 5.999 / 0.018
+
+These sessions read the constraints without ``set_driving_cell``. The
+base's negative hold is ``scan_in[0]`` to ``u_reset.rst_q/SCD``: the port's
+wire to its input buffer carries 0.184 pF, which an ideal driver charges at
+once. A session on the same database and SPEF that reads the constraints
+with the ``sg13g2_buf_4`` driver read +0.151 ns (slow) and +0.020 ns
+(fast), sign-off's figures. The integration notes (Timing models) tell the
+chip what the hold arc of ``scan_in[0]`` asks of its driver.
+
+Sizes of the base views: ``binner.gds`` 152.6 MB, ``binner.lef`` 84 kB,
+``binner.v`` 16.2 MB, ``binner_power.v`` 18.9 MB, each Liberty model
+248 kB, each SPEF 117.9 MB, each port SDC 67 kB. Revision B's are
+142.9 MB, 84 kB, 16.2 MB, 19.0 MB, 248 kB and 115.1 MB.
+
+The layout pictures ``runs/base_routed.png`` and ``runs/revb_routed.png``
+are of these databases (``make routed-picture``).

@@ -812,22 +812,25 @@ core grid with Metal5 straps.
      - 95,647 instances, 61.9% after routing
    * - trim-15
      - c0964b8, full-15, three ECO rounds and the clock trim
-     - clock trim, GDS, own checks passed
-     - +0.369 (trim step, extracted); +0.543 (flow report)
+     - clock trim, GDS, own checks passed, ``SIGNOFF PASS``
+     - +0.369 (sign-off and trim step, extracted); +0.543 (flow report)
      - 0
-     - +0.036
+     - +0.020 (sign-off); +0.036 (trim step)
      - 0
-     - not judged yet
-     - 
+     - sign-off: 0 router violations, DRC and LVS passed; the router's own
+       report marks 279 places, each measured at or above the kit's spacing
+     - 95,242 placed cells, 54.9% (sign-off)
    * - trim-15 revb
      - c0964b8, full-15, three ECO rounds, trim kept round 3
-     - clock trim, GDS, own checks passed
-     - +0.115 (trim step, extracted); +0.438 (flow report)
+     - clock trim, GDS, own checks passed, ``SIGNOFF PASS``
+     - +0.115 (sign-off and trim step, extracted); +0.438 (flow report)
      - 0
-     - +0.032
+     - +0.032 (sign-off and trim step)
      - 0
-     - not judged yet
-     - 
+     - sign-off: 0 router violations, DRC and LVS passed (0 shorts); the
+       router's own report of round 3 marks 12 shorts, none found in the
+       layout
+     - 95,994 placed cells, 62.1% (sign-off)
 
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the

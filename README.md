@@ -9,10 +9,10 @@ segment per beat on a 64-bit AXI4-Stream and sends two pieces per beat on a
 
 ![Routed base outline: eight SRAMs in three rows, logic in the channels](runs/base_routed.png)
 
-The picture is the routed layout of run eco-19t on the base outline (the
-clock trim of the third ECO round, which eco-19v signed off; RTL of commit
-a2a2e60, before the changes under Status), drawn by
-`scripts/draw_routed.tcl` (`make routed-picture`).
+The picture is the routed layout of the base outline that run full-15
+signed off (the clock trim after the third ECO round), drawn by
+`scripts/draw_routed.tcl` (`make routed-picture`); `runs/revb_routed.png`
+is revision B's.
 
 You can read the design in `doc/`: the Binner specification, the Binner
 interface at the ports, the Design review, the Verification document and the
@@ -21,8 +21,19 @@ records in `runs/`.
 
 ## Status
 
-The design at this commit is not signed off. After the last sign-off
-(eco-19v, below) the RTL, the constraints and the flow changed:
+The design at this commit is signed off on both outlines. Run full-15,
+`make signoff`, gave `SIGNOFF PASS` on the clock trim after the third ECO
+round of each outline: base 29 checks passed, revision B 30 with
+`[frozen]` (run record Full-15). Its flow ran from an empty build folder at
+commit 4912fdb. After a stop of the machine the same command was taken up
+at commit 5e60545, which changes no file that a flow stage reads, so the
+content stamps kept every stage; it then ran the own checks, the two
+sign-off runs one after the other, the four-state reset check and the
+comparison of the abstracts in 68 min, and ended with status 0. The
+hand-off views of both outlines were written from the signed-off databases
+after it (`make views`), and their check passed.
+
+Since the sign-off before (run eco-19v, of the RTL of commit a2a2e60):
 
 - The memory test carries out a read of `mbist_select` 10 to 15, which
   returns zero as the Binner interface states; before, it left `mbist_rdata`
@@ -31,53 +42,40 @@ The design at this commit is not signed off. After the last sign-off
 - Sign-off's `shift` mode leaves `scan_en` free, with `scan_mode` at 1, so
   its paths to the scan registers and clock gates are timed at the south
   budget of the 20 ns period (10 ns); before, both modes held it by case
-  analysis and no sign-off mode timed it (commit 31355d6). The views step
-  writes a timing model of the `shift` mode as well, which carries those
-  arcs (commit fa44167); it has not run yet.
+  analysis and no sign-off mode timed it (commit 31355d6). Full-15's worst
+  `shift` setup is on `scan_en` to a unit clock gate's `SCE`: +3.867 ns on
+  the base, +1.685 ns on revision B. The views step writes a timing model
+  of the `shift` mode as well, which carries those arcs (commit fa44167).
 - The register placement orders its registers and nets by name, so global
   placement repeats from run to run (commit 4912fdb; run record Release 1.0,
   section on where the run parts from the earlier chain).
 - The scan shift simulation ends with one capture cycle with 0 in the reset
-  register (commit fa89255). It passes on the scan netlist, and its
+  register (commit fa89255). It passed on both signed-off netlists, and its
   self-test fails a copy whose internal reset follows `scan_en`.
-
-Run full-15 lays both outlines out again from these files: `make signoff`
-from an empty build folder at commit 4912fdb, taken up again after each stop
-of the machine (run record Full-15). At this stop both outlines have their
-trimmed databases after three ECO rounds (setup +0.369 and +0.115 ns, hold
-+0.036 and +0.032 ns, as the trim step reads them), and their own checks
-passed: floorplan checks, clock reports (register spread 0.234 and 0.159 ns
-slow), and the scan shift with the capture cycle on both routed netlists.
-Sign-off has not run on them yet.
-
-The last sign-off was of the RTL of commit a2a2e60 with `scan_en` held in
-both modes: `make signoff` at commit 1005447 (run eco-19v) gave `SIGNOFF
-PASS` on the clock trim of the third ECO round of each outline (base 28
-checks passed, revision B 29 with `[frozen]`), setup +0.190 and +0.022 ns,
-hold +0.048 and +0.062 ns. Its figures stay in the table below until
-full-15 replaces them; its databases are no longer on the machine. Release
-1.0 (run record Release 1.0) stopped before its end and is not taken up,
-since its build folder is gone and its start commit's RTL is not current.
 
 Open:
 
-- Full-15's sign-off of both outlines, the comparison of its abstracts and
-  its views (see above). Until it runs, no sign-off has timed `scan_en`.
 - The ECO rounds route every clock net again, which moves the register
-  spread between the estimate before routing and the routed result (0.187 to
-  0.409 ns on revision B's fourth round); the trim shows that keeping the
-  clock wires keeps the balance, but the rounds' step is not changed yet,
-  since a change to it redoes every round.
-- On eco-19v's trimmed databases the router marked 229 (base) and 262
-  (revision B) places on clock wires that the trim kept, 0 on nets that it
-  routed. Each box was measured, and none is a violation of the kit's
-  rules: the router checks the kept pieces against the tree's clock rule,
-  which doubles the spacing, although it had tapered them to the kit's
-  spacing when it routed them (run record The router's markers after the
-  clock trim). The scripts that counted and measured them
+  spread between the estimate before routing and the routed result (0.187
+  to 0.409 ns on revision B's fourth round of eco-18, run record The clock
+  trim); the trim shows that keeping the clock wires keeps the balance, but
+  the rounds' step is not changed yet, since a change to it redoes every
+  round.
+- The router's own report marks places on the signed-off databases that
+  sign-off's routing, DRC and LVS checks do not. On the base trim it marks
+  279 spacing places, all on clock wires under the tree's clock rule, which
+  doubles the spacing; each was measured, and none is below the kit's rule
+  (smallest gap 0.185 um on Metal1 against 0.18 um), as on eco-19v's trims
+  (run record The router's markers after the clock trim). On revision B's
+  third round, which its trim kept, it marks 12 shorts on Metal2, each
+  between a clock net and a signal net, a kind that eco-19v did not have:
+  for 8 boxes the two shapes stand 0.275 um or more apart, for 4 no pair of
+  shapes was found, the GDS shows no gap below the rules at any of them,
+  and sign-off's LVS extracted no short (run record Full-15, section The
+  router's own markers). The scripts that count and measure them
   (`scripts/count_markers.py`, `scripts/measure_markers.py`,
-  `scripts/marker_windows.py`) are outside the build and CI and ran at
-  commit ea2b634; `make eco4` is outside the signed-off chain.
+  `scripts/marker_windows.py`) are outside the build and CI; `make eco4` is
+  outside the signed-off chain.
 - Five mutants survive; the verification document argues from the RTL why
   no port can show them. The general draw passes at 26 of 30 only while
   sign-off's proof that sets aside the ingress clock gate's enable stuck at
@@ -87,12 +85,19 @@ Open:
   the clock gate check (`make clock-gates`) catches it, but only in a build
   that may look inside the block, which sign-off's mutants check cannot use
   (verification document, section Mutants).
+- The capture cycle of the scan shift simulation samples five times and
+  reads 0 from the SRAM models, so it shows that the capture happens with
+  the reset register at 0, not that every captured value is right.
+- No release run (`make release`, with sign-off's release bars) has been
+  made of this commit's design. Release 1.0 (run record Release 1.0)
+  stopped before its end and is not taken up, since its build folder is
+  gone and its start commit's RTL is not current.
 - CI time. `.ci/run` on a clean clone of commit c08d291 with an empty HOME
   took 19 min 33 s on this machine with nothing beside it, within the 20
   minutes aimed at; the landing of commit 6ffb330 had taken 29 min 32 s on
-  the machine before. The scan checks beside the flow now include the
-  capture cycle (about 4 min for the scan netlist and 8 min for the
-  self-test), and the mutants check runs alone (6 min).
+  the machine before. The scan checks beside the flow include the capture
+  cycle (about 4 min for the scan netlist and 8 min for the self-test), and
+  the mutants check runs alone (6 min).
 
 Sign-off leaves out the kit's extra DRC rules (`[decks] extra_rules =
 false`), as a release run does for a block of over 10,000 cells. On route-7
@@ -104,44 +109,43 @@ time flat: sign-off's timing of the one flat layout is the whole check.
 
 ## Targets and results
 
-Figures from sign-off on the clock trim of the third ECO round of each
-outline (run eco-19v, `make signoff` at commit 1005447, with `--record`) and
-from the own checks that it ran on them; the eco-8
-column is the first full pass's ECO result, where the closure began (run
-records Row gaps and the routed ECO, and Exact column order and the second
-closure pass, section Sign-off by class). Global route is full-14's (grt-14),
-which the ECO rounds and the trim start from. RTL of commit a2a2e60, with
-`scan_en` held in both sign-off modes, so the `shift` row does not time it;
-none of these figures is of the design at this commit.
+Figures from sign-off on the clock trim after the third ECO round of each
+outline (run full-15, `make signoff` with `--record`, flow at commit
+4912fdb, sign-off at commit 5e60545; `runs/signoff.csv` is written by that
+call) and from the own checks that it ran on them. Global route is
+full-15's (route-15), which the ECO rounds start from. The eco-8 column is
+the first full pass's ECO result, where the closure began (run records Row
+gaps and the routed ECO, and Exact column order and the second closure
+pass, section Sign-off by class).
 
-| target | specification | base, eco-8 | base, eco-19v | revision B, eco-19v |
+| target | specification | base, eco-8 | base, full-15 | revision B, full-15 |
 |---|---|---|---|---|
 | verdict | `SIGNOFF PASS` | `SIGNOFF FAIL` | `SIGNOFF PASS` | `SIGNOFF PASS` |
-| setup, `func`, slow, extracted | WNS >= 0 | -0.085 ns, 5 endpoints | +0.190 ns | +0.022 ns |
-| setup, `shift`, slow | WNS >= 0 | +4.460 ns | +4.526 ns | +4.426 ns |
-| hold, slow | >= 0 | -0.032 ns, 1 endpoint | +0.170 ns | +0.167 ns |
-| hold, fast | >= 0 | +0.036 ns | +0.048 ns | +0.062 ns |
+| setup, `func`, slow, extracted | WNS >= 0 | -0.085 ns, 5 endpoints | +0.369 ns | +0.115 ns |
+| setup, `shift`, slow | WNS >= 0 | +4.460 ns (`scan_en` held) | +3.867 ns (`scan_en` to a clock gate) | +1.685 ns (`scan_en` to a clock gate) |
+| hold, slow | >= 0 | -0.032 ns, 1 endpoint | +0.151 ns | +0.091 ns |
+| hold, fast | >= 0 | +0.036 ns | +0.020 ns | +0.032 ns |
 | slew, capacitance, fanout | Liberty's and the SDC's | slew 54 pins, capacitance 9 | passed | passed |
-| clock-pin slew, typical | at most 150 ps | 240 ps on 5 pins | 64.7 ps | 71.7 ps |
-| global route overflow | none | | 0 (grt-14) | 0 (grt-14 revb) |
+| clock-pin slew, typical | at most 150 ps | 240 ps on 5 pins | 81.7 ps | 121.2 ps |
+| global route overflow | none | | 0 (route-15) | 0 (route-15 revb) |
 | router violations | none | | 0 | 0 |
 | DRC main rules, LVS | no marker, every pin on its net | passed, passed | passed, passed | passed, passed |
-| antennas, IR drop (3%) | pass | passed | passed; 0.088% | passed; 0.089% |
-| register spread | 250 ps | 0.703 ns slow, 0.443 ns fast | 0.188 ns slow, 0.159 ns fast | 0.199 ns slow, 0.181 ns fast |
-| port registers | within 250 ps of the mean | 7 over, worst 0.303 ns | worst 0.090 ns slow, 0.098 ns fast | worst 0.089 ns slow, -0.041 ns fast |
-| SRAM clock lead, slow | 0.7 to 1.0 ns | | 0.883 to 0.937 ns | 0.886 to 0.936 ns |
-| insertion delay, mean | reported | | 3.186 ns slow, 1.440 ns fast | 3.393 ns slow, 1.568 ns fast |
-| starting utilization | 49%, revision B nearest 55% | | 48.89% | 54.96% (411 rows) |
+| antennas, IR drop (3%) | pass | passed | passed; 0.068% | passed; 0.086% |
+| register spread | 250 ps | 0.703 ns slow, 0.443 ns fast | 0.234 ns slow, 0.179 ns fast | 0.159 ns slow, 0.137 ns fast |
+| port registers | within 250 ps of the mean | 7 over, worst 0.303 ns | worst 0.072 ns slow, 0.132 ns fast | worst -0.070 ns slow, -0.049 ns fast |
+| SRAM clock lead, slow | 0.7 to 1.0 ns | | 0.859 to 0.931 ns | 0.813 to 0.854 ns |
+| insertion delay, mean | reported | | 3.282 ns slow, 1.480 ns fast | 3.164 ns slow, 1.467 ns fast |
+| starting utilization | 49%, revision B nearest 55% | | 48.90% | 54.97% (411 rows) |
 | die area | at most 4,687,200 um2 | | 4,687,145 um2 | 4,175,979 um2 |
 | revision comparison | pins as required, outlines as required | | passed (`make compare` on the two trimmed abstracts) | |
-| power, typical, workload run | reported | | 144.7 mW | 138.1 mW |
-| wire | reported | | 5,590,351 um | 5,870,549 um |
+| power, typical, workload run | reported | | 138.0 mW | 140.0 mW |
+| wire | reported | | 5,583,305 um | 5,745,647 um |
 | coverage | 90% lines and branches | | 99.90% and 99.86% | the same RTL |
-| mutants | 26 of 30 and 14 of 20 | | 26 of 30 and 19 of 20 | the same RTL |
+| mutants | 26 of 30 and 14 of 20 | | 26 of 30 and 19 of 20 | the same |
 | `bench_row_cycles` | <= 270 | | 267 | the same RTL |
 | row bound, every row of every run | within the stated bound | | passed | the same RTL |
-| size | at most 1.5 x 62,000 cells (the limit is twice the first plan's 31,000; the Binner specification, section Data flow, gives the synthesized sizes) | | 73,882 synthesized cells | the same scan netlist |
-| scan shift, every chain | no mismatch | | passed on the routed netlist | passed on the routed netlist |
+| size | at most 1.5 x 62,000 cells (the limit is twice the first plan's 31,000; the Binner specification, section Data flow, gives the synthesized sizes) | | 74,055 synthesized cells (74,050 with buffers and ties aside) | the same scan netlist |
+| scan shift, every chain, and capture | no mismatch | | passed on the routed netlist | passed on the routed netlist |
 | four-state reset | no unknown control output | | passed (`make reset-x`) | the same RTL |
 
 ## Tools
@@ -179,7 +183,7 @@ revision comparison.
 | `make scan-shift`, `make scan-shift-final` | flushes every scan chain of the scan netlist or of the routed netlist, then captures once with 0 in the reset register and unloads |
 | `make reset-x` | the four-state reset simulation of the RTL |
 | `make scan-shift-selftest`, `make reset-x-selftest` | shows that each check fails on broken copies |
-| `make views` | the hand-off views of `REVISION` from its ECO result into `build/views/REVISION/`, read back by `make views-check` (see the Binner integration notes) |
+| `make views` | the hand-off views of `REVISION` from its signed-off database (the clock trim) into `build/views/REVISION/`, read back by `make views-check` (see the Binner integration notes) |
 | `make compare` | holds the abstracts of both revisions to the outline revision rules |
 | `make views-selftest` | runs the comparison and the view check on the hand-made inputs in `tests/cases/views`, bad ones included |
 
