@@ -24,34 +24,28 @@ records in `runs/`.
 The design at this commit is signed off on both outlines. Run full-15,
 `make signoff`, gave `SIGNOFF PASS` on the clock trim after the third ECO
 round of each outline: base 29 checks passed, revision B 30 with
-`[frozen]` (run record Full-15). Its flow ran from an empty build folder at
-commit 4912fdb. After a stop of the machine the same command was taken up
-at commit 5e60545, which changes no file that a flow stage reads, so the
-content stamps kept every stage; it then ran the own checks, the two
-sign-off runs one after the other, the four-state reset check and the
-comparison of the abstracts in 68 min, and ended with status 0. The
-hand-off views of both outlines were written from the signed-off databases
-after it (`make views`), and their check passed.
+`[frozen]`. Its flow stages ran at commit 4912fdb, and its own checks, the
+two sign-off runs, the four-state reset check and the comparison of the
+abstracts at commit 5e60545, which changes no input of a flow stage (run
+record Full-15). The hand-off views of both outlines were written from the
+signed-off databases (`make views`), and their check passed.
 
-Since the sign-off before (run eco-19v, of the RTL of commit a2a2e60):
+At this commit:
 
-- The memory test carries out a read of `mbist_select` 10 to 15, which
-  returns zero as the Binner interface states; before, it left `mbist_rdata`
-  unchanged (commit c0964b8). The testbench's memory-test run reads each of
-  those selects right after a non-zero word and fails on the old RTL.
-- Sign-off's `shift` mode leaves `scan_en` free, with `scan_mode` at 1, so
-  its paths to the scan registers and clock gates are timed at the south
-  budget of the 20 ns period (10 ns); before, both modes held it by case
-  analysis and no sign-off mode timed it (commit 31355d6). Full-15's worst
-  `shift` setup is on `scan_en` to a unit clock gate's `SCE`: +3.867 ns on
-  the base, +1.685 ns on revision B. The views step writes a timing model
-  of the `shift` mode as well, which carries those arcs (commit fa44167).
+- A memory-test read of `mbist_select` 10 to 15 returns zero, as the
+  Binner interface states (commit c0964b8). The testbench's memory-test
+  run reads each of those selects right after a non-zero word.
+- Sign-off's `shift` mode leaves `scan_en` free, with `scan_mode` at 1, and
+  times its paths to the scan registers and clock gates at the south budget
+  of the 20 ns period (10 ns); `func` holds both at 0 (commit 31355d6).
+  Full-15's worst `shift` setup is on `scan_en` to a unit clock gate's
+  `SCE`: +3.867 ns on the base, +1.685 ns on revision B. The views include
+  a timing model of the `shift` mode, which carries those arcs.
 - The register placement orders its registers and nets by name, so global
-  placement repeats from run to run (commit 4912fdb; run record Release 1.0,
-  section on where the run parts from the earlier chain).
+  placement repeats from run to run (commit 4912fdb).
 - The scan shift simulation ends with one capture cycle with 0 in the reset
-  register (commit fa89255). It passed on both signed-off netlists, and its
-  self-test fails a copy whose internal reset follows `scan_en`.
+  register. It passed on both signed-off netlists, and its self-test fails
+  a copy whose internal reset follows `scan_en`.
 
 Open:
 
@@ -74,8 +68,10 @@ Open:
   and sign-off's LVS extracted no short (run record Full-15, section The
   router's own markers). The scripts that count and measure them
   (`scripts/count_markers.py`, `scripts/measure_markers.py`,
-  `scripts/marker_windows.py`) are outside the build and CI; `make eco4` is
-  outside the signed-off chain.
+  `scripts/marker_windows.py`) are outside the build and CI; they ran at
+  commit 5e60545 on full-15's databases. `make eco4`, a fourth ECO round,
+  is outside the signed-off chain; it last ran at commit 2e531f2 (runs
+  eco-19 and eco-19 revb).
 - Five mutants survive; the verification document argues from the RTL why
   no port can show them. The general draw passes at 26 of 30 only while
   sign-off's proof that sets aside the ingress clock gate's enable stuck at
