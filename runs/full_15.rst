@@ -437,3 +437,48 @@ Sizes of the base views: ``binner.gds`` 152.6 MB, ``binner.lef`` 84 kB,
 
 The layout pictures ``runs/base_routed.png`` and ``runs/revb_routed.png``
 are of these databases (``make routed-picture``).
+
+Antennas under the stricter deck
+--------------------------------
+
+Sign-off's antenna check passed on both outlines. Its notes on closing
+(``signoff help closing``, section ihp-sg13g2) give a stricter copy of the
+kit's antenna deck, which counts a diode or driver as protection only from
+the layer on which it joins the net, for antennas that sign-off does not
+see, and say that a ratio up to 220 against the limit of
+200 may stand. That copy, made by the ``sed`` command given there, ran once
+on each trimmed GDS after the run, outside the build (``klayout -b -r
+strict.drc -rd input=.../6_final.gds -rd topcell=binner``, one thread,
+36 min for the base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - result
+   * - base
+     - one gate over the limit: the input of ``fanout42713``
+       (``sg13g2_buf_1``), on the logic net ``net35426`` (512 um, driven by
+       ``place35449``, no SRAM pin), cumulative ratio 200.24 up to Metal3
+       (Metal3 alone 198.1); the same gate is listed again for each higher
+       layer (10 items in all)
+   * - revision B (29 min)
+     - gates inside two SRAMs over the limit, beside the memory-enable
+       pins on their pin edge: one gate of ``row_table_0``, between its pins
+       ``A_BIST_MEN`` and ``A_MEN``, cumulative ratio 232.5 up to Metal2
+       (Metal2 alone 231.6), above the 220 that may stand; three gates of
+       ``row_table_1`` at ``B_MEN``, ``B_BIST_MEN`` and ``A_BIST_MEN``,
+       205.4 to 206.7 up to Metal4; and one gate of the logic mux
+       ``u_edge_table/_6215_``, 200.5 up to Metal3 (46 items in all, each
+       gate listed again for each higher layer)
+
+The gates inside the SRAMs are the case that the notes on closing describe:
+the SRAM abstracts carry no antenna values, so the flow's antenna repair
+cannot see them, and the diode that the flow puts beside each SRAM input
+protects a gate only from the layer on which the router joins it to the
+net. On the base outline the same pins were not flagged. The revision B
+database is signed off by sign-off's own antenna check, and these gates
+stay open (README, Open). Not done: a mend in the flow, such as an
+antenna gate area on the SRAM pins in a run-time copy of their abstracts so
+that the antenna repair sees them, which needs a new layout of both
+outlines.

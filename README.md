@@ -72,6 +72,18 @@ Open:
   commit 5e60545 on full-15's databases. `make eco4`, a fourth ECO round,
   is outside the signed-off chain; it last ran at commit 2e531f2 (runs
   eco-19 and eco-19 revb).
+- Antennas at SRAM inputs. Sign-off's antenna check passed on both
+  outlines, but the stricter copy of the kit's deck in sign-off's notes on
+  closing (`signoff help closing`), which counts a diode only from the layer
+  on which it joins the net, flags gates inside the SRAMs on revision B: a
+  gate of `row_table_0` beside its memory-enable pins at a cumulative ratio
+  of 232.5 up to Metal2, above the 220 that those notes let stand (limit
+  200), and three of `row_table_1` at 205 to 207; on the base, one logic
+  gate at 200.24.
+  The flow's antenna repair cannot see gates inside the SRAMs, whose
+  abstracts carry no antenna values. The deck ran once on each trimmed GDS,
+  outside the build (run record Full-15, section Antennas under the
+  stricter deck); no mend has been made.
 - Five mutants survive; the verification document argues from the RTL why
   no port can show them. The general draw passes at 26 of 30 only while
   sign-off's proof that sets aside the ingress clock gate's enable stuck at
