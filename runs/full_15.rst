@@ -476,7 +476,11 @@ The gates inside the SRAMs are the case that the notes on closing describe:
 the SRAM abstracts carry no antenna values, so the flow's antenna repair
 cannot see them, and the diode that the flow puts beside each SRAM input
 protects a gate only from the layer on which the router joins it to the
-net. On the base outline the same pins were not flagged. The revision B
+net. The routed database shows this at ``row_table_0``'s ``A_MEN``: the
+route leaves the pin on Metal2, climbs to Metal3 at once and comes down to
+the diode about 11 um below, so the diode joins the pin only at Metal3, and the
+SRAM's own Metal2 from the pin to its gate counts unprotected. On the base
+outline the same pins were not flagged. The revision B
 database is signed off by sign-off's own antenna check, and these gates
 stay open (README, Open). Not done: a mend in the flow, such as an
 antenna gate area on the SRAM pins in a run-time copy of their abstracts so
