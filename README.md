@@ -100,12 +100,12 @@ Open:
   made of this commit's design. Release 1.0 (run record Release 1.0)
   stopped before its end and is not taken up, since its build folder is
   gone and its start commit's RTL is not current.
-- CI time. `.ci/run` on a clean clone of commit 1a713d8 with an empty HOME
-  took 20 min 55 s on this machine, with one single-threaded DRC job
-  beside it; on commit c08d291, with nothing beside it, it took 19 min
-  33 s. The aim is 20 minutes. The scan checks beside the flow include the
-  capture cycle (about 4 min for the scan netlist and 8 min for the
-  self-test), and the mutants check runs alone (6 min).
+- CI time. `.ci/run` on a clean clone of commit 00bb8a7 with an empty HOME
+  took 18 min 52 s on this machine with nothing beside it (20 min 55 s for
+  commit 1a713d8 with one single-threaded DRC job beside it). The aim is 20
+  minutes. The scan checks beside the flow include the capture cycle (about
+  4 min for the scan netlist and 8 min for the self-test), and the mutants
+  check runs alone (6 min).
 
 Sign-off leaves out the kit's extra DRC rules (`[decks] extra_rules =
 false`), as a release run does for a block of over 10,000 cells. On route-7
