@@ -692,3 +692,11 @@ full-15 unless it says otherwise.
      - sign-off
      - 1,653,180 um2 of cells, 883,561 um2 of SRAMs
      - sign-off
+
+Sign-off's antenna check passed on both outlines. A stricter reading of the
+kit's antenna rule, which counts a diode only from the layer on which it
+joins the net, was run once on each GDS outside sign-off. It flags, on
+revision B only, the gate behind the ``A_MEN`` pin of ``row_table_0`` at a
+cumulative ratio of 232.5 up to Metal2 against the limit of 200, and three
+gates of ``row_table_1`` at 205 to 207 (run record Full-15, section Antennas
+under the stricter deck). No mend has been made in these databases.

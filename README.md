@@ -75,11 +75,11 @@ Open:
 - Antennas at SRAM inputs. Sign-off's antenna check passed on both
   outlines, but the stricter copy of the kit's deck in sign-off's notes on
   closing (`signoff help closing`), which counts a diode only from the layer
-  on which it joins the net, flags gates inside the SRAMs on revision B: a
-  gate of `row_table_0` beside its memory-enable pins at a cumulative ratio
-  of 232.5 up to Metal2, above the 220 that those notes let stand (limit
-  200), and three of `row_table_1` at 205 to 207; on the base, one logic
-  gate at 200.24.
+  on which it joins the net, flags gates inside the SRAMs on revision B:
+  the gate behind the `A_MEN` pin of `row_table_0` at a cumulative ratio of
+  232.5 up to Metal2, above the 220 that those notes let stand (limit 200),
+  where the route joins the pin's diode only at Metal3; and three gates of
+  `row_table_1` at 205 to 207. On the base, one logic gate reads 200.24.
   The flow's antenna repair cannot see gates inside the SRAMs, whose
   abstracts carry no antenna values. The deck ran once on each trimmed GDS,
   outside the build (run record Full-15, section Antennas under the
