@@ -624,12 +624,14 @@ Status
 ------
 
 The two error flags, ``status_seg_overflow`` and ``status_config_error``, are
-sticky until reset. ``status_config_error`` rises at the second edge after the
-edge that takes the beat that sets it, and ``status_seg_overflow`` at the
-16th.
+sticky until reset. ``status_config_error`` rises at the edge after the one
+that takes the beat that sets it, and ``status_seg_overflow`` at the 15th. A
+path's first two beats can be taken while the block waits to swap the banks
+(see Flow control). A flag that such a beat sets rises later, at the latest at
+the edge from which the path's later beats are taken.
 
 ``status_busy`` is high from the edge after the one that takes a path's first
-beat. With nothing else holding it, it falls at the third edge after the edge
+beat. With nothing else holding it, it falls at the second edge after the edge
 that takes the path's last east beat. It is also high while a path is stored,
 during the table clear after reset and during a memory test, until the test
 ends. It is low only when the block is idle and empty.
