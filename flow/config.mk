@@ -12,10 +12,9 @@ BINNER_RTL ?= $(sort $(wildcard $(BINNER_ROOT)/rtl/*.sv))
 # Outline revision: base, or revb with the north strip given up
 export BINNER_REVISION ?= base
 
-# SRAM views
-SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/lef/$(master).lef)
+# SRAM views, with the run-time copies of their abstracts
+include $(BINNER_FLOW)/srams.mk
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_GDS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(master).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(master)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(master)_fast_1p32V_m55C.lib)

@@ -33,7 +33,7 @@ BASE_PLACED = $(BINNER_BUILD)/results/ihp-sg13g2/binner/base/3_3_place_gp.odb
 # installation and the kit are not stamped.
 STAMPS = $(BINNER_BUILD)/stamps
 stamp = $(STAMPS)/$(1).sha256
-STAGE_COMMON = flow/config.mk flow/set_rc.tcl $(patsubst $(BINNER_ROOT)/%,%,$(wildcard $(BINNER_ROOT)/constraints/*.sdc))
+STAGE_COMMON = flow/config.mk flow/srams.mk flow/sram_lef.py flow/set_rc.tcl $(patsubst $(BINNER_ROOT)/%,%,$(wildcard $(BINNER_ROOT)/constraints/*.sdc))
 STAMP_FILES_synth = $(STAGE_COMMON) flow/synth_units.tcl flow/count_cells.tcl \
   $(patsubst $(BINNER_ROOT)/%,%,$(wildcard $(BINNER_ROOT)/rtl/*.sv))
 STAMP_FILES_scan = flow/scan_insert.tcl flow/count_cells.tcl
@@ -57,11 +57,19 @@ $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D); cd $(BINNER_ROOT) && sha256sum $(STAMP_FILES_$*) > $@.$$$$ && \
 	  if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; echo "stamp $*: inputs changed"; fi
 
+# Run-time copies of the SRAM abstracts, which every stage reads
+include $(BINNER_ROOT)/flow/srams.mk
+STAMP_FILES_sram_lef = flow/srams.mk flow/sram_lef.py
+$(SRAM_LEF_DIR)/%.lef: $(call stamp,sram_lef)
+	mkdir -p $(@D)
+	python3 $(BINNER_ROOT)/flow/sram_lef.py --lef $(SRAM_VIEWS)/lef/$*.lef \
+	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --reserve $(SRAM_LEF_RESERVE) --out $@
+
 # Synthesis, whose results are cleared first so that the flow's own date
 # rules do not keep them
 synth: $(SYNTH_RESULTS)/1_2_yosys.v
 
-$(SYNTH_RESULTS)/1_2_yosys.v: $(call stamp,synth)
+$(SYNTH_RESULTS)/1_2_yosys.v: $(call stamp,synth) | $(SRAM_LEFS)
 	rm -rf $(SYNTH_RESULTS)
 	$(ORFS_SYNTH) synth
 	$(ORFS_SYNTH) run RUN_SCRIPT=$(BINNER_ROOT)/flow/count_cells.tcl RUN_LOG_NAME_STEM=count_cells \
@@ -70,7 +78,7 @@ $(SYNTH_RESULTS)/1_2_yosys.v: $(call stamp,synth)
 # Scan netlist, placed by both revisions
 scan: $(SCAN_BUILD)/binner_scan.v
 
-$(SCAN_BUILD)/binner_scan.v: $(SYNTH_RESULTS)/1_2_yosys.v $(call stamp,scan)
+$(SCAN_BUILD)/binner_scan.v: $(SYNTH_RESULTS)/1_2_yosys.v $(call stamp,scan) | $(SRAM_LEFS)
 	$(ORFS_SYNTH) run RUN_SCRIPT=$(BINNER_ROOT)/flow/scan_insert.tcl RUN_LOG_NAME_STEM=scan_insert \
 	  BINNER_SCAN=$(SCAN_BUILD)
 	$(ORFS_SYNTH) run RUN_SCRIPT=$(BINNER_ROOT)/flow/count_cells.tcl RUN_LOG_NAME_STEM=count_scan_cells \
@@ -82,7 +90,7 @@ $(REVISION_BUILD)/outline.mk: $(SCAN_BUILD)/binner_scan.v $(call stamp,outline)
 	python3 $(BINNER_ROOT)/flow/outline.py $(SCAN_BUILD)/binner_scan.area $(REVISION) $@
 
 # What the floorplan and placement read
-PLACE_INPUTS = $(REVISION_BUILD)/outline.mk $(SCAN_BUILD)/binner_scan.v $(call stamp,$(REVISION)/place_gp)
+PLACE_INPUTS = $(REVISION_BUILD)/outline.mk $(SCAN_BUILD)/binner_scan.v $(SRAM_LEFS) $(call stamp,$(REVISION)/place_gp)
 
 # Floorplan, macros, pins and power grid. The flow's own targets would copy
 # the scan netlist again on every call and redo each stage after it, so the
