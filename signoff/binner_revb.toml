@@ -20,14 +20,20 @@ sdc = ["constraints/binner_func.sdc"]
 name = "shift"
 sdc = ["constraints/binner_shift.sdc"]
 
+# The layout is made with the flow's run-time copies of the SRAM abstracts,
+# which differ from the kit's only in the input pins' gate areas
+# (flow/sram_lef.py)
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "build/flow/sram_lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+lef = "build/flow/sram_lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lef = "build/flow/sram_lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
