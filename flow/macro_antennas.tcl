@@ -1,8 +1,11 @@
 # Antenna diodes at the SRAM edges
 
-# The SRAM abstracts carry no antenna values, so the router's own repair can't
-# see nets that cross a macro edge. Put a diode beside every macro input and
-# beside every gate that a macro output drives, then legalize.
+# The flow's antenna check sees an SRAM input's gate area, from the run-time
+# abstract, but not the SRAM's own wire behind the pin, and a diode protects a
+# gate only from the layer on which the route joins it. Put a diode beside
+# every macro input and beside every gate that a macro output drives, then
+# legalize; the repair after global and detailed routing adds more where the
+# check still finds a fault.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
