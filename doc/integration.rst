@@ -554,7 +554,10 @@ the clock trim after the third ECO round of each (``base_trim`` and
 round). Figures come from sign-off on those databases and from the own
 checks that the same run made on them; the run record Full-15 gives both.
 The column "run" names the check that gave the figure; all are of run
-full-15 unless it says otherwise.
+full-15 unless it says otherwise. Full-15's layouts were made with the kit's
+SRAM abstracts. The flow at this commit reads run-time copies of them whose
+input pins' gate areas leave room for the SRAMs' own wire (last paragraph of
+this section), and no layout made with those copies is signed off yet.
 
 .. list-table::
    :header-rows: 1
@@ -699,4 +702,9 @@ joins the net, was run once on each GDS outside sign-off. It flags, on
 revision B only, the gate behind the ``A_MEN`` pin of ``row_table_0`` at a
 cumulative ratio of 232.5 up to Metal2 against the limit of 200, and three
 gates of ``row_table_1`` at 205 to 207 (run record Full-15, section Antennas
-under the stricter deck). No mend has been made in these databases.
+under the stricter deck). These databases are not mended. The flow at this
+commit judges each SRAM input with the ratio of the SRAM's own wire, which
+the abstracts state and the flow's antenna check does not read (run record
+Full-16). On that run's routed revision B, before its ECO rounds, the
+stricter reading flags no gate inside an SRAM; no layout made so is signed
+off yet.

@@ -472,17 +472,17 @@ strict.drc -rd input=.../6_final.gds -rd topcell=binner``, one thread,
        ``u_edge_table/_6215_``, 200.5 up to Metal3 (46 items in all, each
        gate listed again for each higher layer)
 
-The gates inside the SRAMs are the case that the notes on closing describe:
-the SRAM abstracts carry no antenna values, so the flow's antenna repair
-cannot see them, and the diode that the flow puts beside each SRAM input
-protects a gate only from the layer on which the router joins it to the
-net. The routed database shows this at ``row_table_0``'s ``A_MEN``: the
+The gates inside the SRAMs are the case that the notes on closing describe.
+The SRAM abstracts state each input's gate area and the ratio that the
+SRAM's own wire adds; the flow's antenna check reads the gate area only, so
+it lets the route outside use the whole limit, and the diode that the flow
+puts beside each SRAM input protects a gate only from the layer on which the
+router joins it to the net. The routed database shows this at ``row_table_0``'s ``A_MEN``: the
 route leaves the pin on Metal2, climbs to Metal3 at once and comes down to
 the diode about 11 um below, so the diode joins the pin only at Metal3, and the
 SRAM's own Metal2 from the pin to its gate counts unprotected. On the base
 outline the same pins were not flagged. The revision B
 database is signed off by sign-off's own antenna check, and these gates
-stay open (README, Open). Not done: a mend in the flow, such as an
-antenna gate area on the SRAM pins in a run-time copy of their abstracts so
-that the antenna repair sees them, which needs a new layout of both
-outlines.
+stay open (README, Open). The mend in the flow, run-time copies of
+the abstracts whose gate areas allow for the SRAM's own wire, needs a new
+layout of both outlines (run record Full-16).

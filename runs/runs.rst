@@ -831,6 +831,25 @@ core grid with Metal5 straps.
        router's own report of round 3 marks 12 shorts, none found in the
        layout
      - 95,994 placed cells, 62.1% (sign-off)
+   * - route-16
+     - c0964b8, full-16 (SRAM inputs judged with their own wire)
+     - detailed route, GDS
+     - +0.055 (flow report, extracted)
+     - 0
+     - -0.027 (TNS -0.107)
+     - 0
+     - 0 router markers, 1 antenna violation left (an SRAM output's load)
+     - 94,982 instances, 54.8% after routing
+   * - route-16 revb
+     - c0964b8, full-16 (SRAM inputs judged with their own wire)
+     - detailed route, GDS; the stricter antenna deck flags no gate inside
+       an SRAM
+     - +0.268 (flow report, extracted)
+     - 0
+     - -0.044 (TNS -0.099)
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 95,624 instances, 61.9% after routing
 
 The records: First placements (place-1 to place-3), Clock tree and the SRAM
 branch (cts-1 to cts-6), First full pass (place-4 to route-7, the
@@ -850,4 +869,6 @@ lane 3 across the middle row (full-13 and exp-block), and A release run with
 the placement blockage, and content stamps (full-14, eco-14, the
 exp-reroute trials, eco-16, drc17, eco-17 and eco-18), and The clock trim
 (eco-19, trim-diag, trim-trial, eco-19t, eco-19u and eco-19v), and Full-15:
-both outlines for the memory-test fix and the timed scan enable (full-15).
+both outlines for the memory-test fix and the timed scan enable (full-15), and
+Full-16: both outlines with the SRAM inputs judged by their own wire
+(route-16 and route-16 revb).

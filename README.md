@@ -21,17 +21,33 @@ records in `runs/`.
 
 ## Status
 
-The design at this commit is signed off on both outlines. Run full-15,
-`make signoff`, gave `SIGNOFF PASS` on the clock trim after the third ECO
-round of each outline: base 29 checks passed, revision B 30 with
-`[frozen]`. Its flow stages ran at commit 4912fdb, and its own checks, the
-two sign-off runs, the four-state reset check and the comparison of the
-abstracts at commit 5e60545, which changes no input of a flow stage (run
-record Full-15). The hand-off views of both outlines were written from the
-signed-off databases (`make views`), and their check passed.
+No layout of this commit is signed off. Since commit 0e7d82c the flow reads
+run-time copies of the SRAM abstracts (below), an input of every flow stage,
+so both outlines are laid out again: run full-16, from an empty build
+folder, had routed both outlines and was in their first ECO round when
+this commit was made (run record Full-16).
+
+The last signed-off layouts are run full-15's. `make signoff` gave
+`SIGNOFF PASS` on the clock trim after the third ECO round of each outline:
+base 29 checks passed, revision B 30 with `[frozen]`. Its flow stages ran at
+commit 4912fdb, and its own checks, the two sign-off runs, the four-state
+reset check and the comparison of the abstracts at commit 5e60545 (run
+record Full-15). The RTL and the constraints of that run are this commit's;
+its layouts were made with the kit's SRAM abstracts, and revision B's breaks
+the stricter antenna deck (Open). The figures below and the hand-off views
+are full-15's.
 
 At this commit:
 
+- The flow's antenna check and repair judge each SRAM input with the
+  SRAM's own wire behind the pin (commits 0e7d82c and ca2d5cf). The flow
+  reads run-time copies of the three SRAM abstracts, written by
+  `flow/sram_lef.py` into `build/flow/sram_lef/`, in which each input
+  pin's gate area is scaled by (200 - the pin's own ratio - 20) / 200: the
+  abstracts state the ratio of the SRAM's own wire (up to 82.4 of the limit
+  of 200), which the check does not read. The copies differ from the kit's
+  in nothing else, and both sign-off configurations name them as the
+  macros' LEF.
 - A memory-test read of `mbist_select` 10 to 15 returns zero, as the
   Binner interface states (commit c0964b8). The testbench's memory-test
   run reads each of those selects right after a non-zero word.
@@ -72,18 +88,23 @@ Open:
   commit 5e60545 on full-15's databases. `make eco4`, a fourth ECO round,
   is outside the signed-off chain; it last ran at commit 2e531f2 (runs
   eco-19 and eco-19 revb).
-- Antennas at SRAM inputs. Sign-off's antenna check passed on both
-  outlines, but the stricter copy of the kit's deck in sign-off's notes on
-  closing (`signoff help closing`), which counts a diode only from the layer
-  on which it joins the net, flags gates inside the SRAMs on revision B:
-  the gate behind the `A_MEN` pin of `row_table_0` at a cumulative ratio of
+- Antennas at SRAM inputs. Sign-off's antenna check passed on full-15's
+  layouts, but the stricter copy of the kit's deck in sign-off's notes on
+  closing (`signoff help closing`), which counts a diode or driver only from
+  the layer on which it joins the net, flags gates inside the SRAMs on
+  full-15's revision B: a gate of `row_table_0` at a cumulative ratio of
   232.5 up to Metal2, above the 220 that those notes let stand (limit 200),
-  where the route joins the pin's diode only at Metal3; and three gates of
-  `row_table_1` at 205 to 207. On the base, one logic gate reads 200.24.
-  The flow's antenna repair cannot see gates inside the SRAMs, whose
-  abstracts carry no antenna values. The deck ran once on each trimmed GDS,
-  outside the build (run record Full-15, section Antennas under the
-  stricter deck); no mend has been made.
+  and three gates of `row_table_1` at 205 to 207. On the base, one logic
+  gate reads 200.24. The flow at this commit judges the SRAM inputs with
+  their own wire (Status). On full-16's routed revision B, before any ECO
+  round, the same deck flags no gate inside an SRAM; two logic gates read
+  200.48 and 200.30, within the 220 that may stand (run record Full-16). The
+  deck has not run on a trimmed layout of this commit, and none is signed
+  off. The base's routed database of full-16 keeps one fault by the flow's
+  own antenna check, the input of a buffer that an SRAM output drives
+  (275.25 up to Metal2), which the ECO rounds' antenna repair has to clear
+  before sign-off can pass; full-15's routed base kept one such fault too,
+  and its rounds cleared it.
 - Five mutants survive; the verification document argues from the RTL why
   no port can show them. The general draw passes at 26 of 30 only while
   sign-off's proof that sets aside the ingress clock gate's enable stuck at
