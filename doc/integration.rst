@@ -705,6 +705,6 @@ gates of ``row_table_1`` at 205 to 207 (run record Full-15, section Antennas
 under the stricter deck). These databases are not mended. The flow at this
 commit judges each SRAM input with the ratio of the SRAM's own wire, which
 the abstracts state and the flow's antenna check does not read (run record
-Full-16). On that run's routed revision B, before its ECO rounds, the
-stricter reading flags no gate inside an SRAM; no layout made so is signed
-off yet.
+Full-16). On that run's routed outlines and their first and second ECO
+rounds, the stricter reading flags no gate inside an SRAM; no layout made
+so is signed off yet.

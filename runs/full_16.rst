@@ -151,13 +151,136 @@ stricter deck). The routed database is not the one that sign-off will
 judge: the ECO rounds and the trim route nets again, so the deck has to run
 again on the trimmed GDS.
 
+The ECO rounds
+--------------
+
+The run was taken up at 16:37 UTC on the build folder that it left, at
+commit c936726, whose flow files are c071386's: ``make revision-signoff``
+for each outline, revision B at normal priority and the base at ``nice -n
+19``, both at 8 threads. The stamps kept every stage up to the routed
+databases; the first ECO round of each outline, stopped when the first
+part of the run ended, started again from its beginning.
+
+Each round's ECO step reads sign-off's extraction of its source (setup at
+the slow corner, hold at the fast corner) and prints its own figures after
+it has routed and extracted again (``6_eco.log``). Router markers are the
+ECO step's ``eco_route_drc.rpt``. Times are from ``scripts/stage_times.py``
+and include the round's extraction and its final reports and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - base
+     - revision B
+   * - source of round 1
+     - setup -0.308 ns (TNS -6.910 ns), hold +0.002 ns
+     - setup -0.207 ns (TNS -1.644 ns), hold -0.005 ns
+   * - round 1, repaired before routing
+     - -0.299 / +0.030 ns
+     - +0.035 / +0.030 ns
+   * - round 1, cells changed; nets routed again
+     - 524; 8,344, then 765
+     - 428; 7,617, then 453
+   * - round 1, antenna rounds: nets found by the flow's check, diodes
+     - 25, 3, 1, then 0 nets; 54 diodes
+     - 16, 2, 1, then 0 nets; 30 diodes
+   * - round 1, after the ECO
+     - +0.083 / +0.010 ns; 47 router markers (42 shorts, 5 spacing)
+     - +0.241 / +0.042 ns; 33 router markers (31 shorts, 2 spacing)
+   * - round 1, time
+     - 2 h 39 min, ended 19:16
+     - 2 h 13 min, ended 18:50
+   * - round 2, cells changed; nets routed again
+     - 259; 5,529, then 336
+     - 467; 6,698, then 419
+   * - round 2, antenna rounds
+     - 12, then 0 nets; 20 diodes
+     - 15, then 0 nets; 34 diodes
+   * - round 2, after the ECO
+     - -0.065 ns (TNS -0.065 ns) / +0.025 ns; 27 router markers (22
+       shorts, 5 spacing)
+     - +0.241 / +0.052 ns; 30 router markers (25 shorts, 5 spacing)
+   * - round 2, time
+     - 1 h 50 min, ended 21:06
+     - 1 h 38 min, ended 20:29
+   * - source of round 3
+     - +0.030 / +0.023 ns
+     - +0.241 / +0.051 ns
+   * - round 3, cells changed; nets routed again
+     - (running)
+     - 618; 6,273, then 205
+   * - round 3, antenna rounds
+     - (running)
+     - 4, then 0 nets; 7 diodes
+   * - round 3, after the ECO
+     - (running)
+     - +0.241 / +0.034 ns; 18 router markers (shorts)
+   * - round 3, time
+     - (running)
+     - 1 h 34 min, ended 22:04
+
+The step's figures after the ECO come from its own extraction and the next
+round's source from sign-off's, which is why the base's second round ends at
+-0.065 ns by the one and reads +0.030 ns by the other. The first round took
+longer than full-15's (49 and 48 min): its antenna
+repair ran three rounds on each outline, and each round routes the nets
+that it changed again. Full-15's rounds left router markers too; sign-off
+judges the trimmed database, and its routing check passed on full-15's with
+the router's own report marking places (run record Full-15, section The
+router's own markers).
+
+The stricter deck on the databases so far
+-----------------------------------------
+
+The same deck and command as above, at 4 threads under ``nice -n 19``
+beside the flows, on the GDS of each database. A gate is listed once, with
+the lowest layer at which its cumulative ratio is over the limit; the deck
+lists it again for every layer above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - deck items
+     - gates flagged: cumulative ratio (limit 200; up to 220 may stand)
+   * - base, routed
+     - 20
+     - input of ``place39404``, the buffer that ``row_table_0``'s output
+       ``a_dout[21]`` drives: 275.94 up to Metal2, the fault that the
+       flow's own check left; an input of the scan register
+       ``u_ingress/remainder_q[0]``: 201.88 up to Metal4
+   * - base, ECO round 1
+     - 8
+     - the input of ``u_ingress/remainder_q[0]``: 201.88 up to Metal4
+   * - base, ECO round 2
+     - 8
+     - the same gate at the same ratio
+   * - revision B, routed
+     - 22
+     - ``u_edge_table/_6215_``: 200.48 up to Metal3; ``place36089``: 200.30
+       up to Metal4
+   * - revision B, ECO round 1
+     - 22
+     - the same two gates at the same ratios
+   * - revision B, ECO round 2
+     - 22
+     - the same two gates at the same ratios
+
+No gate inside an SRAM is flagged on any of them. Each deck run took 43 to
+50 minutes.
+
 Where the run stands
 --------------------
 
-At the commit that adds this record, both outlines were in their first ECO
-round (``base_eco``, ``revb_eco``), started from the routed databases above.
-Still to come: the second and third rounds, the clock trim, the own checks
-of each outline, the two sign-off runs, the four-state reset check, the
-comparison of the abstracts, the stricter deck on both trimmed GDS files,
-the hand-off views and the pictures. A ``make signoff`` on a build folder
-that this run left takes up the stages whose inputs are unchanged.
+Revision B's clock trim read its third round's routed database at setup
++0.241 ns and hold +0.033 ns, register spread 0.183 ns slow and 0.125 ns
+fast, SRAM clock lead 0.842 ns, found nothing to change and passed the
+database through (``6_trim.log``). When this commit was made, revision B
+was going on to its own checks and the base was in its third round's
+routing. The stricter deck has not run on revision B's third round. Still
+to come: the base's third round and its clock trim, the own checks of each outline, the two sign-off runs,
+the four-state reset check, the comparison of the abstracts, the stricter
+deck on both trimmed GDS files, the hand-off views and the pictures. A
+``make signoff`` on this build folder takes up the stages whose inputs are
+unchanged; a stage that was stopped starts again from its beginning.

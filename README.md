@@ -24,8 +24,9 @@ records in `runs/`.
 No layout of this commit is signed off. Since commit 0e7d82c the flow reads
 run-time copies of the SRAM abstracts (below), an input of every flow stage,
 so both outlines are laid out again: run full-16, from an empty build
-folder, had routed both outlines and was in their first ECO round when
-this commit was made (run record Full-16).
+folder, has routed both outlines and run two ECO rounds on each, and
+revision B's third round and clock trim; when this commit was made,
+the base was in its third round (run record Full-16).
 
 The last signed-off layouts are run full-15's. `make signoff` gave
 `SIGNOFF PASS` on the clock trim after the third ECO round of each outline:
@@ -96,15 +97,17 @@ Open:
   232.5 up to Metal2, above the 220 that those notes let stand (limit 200),
   and three gates of `row_table_1` at 205 to 207. On the base, one logic
   gate reads 200.24. The flow at this commit judges the SRAM inputs with
-  their own wire (Status). On full-16's routed revision B, before any ECO
-  round, the same deck flags no gate inside an SRAM; two logic gates read
-  200.48 and 200.30, within the 220 that may stand (run record Full-16). The
-  deck has not run on a trimmed layout of this commit, and none is signed
-  off. The base's routed database of full-16 keeps one fault by the flow's
-  own antenna check, the input of a buffer that an SRAM output drives
-  (275.25 up to Metal2), which the ECO rounds' antenna repair has to clear
-  before sign-off can pass; full-15's routed base kept one such fault too,
-  and its rounds cleared it.
+  their own wire (Status). On full-16's databases so far (both routed
+  outlines and their first and second ECO rounds)
+  the same deck flags no gate inside an SRAM. The gates that it flags after
+  each ECO round read at most 201.88 (a scan register's input on the base;
+  two logic gates at 200.48 and 200.30 on revision B), within the 220
+  that may stand (run record Full-16, section The stricter deck on the
+  databases so far). The base's routed database had one more, the input of
+  a buffer that an SRAM output drives (275.94 up to Metal2), which the
+  flow's own check flagged too and the first ECO round's antenna repair
+  cleared. The deck has not run on a trimmed layout of this commit, and
+  none is signed off.
 - Five mutants survive; the verification document argues from the RTL why
   no port can show them. The general draw passes at 26 of 30 only while
   sign-off's proof that sets aside the ingress clock gate's enable stuck at
